@@ -17,6 +17,7 @@ module pipe_config
   input  logic        desc_valid,
   input  logic        test_busy,
   output logic        access_slot,
+  output logic        access_waiting,
   output logic [3:0]  access_target,
   output logic        access_write,
   output logic        access_clear,
@@ -119,6 +120,7 @@ module pipe_config
 
   assign memory_waiting = memory_start | memory_pending;
   assign access_slot = memory_waiting & !desc_valid;
+  assign access_waiting = memory_waiting;
 
   // after 16 cycles without a slot, in_ready is held low for one cycle
   always_ff @(posedge clk) begin

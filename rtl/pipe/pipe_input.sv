@@ -42,6 +42,8 @@ module pipe_input (
   logic              skid_valid;
   logic              skid_valid_next;
   logic              skid_load;
+  logic              skid_enable;
+  logic              stage_enable;
   logic              skid_fresh;
   logic              from_port;
   logic              extra_event;
@@ -111,11 +113,17 @@ module pipe_input (
   end
 
   // skid buffer
+  // Both gates open on registered state, since in_valid arrives too late for
+  // a gate's enable. The skid buffer is empty whenever in_ready is high, and
+  // the valid bits carry the real loads, so a beat captured without a
+  // handshake is never used.
   assign port_fields = {in_data, in_sop, in_eop, in_len, in_queue, in_qdepth, in_port, in_ts};
+  assign skid_enable = in_ready & !free;
+  assign stage_enable = free & (skid_valid | in_ready);
 
   clock_gate u_skid_gate (
     .clk(clk),
-    .enable(skid_load),
+    .enable(skid_enable),
     .scan_en(scan_en),
     .gclk(skid_clk)
   );
@@ -127,7 +135,7 @@ module pipe_input (
   // input register
   clock_gate u_stage_gate (
     .clk(clk),
-    .enable(load),
+    .enable(stage_enable),
     .scan_en(scan_en),
     .gclk(stage_clk)
   );

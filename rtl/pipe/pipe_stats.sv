@@ -6,6 +6,7 @@ module pipe_stats
   input  logic         scan_en,
   input  logic         test_mode,
   input  logic [2:0]   pipe_id,
+  input  logic         desc_ready,
   input  logic         desc_valid,
   input  logic [6:0]   desc_queue,
   input  logic [15:0]  desc_qdepth,
@@ -46,6 +47,7 @@ module pipe_stats
 
   // configuration access, memory test and lfsr
   logic         access_slot;
+  logic         access_waiting;
   logic [3:0]   access_target;
   logic         access_write;
   logic         access_clear;
@@ -93,6 +95,7 @@ module pipe_stats
     .desc_valid(desc_valid),
     .test_busy(test_busy),
     .access_slot(access_slot),
+    .access_waiting(access_waiting),
     .access_target(access_target),
     .access_write(access_write),
     .access_clear(access_clear),
@@ -174,11 +177,17 @@ module pipe_stats
   logic [3:0]   stage1_inner_version;
   logic [1:0]   stage1_inner_ecn;
 
+  logic         stage1_enable;
+
   assign stage1_load = desc_valid | access_slot;
+
+  // The gate opens on registered state only, since desc_valid comes from the
+  // ports too late for the gate's enable. stage1_valid carries the real load.
+  assign stage1_enable = desc_ready | access_waiting;
 
   clock_gate u_stage1_gate (
     .clk(clk),
-    .enable(stage1_load),
+    .enable(stage1_enable),
     .scan_en(scan_en),
     .gclk(stage1_clk)
   );

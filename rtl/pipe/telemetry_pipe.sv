@@ -83,6 +83,7 @@ module telemetry_pipe
     .scan_en(scan_en),
     .test_mode(test_mode),
     .pipe_id(core_pipe_id),
+    .desc_ready(in_ready),
     .desc_valid(in_valid & in_ready & in_sop),
     .desc_queue(in_queue),
     .desc_qdepth(in_qdepth),
