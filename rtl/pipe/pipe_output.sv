@@ -26,7 +26,8 @@ module pipe_output (
   logic              skid_load;
   logic [FIELDS-1:0] previous_fields;
   logic [FIELDS-1:0] skid_fields;
-  logic [FIELDS-1:0] output_fields;
+  logic [FIELDS-1:0] next_fields;
+  logic [FIELDS-3:0] output_fields;
   logic              output_clk;
   logic              skid_clk;
 
@@ -71,10 +72,24 @@ module pipe_output (
     .gclk(output_clk)
   );
 
+  assign next_fields = skid_valid ? skid_fields : previous_fields;
+
   always_ff @(posedge output_clk) begin
-    output_fields <= skid_valid ? skid_fields : previous_fields;
+    output_fields <= {next_fields[FIELDS-1:9], next_fields[6:0]};
   end
 
-  assign {out_data, out_sop, out_eop, out_bytes} = output_fields;
+  // sop and eop are reset and left off the gated register, so that neither
+  // is unknown while out_valid is low after a reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_sop <= 1'b0;
+      out_eop <= 1'b0;
+    end else if (output_load) begin
+      out_sop <= next_fields[8];
+      out_eop <= next_fields[7];
+    end
+  end
+
+  assign {out_data, out_bytes} = output_fields;
 
 endmodule
