@@ -33,7 +33,7 @@ run_openroad = start=$$SECONDS; \
 	$(3) $(OPENROAD) -no_init -exit -log $(PIPE_LOGS)/$(1).log $(2) > /dev/null || { tail -n 20 $(PIPE_LOGS)/$(1).log; exit 1; }; \
 	echo "$(1): $$((SECONDS - start)) s"
 
-.PHONY: all synth-pipe floorplan-pipe pdn-pipe global-place-pipe place-pipe cts-pipe route-pipe final-pipe ci-flow check-floorplan ci ci-signoff-quad ci-signoff-pipe ci-early ci-layout clean-pipe FORCE
+.PHONY: all synth-pipe floorplan-pipe pdn-pipe global-place-pipe place-pipe cts-pipe global-route-pipe route-pipe final-pipe ci-flow check-floorplan ci ci-signoff-quad ci-signoff-pipe ci-early ci-layout clean-pipe FORCE
 all: place-pipe
 
 # synthesis
@@ -101,13 +101,23 @@ $(PIPE)/5_cts.odb: $(STAMPS)/pipe-cts
 
 cts-pipe: $(PIPE)/5_cts.odb
 
-# global and detailed routing, extracted timing at both corners
-$(STAMPS)/pipe-route: $(PIPE)/5_cts.odb flow/pipe/route.tcl $(PIPE_CORNERS) FORCE
+# global route and repair
+$(STAMPS)/pipe-global-route: $(PIPE)/5_cts.odb flow/pipe/global_route.tcl $(PIPE_CORNERS) FORCE
+	$(content_stamp)
+
+$(PIPE)/6_1_global_route.odb: $(STAMPS)/pipe-global-route
+	$(call run_openroad,6_1_global_route,flow/pipe/global_route.tcl)
+	@grep -E "^(overflow|global route|tns)" $(PIPE_LOGS)/6_1_global_route.log
+
+global-route-pipe: $(PIPE)/6_1_global_route.odb
+
+# detailed routing, extracted timing at both corners
+$(STAMPS)/pipe-route: $(PIPE)/6_1_global_route.odb flow/pipe/route.tcl $(PIPE_CORNERS) FORCE
 	$(content_stamp)
 
 $(PIPE)/6_route.odb: $(STAMPS)/pipe-route
 	$(call run_openroad,6_route,flow/pipe/route.tcl)
-	@grep -E "^(overflow|global route|worst slack|tns|router|\[INFO ANT)" $(PIPE_LOGS)/6_route.log
+	@grep -E "^(worst slack|tns|router|\[INFO ANT)" $(PIPE_LOGS)/6_route.log
 
 route-pipe: $(PIPE)/6_route.odb
 
@@ -129,6 +139,8 @@ $(PIPE)/6_final.gds: $(STAMPS)/pipe-final
 		echo "6_final_gds: $$((SECONDS - start)) s"
 
 final-pipe: $(PIPE)/6_final.gds
+
+$(PIPE)/6_final.odb $(PIPE)/6_final.v $(PIPE)/6_final_ss.spef $(PIPE)/6_final_ff.spef: $(PIPE)/6_final.gds ;
 
 # checks of the flow through global placement
 ci-flow: $(PIPE)/4_1_global_place.odb
@@ -174,3 +186,27 @@ clean-pipe:
 	rm -rf $(PIPE) $(STAMPS)/pipe-*
 
 -include flow/quad.mk
+-include flow/sim.mk
+-include flow/checks.mk
+
+# Both levels to GDS, then the sign-off command on each and the project's own
+# checks. Every step runs even when an earlier one fails, and the target fails
+# when any did.
+SIGNOFF_CHECKS := scan-flush-pipe scan-flush-quad four-state-pipe four-state-quad \
+	check-targets clock-report-pipe clock-report-quad flat-timing ir-sum
+
+.PHONY: signoff layouts
+layouts: final-pipe final-quad
+
+signoff: layouts
+	@rm -f build/signoff-results
+	@for level in telemetry_pipe telemetry_quad; do \
+		if signoff run signoff/$$level.toml; then echo "$$level passed" >> build/signoff-results; \
+		else echo "$$level failed" >> build/signoff-results; fi; \
+	done
+	@for check in $(SIGNOFF_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check; then echo "$$check passed" >> build/signoff-results; \
+		else echo "$$check failed" >> build/signoff-results; fi; \
+	done
+	@cat build/signoff-results
+	@! grep -q ' failed$$' build/signoff-results

@@ -120,8 +120,10 @@ foreach centre [band_centres $height] {
 # Packet pins are M6 stubs that run in from the west and east edges, so that
 # the top can land M7 on them over the partition. Tracks in bands or beside
 # the M6 straps are skipped, and each bus keeps its bit order from north to
-# south.
-set stub_length 25.0
+# south. The top lands every packet net on its stub from its own M7 track,
+# and its M7 straps leave about 13 free tracks per um, so 50 um holds the
+# 601 pins of the input bus with some to spare.
+set stub_length 50.0
 set straps [m6_straps $height $margin $core_top]
 set free_tracks {}
 set top_track [expr {0.016 + 0.064 * floor(($height - 0.05 - 0.016) / 0.064)}]

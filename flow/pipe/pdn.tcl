@@ -94,4 +94,64 @@ foreach {layer expected} [list M6 [m6_straps $height $core_bottom $core_top] M5 
     }
 }
 
+# stub zones
+# No partition wire may use M6 beside the packet stubs, so that the top's
+# abstract can leave M6 open there and its V6 landings see only the stubs and
+# the straps. Every M6 gap between stubs, straps and bands is blocked, one
+# spacing clear of each. The blockages follow the grid, since pdngen would
+# leave out the macro grid's vias near them.
+set m6 [[ord::get_db_tech] findLayer M6]
+set clearance [expr {round(0.032 * $micron)}]
+set kept {}
+set west 0
+set east [[$block getDieArea] xMax]
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box getTechLayer] ne $m6} {
+                continue
+            }
+            lappend kept [list [$box yMin] [$box yMax]]
+            if {[string match in_* [$bterm getName]]} {
+                set west [expr {max($west, [$box xMax])}]
+            } elseif {[string match out_* [$bterm getName]]} {
+                set east [expr {min($east, [$box xMin])}]
+            }
+        }
+    }
+}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m6} {
+                lappend kept [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
+}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m6} {
+        lappend kept [list [$box yMin] [$box yMax]]
+    }
+}
+set top [[$block getDieArea] yMax]
+set reach [[$block getDieArea] xMax]
+set low 0
+set blocked 0
+foreach interval [concat [lsort -integer -index 0 $kept] [list [list $top $top]]] {
+    lassign $interval next_low next_high
+    set gap_low [expr {$low + ($low > 0 ? $clearance : 0)}]
+    set gap_high [expr {$next_low - ($next_low < $top ? $clearance : 0)}]
+    if {$gap_high - $gap_low >= $clearance} {
+        foreach {left right} [list 0 $west $east $reach] {
+            odb::dbObstruction_create $block $m6 $left $gap_low $right $gap_high
+        }
+        incr blocked
+    }
+    set low [expr {max($low, $next_high)}]
+}
+puts [format "M6 gaps blocked in each stub zone: %d, zones %.3f and %.3f um wide" $blocked \
+          [expr {double($west) / $micron}] [expr {double($reach - $east) / $micron}]]
+
 write_db $build/3_pdn.odb

@@ -4,9 +4,15 @@ read_db $build/4_1_global_place.odb
 load_settings
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-# electrical repair
+# port buffers and electrical repair
+# The case analysis on scan_en and test_mode is lifted meanwhile, because
+# buffer_ports and repair_design pass over constant nets and would leave
+# the scan enable driving every scan flop unbuffered.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # detailed placement
 detailed_placement

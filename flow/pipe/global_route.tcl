@@ -1,0 +1,57 @@
+source flow/pipe/corners.tcl
+
+read_db $build/5_cts.odb
+load_settings
+reload_constraints
+set_propagated_clock [all_clocks]
+set reports $build/reports
+file mkdir $reports
+
+# global route
+# The M6 bands are routing blockages in the database, so the router sees
+# them as zero capacity.
+set_global_routing_layer_adjustment M2-M6 0.25
+proc total_overflow {route_log} {
+    if {![regexp {Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+        error "no overflow total in the global route report"
+    }
+    return $overflow
+}
+tee -variable route_log -quiet [list global_route -congestion_iterations 50 -allow_congestion -verbose \
+                                    -congestion_report_file $reports/6_route_congestion.rpt]
+puts $route_log
+set overflow [total_overflow $route_log]
+puts "overflow after global route $overflow"
+
+# repair with global route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Hold opens again once the repaired nets are rerouted, so a second round
+# follows.
+foreach round {1 2} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+    detailed_placement
+    tee -variable route_log -quiet [list global_route -end_incremental -allow_congestion -verbose \
+                                        -congestion_report_file $reports/6_route_congestion_repair.rpt]
+    puts $route_log
+    if {[regexp {Total\s+\d+\s+\d+\s+\S+%} $route_log]} {
+        set overflow [total_overflow $route_log]
+    }
+    puts "overflow after repair round $round $overflow"
+    estimate_parasitics -global_routing
+}
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {fanout cap slew input_pin} -digits 1 > $reports/6_groute_setup.rpt
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "global route: worst setup slack %.1f ps, hold %.1f ps" $setup_slack \
+          [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_tns
+write_db $build/6_1_global_route.odb
+set handle [open $reports/6_1_global_route.txt w]
+puts $handle [list $overflow $setup_slack]
+close $handle
