@@ -8,10 +8,13 @@ QUAD_SDC := constraints/telemetry_quad.sdc constraints/telemetry_quad_shift.sdc 
 BUMP_MAP := flow/quad/bumps.csv
 BUMP_SOURCES := flow/quad/bump_sources.toml
 
-# the partition as the top sees it: its abstract from the placed database, its
-# timing views from the database after its clock tree
-PIPE_PLACED ?= $(PIPE)/4_place.odb
-PIPE_TIMED ?= $(PIPE)/5_cts.odb
+# the partition as the top sees it: its abstract and timing views from its final
+# database and parasitics. Earlier stages can stand in for trials, with
+# PIPE_TIMED_SPEF= for placement parasitics.
+PIPE_PLACED ?= $(PIPE)/6_final.odb
+PIPE_TIMED ?= $(PIPE)/6_final.odb
+PIPE_TIMED_SPEF ?= $(PIPE)/6_final_ss.spef
+PIPE_LATENCY := $(QUAD_VIEWS)/telemetry_pipe_SS_latency.txt
 PIPE_LEF := $(QUAD_VIEWS)/telemetry_pipe.lef
 PIPE_SS := $(QUAD_VIEWS)/telemetry_pipe_SS.lib
 PIPE_LIBS := $(foreach corner,SS TT FF,$(QUAD_VIEWS)/telemetry_pipe_$(corner).lib)
@@ -21,7 +24,7 @@ quad_openroad = start=$$SECONDS; \
 	$(3) $(OPENROAD) -no_init -exit -log $(QUAD_LOGS)/$(1).log $(2) > /dev/null || { tail -n 20 $(QUAD_LOGS)/$(1).log; exit 1; }; \
 	echo "$(1): $$((SECONDS - start)) s"
 
-.PHONY: synth-quad views-quad floorplan-quad bumps-quad pdn-quad ir-quad place-quad route-study-quad clean-quad
+.PHONY: synth-quad views-quad floorplan-quad bumps-quad pdn-quad landings-quad check-landings buses-quad ir-quad place-quad cts-quad route-quad final-quad route-study-quad clean-quad
 
 # synthesis, the partitions as black boxes
 # The black-box instances come out of Yosys with the partition's internal parameters,
@@ -42,8 +45,8 @@ $(QUAD)/1_synth.v: $(STAMPS)/quad-synth
 synth-quad: $(QUAD)/1_synth.v
 
 # partition views, each timing view in a session of its own
-$(STAMPS)/quad-views: $(PIPE_PLACED) $(PIPE_TIMED) constraints/telemetry_pipe.sdc constraints/telemetry_pipe_ports.sdc \
-		flow/quad/abstract.tcl flow/quad/kit.tcl FORCE
+$(STAMPS)/quad-views: $(PIPE_PLACED) $(PIPE_TIMED) $(PIPE_TIMED_SPEF) constraints/telemetry_pipe.sdc \
+		constraints/telemetry_pipe_ports.sdc flow/quad/abstract.tcl flow/quad/kit.tcl FORCE
 	$(content_stamp)
 
 $(PIPE_LEF): $(STAMPS)/quad-views
@@ -53,12 +56,15 @@ $(PIPE_LEF): $(STAMPS)/quad-views
 $(QUAD_VIEWS)/telemetry_pipe_%.lib: $(STAMPS)/quad-views
 	@mkdir -p $(QUAD_LOGS) $(QUAD_VIEWS)
 	$(call quad_openroad,views_$*,flow/quad/abstract.tcl,PIPE_ODB=$(PIPE_TIMED) \
-		PIPE_SDC=constraints/telemetry_pipe.sdc VIEW=lib CORNER=$* OUT=$@)
+		$(if $(PIPE_TIMED_SPEF),PIPE_SPEF=$(PIPE_TIMED_SPEF)) PIPE_SDC=constraints/telemetry_pipe.sdc \
+		VIEW=lib CORNER=$* OUT=$@)
+
+$(PIPE_LATENCY): $(PIPE_SS) ;
 
 views-quad: $(PIPE_LEF) $(PIPE_LIBS)
 
 # floorplan: outline, partitions, rows, taps, bands and pins
-$(STAMPS)/quad-floorplan: $(QUAD)/1_synth.v $(PIPE_LEF) $(PIPE_SS) flow/quad/floorplan.tcl flow/quad/kit.tcl FORCE
+$(STAMPS)/quad-floorplan: $(QUAD)/1_synth.v $(PIPE_LEF) $(PIPE_SS) flow/quad/floorplan.tcl flow/quad/kit.tcl flow/scan.tcl FORCE
 	$(content_stamp)
 
 $(QUAD)/2_floorplan.odb: $(STAMPS)/quad-floorplan
@@ -87,6 +93,19 @@ $(QUAD)/3_pdn.odb: $(STAMPS)/quad-pdn
 
 pdn-quad: $(QUAD)/3_pdn.odb
 
+# the partition's IR feed points, where the top's M7 straps land on its M6 pins
+# landings-quad writes the committed list, and check-landings fails when the
+# grid no longer matches it
+PIPE_LANDINGS := flow/pipe/landings.toml
+
+landings-quad: $(QUAD)/3_pdn.odb
+	$(call quad_openroad,landings,flow/quad/landings.tcl,IN=$< OUT=$(PIPE_LANDINGS))
+	@grep landings $(QUAD_LOGS)/landings.log
+
+check-landings: $(QUAD)/3_pdn.odb
+	$(call quad_openroad,landings_check,flow/quad/landings.tcl,IN=$< OUT=$(QUAD_REPORTS)/landings.toml)
+	cmp $(QUAD_REPORTS)/landings.toml $(PIPE_LANDINGS)
+
 # static drop at peak load, fed at the bump landings
 ir-quad: $(QUAD)/3_pdn.odb $(QUAD_VIEWS)/telemetry_pipe_TT.lib
 	@mkdir -p $(QUAD_REPORTS)/ir
@@ -94,16 +113,67 @@ ir-quad: $(QUAD)/3_pdn.odb $(QUAD_VIEWS)/telemetry_pipe_TT.lib
 		REPORT=$(QUAD_REPORTS)/ir.txt REPORT_DIR=$(QUAD_REPORTS)/ir)
 	@cat $(QUAD_REPORTS)/ir.txt
 
+# packet nets drawn from the ports to the partitions' stubs
+$(STAMPS)/quad-buses: $(QUAD)/3_pdn.odb flow/quad/buses.tcl FORCE
+	$(content_stamp)
+
+$(QUAD)/3_1_buses.odb: $(STAMPS)/quad-buses
+	$(call quad_openroad,3_1_buses,flow/quad/buses.tcl,IN=$(QUAD)/3_pdn.odb OUT=$@)
+	@grep -E "^(M7 straps|packet nets)" $(QUAD_LOGS)/3_1_buses.log
+
+buses-quad: $(QUAD)/3_1_buses.odb
+
 # global placement, repair and legalization, the spine registers by column
-$(STAMPS)/quad-place: $(QUAD)/3_pdn.odb $(PIPE_SS) $(QUAD_SDC) flow/quad/place.tcl FORCE
+$(STAMPS)/quad-place: $(QUAD)/3_1_buses.odb $(PIPE_SS) $(QUAD_SDC) flow/quad/place.tcl flow/scan.tcl FORCE
 	$(content_stamp)
 
 $(QUAD)/4_place.odb: $(STAMPS)/quad-place
-	$(call quad_openroad,4_place,flow/quad/place.tcl,IN=$(QUAD)/3_pdn.odb PIPE_LIB=$(PIPE_SS) \
+	$(call quad_openroad,4_place,flow/quad/place.tcl,IN=$(QUAD)/3_1_buses.odb PIPE_LIB=$(PIPE_SS) \
 		SDC=constraints/telemetry_quad.sdc REPORT=$(QUAD_REPORTS)/4_place.txt OUT=$@)
 	@cat $(QUAD_REPORTS)/4_place.txt
 
 place-quad: $(QUAD)/4_place.odb
+
+# register tree, trunk and H-tree, timing repair
+$(STAMPS)/quad-cts: $(QUAD)/4_place.odb $(PIPE_SS) $(PIPE_LATENCY) $(QUAD_SDC) flow/quad/cts.tcl FORCE
+	$(content_stamp)
+
+$(QUAD)/5_cts.odb: $(STAMPS)/quad-cts
+	$(call quad_openroad,5_cts,flow/quad/cts.tcl,IN=$(QUAD)/4_place.odb PIPE_LIB=$(PIPE_SS) \
+		PIPE_LATENCY_PS=$$(cat $(PIPE_LATENCY)) SDC=constraints/telemetry_quad.sdc \
+		REPORT=$(QUAD_REPORTS)/5_cts.txt OUT=$@)
+	@cat $(QUAD_REPORTS)/5_cts.txt
+
+cts-quad: $(QUAD)/5_cts.odb
+
+# global and detailed routing, 6 threads beside a partition run
+$(STAMPS)/quad-route: $(QUAD)/5_cts.odb $(PIPE_SS) $(QUAD_SDC) flow/quad/route.tcl FORCE
+	$(content_stamp)
+
+$(QUAD)/6_route.odb: $(STAMPS)/quad-route
+	$(call quad_openroad,6_route,flow/quad/route.tcl,IN=$(QUAD)/5_cts.odb PIPE_LIB=$(PIPE_SS) \
+		SDC=constraints/telemetry_quad.sdc REPORT=$(QUAD_REPORTS)/6_route.txt OUT=$@)
+	@cat $(QUAD_REPORTS)/6_route.txt
+
+route-quad: $(QUAD)/6_route.odb
+
+# fill, netlist, parasitics and GDS with the partition's layout
+QUAD_GDS_IN := $(PIPE_GDS) $(PIPE)/6_final.gds
+
+$(STAMPS)/quad-final: $(QUAD)/6_route.odb $(PIPE_LEF) $(PIPE)/6_final.gds flow/quad/finish.tcl FORCE
+	$(content_stamp)
+
+$(QUAD)/6_final.gds: $(STAMPS)/quad-final
+	$(call quad_openroad,6_final,flow/quad/finish.tcl,IN=$(QUAD)/6_route.odb PIPE_LEF=$(PIPE_LEF) OUT=$(QUAD)/6_final.odb)
+	start=$$SECONDS; klayout -zz -rd design_name=telemetry_quad \
+		-rd in_def=$(QUAD)/6_final.def -rd in_files="$(QUAD_GDS_IN)" -rd seal_file="" \
+		-rd tech_file=$(QUAD)/asap7.lyt -rd layer_map="" -rd out_file=$@ \
+		-rd config_file="" -rd allow_empty="fakeram.*,fakeregfile.*" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(QUAD_LOGS)/6_final_gds.log 2>&1 \
+		|| { tail -n 20 $(QUAD_LOGS)/6_final_gds.log; exit 1; }; \
+		echo "6_final_gds: $$((SECONDS - start)) s"
+
+final-quad: $(QUAD)/6_final.gds
 
 # global route on the partition's abstract, to size its M6 packet-pin stubs
 $(STAMPS)/quad-route-study: $(QUAD)/4_place.odb flow/quad/route_study.tcl FORCE

@@ -1,4 +1,4 @@
-include = "signoff/telemetry_pipe.limits.toml"
+include = ["signoff/telemetry_pipe.limits.toml", "flow/pipe/landings.toml"]
 design = "designs/telemetry_pipe.json"
 patience = 3
 

@@ -25,9 +25,9 @@ model = ["tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "telemetry_pipe"
-lef = "build/pipe/telemetry_pipe.lef"
+lef = "build/quad/views/telemetry_pipe.lef"
 gds = "build/pipe/6_final.gds"
-lib = { slow = "build/pipe/telemetry_pipe_ss.lib", typical = "build/pipe/telemetry_pipe_tt.lib", fast = "build/pipe/telemetry_pipe_ff.lib" }
+lib = { slow = "build/quad/views/telemetry_pipe_SS.lib", typical = "build/quad/views/telemetry_pipe_TT.lib", fast = "build/quad/views/telemetry_pipe_FF.lib" }
 
 [power]
 workload = "test=workload"

@@ -29,6 +29,55 @@ if {$::env(VIEW) eq "lef"} {
     }
   }
   write_abstract_lef -bloat_occupied_layers $::env(OUT)
+
+  # M6 over the stub zones
+  # The partition blocks its own M6 beside the packet stubs, so the top may land
+  # V6 anywhere along them. M6 is left out of the obstruction there, apart from
+  # the bands.
+  set micron [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set west [$die xMin]
+  set east [$die xMax]
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M6"} continue
+        if {[string match in_* $name]} {
+          set west [expr {max($west, [$box xMax])}]
+        } elseif {[string match out_* $name]} {
+          set east [expr {min($east, [$box xMin])}]
+        }
+      }
+    }
+  }
+  if {$west <= [$die xMin] || $east >= [$die xMax]} {
+    error "no packet stubs found on M6"
+  }
+  proc lef_rect {left low right high} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    return [format "     RECT  %.4f %.4f %.4f %.4f ;\n" [expr {double($left) / $micron}] [expr {double($low) / $micron}] \
+              [expr {double($right) / $micron}] [expr {double($high) / $micron}]]
+  }
+  set rects [lef_rect $west [$die yMin] $east [$die yMax]]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} continue
+    if {[$box xMax] - [$box xMin] < [$die dx]} continue
+    foreach {left right} [list [$die xMin] $west $east [$die xMax]] {
+      append rects [lef_rect $left [$box yMin] $right [$box yMax]]
+    }
+  }
+  set handle [open $::env(OUT)]
+  set lef [read $handle]
+  close $handle
+  set pattern {(\n\s*LAYER M6 ;\n)\s*RECT [^;]*;\n}
+  if {[regsub $pattern $lef "\\1$rects" lef] != 1} {
+    error "no single M6 obstruction in the abstract"
+  }
+  set handle [open $::env(OUT) w]
+  puts -nonewline $handle $lef
+  close $handle
   exit
 }
 
@@ -49,6 +98,16 @@ read_sdc $::env(PIPE_SDC)
 set_propagated_clock [all_clocks]
 
 source $kit/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(PIPE_SPEF)]} {
+  read_spef $::env(PIPE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# mean register clock arrival, the reference of the partition's port budgets,
+# which the top's spine registers are balanced to
+set handle [open [file rootname $::env(OUT)]_latency.txt w]
+puts $handle [format %.1f [mean_clock_arrival clk]]
+close $handle
 
 write_timing_model -library_name telemetry_pipe_[string tolower $corner] -cell_name telemetry_pipe $::env(OUT)

@@ -10,6 +10,12 @@ read_liberty $::env(PIPE_LIB)
 read_verilog $::env(NETLIST)
 link_design telemetry_quad
 
+# scan twins
+# the top's own flops become scan flops before placement, so that placement
+# sees their real size
+source flow/scan.tcl
+puts "scan flops: [swap_scan_flops scan_en]"
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]

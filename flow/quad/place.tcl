@@ -13,37 +13,17 @@ set block [ord::get_db_block]
 # global placement
 global_placement -density 0.6 -skip_io
 
-# spine registers by column
-# the request register and the report merge node of column c go into the spine under
-# the partitions of that column, u_pipe<c> above and u_pipe<c+4> below. they are moved
-# there after global placement and legalized as ordinary cells, because the global
-# placer diverges on fences this sparse and the legalizer takes minutes over them.
-set spine_low 1e9
-set spine_high 0
-foreach instance [$block getInsts] {
-  if {[[$instance getMaster] getName] ne "telemetry_pipe"} continue
-  set box [$instance getBBox]
-  if {[$instance getOrient] eq "MX"} {
-    set spine_low [expr {min($spine_low, [$box yMax])}]
-  } else {
-    set spine_high [expr {max($spine_high, [$box yMin])}]
-  }
+# scan chains
+# the top's own flops form chains 32 to 34, two on clk and one on tod_clk,
+# stitched by location. chains 0 to 31 run inside the partitions.
+source flow/scan.tcl
+set core_lengths [stitch_scan_chains 2 scan_in scan_out BUFx2_ASAP7_75t_R [scan_flops clk] 32]
+set time_length [stitch_scan_chains 1 scan_in scan_out BUFx2_ASAP7_75t_R [scan_flops tod_clk] 34]
+set stitched [expr [join [concat $core_lengths $time_length] +]]
+if {$stitched != [llength [scan_flops]]} {
+  error "[expr {[llength [scan_flops]] - $stitched}] scan flops on no chain"
 }
-for {set column 0} {$column < 4} {incr column} {
-  set box [[$block findInst u_pipe$column] getBBox]
-  set members 0
-  foreach instance [$block getInsts] {
-    set name [$instance getName]
-    if {![string match "u_column$column.*" $name] && ![string match "u_node$column.*" $name]} continue
-    set master [$instance getMaster]
-    lassign [$instance getLocation] x y
-    set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
-    set y [expr {min(max($y, $spine_low), $spine_high - [$master getHeight])}]
-    $instance setLocation $x $y
-    incr members
-  }
-  puts "column$column: $members registers"
-}
+puts "scan chain lengths: $core_lengths $time_length"
 
 # spine registers at the partition pins they drive
 # such a register goes to the middle of the spine at the mean x of its pins, with the
@@ -58,6 +38,17 @@ proc net_driver {net} {
   return ""
 }
 
+set spine_low 1e9
+set spine_high 0
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] ne "telemetry_pipe"} continue
+  set box [$instance getBBox]
+  if {[$instance getOrient] eq "MX"} {
+    set spine_low [expr {min($spine_low, [$box yMax])}]
+  } else {
+    set spine_high [expr {max($spine_high, [$box yMin])}]
+  }
+}
 set spine_middle [expr {($spine_low + $spine_high) / 2}]
 array unset pin_x
 foreach pipe [$block getInsts] {

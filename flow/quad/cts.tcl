@@ -1,0 +1,275 @@
+source [file dirname [info script]]/kit.tcl
+set_thread_count 4
+
+read_db $::env(IN)
+read_liberty $::env(PIPE_LIB)
+set sdc_file $::env(SDC)
+read_sdc $sdc_file
+source $kit/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DFFASRHQN* DHL* DLL* ICG*}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [$block findNet clk]
+set port [$block findBTerm clk]
+
+# partition clock pins off clk
+# The partitions hang on the designed trunk and H-tree below, which the tree
+# builder would buffer again.
+set pipe_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "telemetry_pipe"} {
+    lappend pipe_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "partition clock pins taken off clk: [llength $pipe_pins]"
+
+# trunk and H-tree
+# The trunk runs east along the spine's centre line from the clk port to the
+# middle of the four columns, and the H-tree splits it twice, with equal wire
+# and buffers, to the four column taps. The first split is 160 um long on
+# each side and gets a buffer half way. Repair leaves these nets alone, so
+# both sides stay equal. Each tap drives the clock pins of the
+# column's two partitions, which face each other across the spine at one x.
+set spine_y [expr {([[[$block findInst u_pipe0] getBBox] yMin] + [[[$block findInst u_pipe4] getBBox] yMax]) / 2}]
+set column_x {}
+foreach column {0 1 2 3} {
+  foreach iterm $pipe_pins {
+    if {[[$iterm getInst] getName] eq "u_pipe$column"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend column_x $x
+    }
+  }
+}
+set middle [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}]
+set left [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
+set right [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
+
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# top registers by column
+# every sink of clk but the partitions, taken off clk before the trunk is
+# drawn. The west column's registers go with column 0.
+set pitch [expr {([lindex $column_x 3] - [lindex $column_x 0]) / 3.0}]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  set column [expr {max(0, min(3, int(round(($x - [lindex $column_x 0]) / $pitch))))}]
+  dict lappend sinks $column $iterm
+  $iterm disconnect
+}
+
+# trunk, one buffer about every 60 um
+set steps [expr {int(ceil($middle / (60.0 * $dbu)))}]
+set net $clock_net
+for {set step 1} {$step <= $steps} {incr step} {
+  set net [clock_buffer clk_trunk_$step $trunk_master [expr {$middle * $step / $steps}] $spine_y $net]
+}
+set west [clock_buffer clk_htree_west_1 $trunk_master [expr {($middle + $left) / 2}] $spine_y $net]
+set west [clock_buffer clk_htree_west_2 $trunk_master $left $spine_y $west]
+set east [clock_buffer clk_htree_east_1 $trunk_master [expr {($middle + $right) / 2}] $spine_y $net]
+set east [clock_buffer clk_htree_east_2 $trunk_master $right $spine_y $east]
+set taps {}
+foreach column {0 1 2 3} parent [list $west $west $east $east] {
+  set tap [clock_buffer clk_tap_$column $tap_master [lindex $column_x $column] $spine_y $parent]
+  lappend taps $tap
+  foreach iterm $pipe_pins {
+    set name [[$iterm getInst] getName]
+    if {$name eq "u_pipe$column" || $name eq "u_pipe[expr {$column + 4}]"} {
+      $iterm connect $tap
+    }
+  }
+}
+puts [format "trunk of %d buffers to %.1f um, H-tree taps at %s um" $steps [expr {double($middle) / $dbu}] \
+  [lmap x $column_x {format %.1f [expr {double($x) / $dbu}]}]]
+
+# register roots
+# each column's registers hang from its tap through a root buffer, ahead of
+# which the delay chain below is inserted
+set roots {}
+foreach column {0 1 2 3} tap $taps {
+  set root [clock_buffer clk_registers_$column $tap_master [lindex $column_x $column] $spine_y $tap]
+  foreach iterm [dict get $sinks $column] {
+    $iterm connect $root
+  }
+  lappend roots $root
+}
+
+# register trees
+# The tree builder works below the column roots and below every clock gate,
+# and leaves the trunk and H-tree as drawn. It finds its nets by name, and
+# the gated clocks are renamed first, since their names carry escaped
+# brackets that it cannot look up.
+set gated {}
+foreach instance [$block getInsts] {
+  if {[string match ICG* [[$instance getMaster] getName]]} {
+    set output [[$instance findITerm GCLK] getNet]
+    if {$output ne "NULL"} {
+      $output rename clk_gated_[llength $gated]
+      lappend gated [$output getName]
+    }
+  }
+}
+set tod_net [[$block findBTerm tod_clk] getNet]
+set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
+  -clk_nets [concat [lmap net $roots {$net getName}] $gated [list [$tod_net getName]]] \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets -apply_ndr none
+
+# register tree delay
+# The partitions' registers sit a tree's insertion delay inside their clock
+# pins, and the spine's budgets count from the partitions' mean clock
+# arrival, so each column's registers are delayed to meet them. The shortfall
+# is found by timing the two arrivals and closed by a chain of buffers between
+# the tap and the column's root.
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+set pipe_latency $::env(PIPE_LATENCY_PS)
+proc register_mean {root_name} {
+  set sum 0.0
+  set count 0
+  set block [ord::get_db_block]
+  set pending [list [$block findNet $root_name]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set instance [$iterm getInst]
+      set master [[$instance getMaster] getName]
+      if {[string match *DF* $master]} {
+        set pin [get_pins [$instance getName]/CLK]
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+      } else {
+        foreach output [$instance getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+proc shortfall {column root} {
+  set pipe_pin [get_property [get_pins u_pipe$column/clk] arrival_max_rise]
+  return [list [expr {$pipe_pin + $::pipe_latency - [register_mean [$root getName]]}] $pipe_pin [register_mean [$root getName]]]
+}
+proc add_delay {column count} {
+  global block delay_master root_inputs chain_ends chain_lengths
+  set input [lindex $root_inputs $column]
+  lassign [$input getAvgXY] found x y
+  for {set k 0} {$k < $count} {incr k} {
+    set index [expr {[lindex $chain_lengths $column] + 1}]
+    lset chain_lengths $column $index
+    set next [odb::dbNet_create $block clk_delay_${column}_$index]
+    $next setSigType CLOCK
+    set buffer [odb::dbInst_create $block $delay_master clk_delay_${column}_$index]
+    [$buffer findITerm A] connect [lindex $chain_ends $column]
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    $input disconnect
+    $input connect $next
+    lset chain_ends $column $next
+  }
+}
+
+# one buffer on every chain gives its delay, and the rest follow at once
+set root_inputs {}
+set chain_ends $taps
+set chain_lengths {0 0 0 0}
+set before {}
+foreach column {0 1 2 3} root $roots {
+  set driver [lindex [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  lappend root_inputs [[$driver getInst] findITerm A]
+  lappend before [lindex [shortfall $column $root] 0]
+  if {[lindex $before end] > 15.0} {
+    add_delay $column 1
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach column {0 1 2 3} root $roots {
+  set first [lindex $before $column]
+  set now [lindex [shortfall $column $root] 0]
+  if {[lindex $chain_lengths $column] == 0} continue
+  set step [expr {max(5.0, $first - $now)}]
+  add_delay $column [expr {max(0, int(round($now / $step)))}]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach column {0 1 2 3} root $roots {
+  lassign [shortfall $column $root] missing pipe_pin registers
+  puts [format "column %d: partition pins %.1f ps, registers %.1f ps, shortfall %.1f ps before and %.1f ps after %d delay buffers" \
+    $column $pipe_pin $registers [lindex $before $column] $missing [lindex $chain_lengths $column]]
+}
+set chains $chain_lengths
+
+# clock wires at double width and spacing
+set tech [ord::get_db_tech]
+set widths {}
+set spacings {}
+foreach name {M4 M5 M6 M7} {
+  set layer [$tech findLayer $name]
+  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
+}
+create_ndr -name clock_2w2s -width $widths -spacing $spacings
+assign_ndr -ndr clock_2w2s -all_clocks
+
+# timing repair with the built tree
+# the port budgets count from the mean clock arrival, so the constraints are
+# read again now that the clock is propagated
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set_dont_touch [get_nets {tm*_* mac*_*}]
+set_dont_touch [get_nets {clk clk_trunk_* clk_htree_* clk_tap_*}]
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+unset_dont_touch [get_nets {tm*_* mac*_*}]
+unset_dont_touch [get_nets {clk clk_trunk_* clk_htree_* clk_tap_*}]
+detailed_placement
+check_placement
+
+# report
+estimate_parasitics -placement
+set report [open $::env(REPORT) w]
+puts $report "delay chains of $chains buffers from the column taps to the register roots"
+puts $report [format "worst setup slack %.1f ps, tns %.1f ps, %d failing endpoints" \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+  [sta::endpoint_violation_count max]]
+puts $report [format "worst hold slack %.1f ps, %d failing endpoints" [expr {1e12 * [sta::worst_slack_cmd min]}] \
+  [sta::endpoint_violation_count min]]
+close $report
+report_clock_skew -setup -digits 1
+report_clock_latency -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file rootname $::env(REPORT)]_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > [file rootname $::env(REPORT)]_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > [file rootname $::env(REPORT)]_electrical.rpt
+
+write_db $::env(OUT)

@@ -1,0 +1,120 @@
+source [file dirname [info script]]/kit.tcl
+set_thread_count 6
+
+read_db $::env(IN)
+read_liberty $::env(PIPE_LIB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $kit/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DFFASRHQN* DHL* DLL* ICG*}
+set reports [file dirname $::env(REPORT)]
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# global route
+# the packet nets are drawn already and stay special until detailed routing is done
+set_global_routing_layer_adjustment M2-M7 0.1
+tee -variable route_log -quiet [list global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $reports/6_route_congestion.rpt]
+puts $route_log
+proc total_overflow {route_log} {
+  if {![regexp {Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+    error "no overflow total in the global route report"
+  }
+  return $overflow
+}
+set overflow [total_overflow $route_log]
+
+# repair with global route parasitics
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+detailed_placement
+tee -variable route_log -quiet [list global_route -end_incremental -allow_congestion -verbose]
+if {[regexp {Total\s+\d+\s+\d+\s+\S+%} $route_log]} {
+  set overflow [total_overflow $route_log]
+}
+estimate_parasitics -global_routing
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "global route: overflow %d, worst setup slack %.1f ps, hold %.1f ps" $overflow $setup_slack $hold_slack]
+write_db [file rootname $::env(OUT)]_global.odb
+if {$overflow > 0} {
+  error "detailed route skipped: overflow $overflow"
+}
+
+# detailed route
+detailed_route -verbose 1 \
+  -output_drc $reports/6_route_drc.rpt
+set violations 0
+if {[file exists $reports/6_route_drc.rpt]} {
+  set handle [open $reports/6_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+
+# packet nets as ordinary wires
+# each special packet net holds one M7 wire and one V6 landing, rewritten as a
+# routed path from the die edge down to the via
+set m7 [$tech findLayer M7]
+set converted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire_box ""
+  set via_box ""
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via_box $box
+      } elseif {[$box getTechLayer] eq $m7} {
+        set wire_box $box
+      }
+    }
+  }
+  if {$wire_box eq "" || $via_box eq ""} {
+    error "[$net getName] is special but holds no packet wire"
+  }
+  lassign [$via_box getViaXY] x y
+  set half [expr {[$m7 getWidth] / 2}]
+  if {[$wire_box yMax] > $y + [$m7 getWidth]} {
+    set end [expr {[$wire_box yMax] - $half}]
+  } else {
+    set end [expr {[$wire_box yMin] + $half}]
+  }
+  $net destroySWires
+  $net clearSpecial
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath $m7 ROUTED
+  $encoder addPoint $x $end
+  $encoder addPoint $x $y
+  $encoder addTechVia [$via_box getTechVia]
+  $encoder end
+  incr converted
+}
+puts "packet nets turned into routed wires: $converted"
+
+check_antennas -report_file $reports/6_route_antenna.rpt
+write_db $::env(OUT)
+
+# extracted timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef [file rootname $::env(OUT)].spef
+read_spef [file rootname $::env(OUT)].spef
+set report [open $::env(REPORT) w]
+puts $report [format "global route overflow %d, router violations %d, packet nets %d" $overflow $violations $converted]
+puts $report [format "worst setup slack %.1f ps, tns %.1f ps, worst hold slack %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $report
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/6_route_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/6_route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_route_electrical.rpt
