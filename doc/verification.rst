@@ -335,6 +335,34 @@ response checked, ``+max_errors=<n>`` changes the stop after 20 errors, and
 last line is ``BENCH PASS``. A failure names the specification's section. A
 watchdog ends every run after 40,000 cycles.
 
+Netlist checks of the project
+-----------------------------
+
+Two simulations of the project's own run on the final netlists, in Icarus
+with the kit's cell models read in place and the macro models of
+``tb/models``. The kit's flop models race behind a clock tree at zero delay,
+so the scripts write flop and clock-gate models from the kit's primitives
+with 1 ps on each flop output.
+
+``make scan-flush-pipe`` and ``make scan-flush-quad``
+(``scripts/scan_flush.py``, ``tb/scan_flush_tb.sv``) trace every chain from
+its ``scan_in`` bit through scan flops, buffers, inverters and the
+partitions' scan ports to its ``scan_out`` bit, and fail on a fork, a dead
+end, a chain that ends on the wrong output, or a flop on no chain. The
+length and polarity of each chain come from the netlist. All chains then
+shift together with ``scan_en`` and ``test_mode`` at 1, 256 pseudo-random
+bits and then zeros, and every output is compared bit by bit, an unknown
+counting as a mismatch, from exactly its chain's length on.
+
+``make four-state-pipe`` and ``make four-state-quad``
+(``scripts/four_state.py``, ``tb/four_state_tb.sv``) start every flop
+unknown, hold both resets for 48 core cycles with the clocks running and
+every other input at 0, and then check every one-bit output in each of the
+64 cycles from 140 cycles after the release. A control output that is ever
+unknown fails the run. The check was seen to fail with ``rst_n`` held high
+throughout. It cannot see the time-sync reset, because no control output
+depends on the ``tod_clk`` domain.
+
 Choices where the specification is silent
 -----------------------------------------
 
