@@ -43,22 +43,22 @@ number of 270 nm rows.
    * - quantity
      - value
    * - cells, flops, clock gates at synthesis
-     - 34,414, 9,140, 41
+     - 30,351, 8,881, 41
    * - cell area with scan flops
-     - 5,551 um2
+     - 5,086 um2
    * - macro area (LEF)
      - 1,204 um2
    * - core area at 48%
-     - 14,115 um2
+     - 13,103 um2
    * - outline (die)
-     - 140.832 by 104.000 um
+     - 148.608 by 92.000 um
    * - core
-     - 138.672 by 101.790 um, 377 rows
+     - 146.448 by 89.640 um, 332 rows
 
-The figures are from the synthesis of the RTL at the time of writing, and
-the outline follows the RTL at every run. The measured area is larger than
-the estimate of 6,000 um2 (4,800 of cells and 1,204 of macros), so the
-height is 104 um rather than 92 um, and the top is taller by 24 um.
+The figures are from the synthesis of the RTL at commit a5ecb3e, and the
+outline follows the RTL at every run. The measured area is about the
+estimate of 6,000 um2 (4,800 of cells and 1,204 of macros), so the height is
+the planned 92 um, and the width gives the 48%.
 
 Macros
 ~~~~~~
@@ -138,21 +138,28 @@ Pins
      - M5
      - west to east, bit 0 first
 
-The packet pins are M6 stubs 25 um long (``stub_length`` in
+The packet pins are M6 stubs 50 um long (``stub_length`` in
 ``flow/pipe/floorplan.tcl``) that run in from the edge, so that the top can
-land M7 on them over the partition. The length is set from a global route of
-the top. Stubs use only M6 tracks outside the bands and clear of the M6
-straps, 822 tracks on each edge at a height of 104 um, and are spread evenly
-over them. The spine pins sit on M5 tracks between the M5 straps and are
-spread evenly over each half of the south edge. The sideband of the packet
-buses is at the north end, near the statistics macros.
+land M7 on them anywhere over the partition's outer 50 um. The top draws each
+packet net down its own M7 track (see Top, Packet buses), and its M7 straps
+leave about 13 free tracks per um, so the 601 input pins need 45 um of stub.
+Stubs use only M6 tracks outside the bands and clear of the M6 straps, 816
+tracks on each edge at a height of 92 um, and are spread evenly over them.
+The spine pins sit on M5 tracks between the M5 straps and are spread evenly
+over each half of the south edge. The sideband of the packet buses is at the
+north end, near the statistics macros.
+
+No partition wire may use M6 in the two stub zones except the stubs
+themselves. After the grid is built, ``flow/pipe/pdn.tcl`` blocks every M6
+gap between stubs, straps and bands in both zones, one spacing clear of each
+(102 gaps on each edge), so the top's abstract can leave M6 open there.
 
 Layers and bands
 ~~~~~~~~~~~~~~~~
 
 Signals route on M2 to M6, and the clock on M4 to M6. The M6 bands are 4 um
-high on a 12 um period centred on the partition's centre line (52 um at a
-height of 104 um), nine of them. Each band has an M6 routing blockage across
+high on a 12 um period centred on the partition's centre line (46 um at a
+height of 92 um), seven of them. Each band has an M6 routing blockage across
 the whole width, and neither straps nor pins enter it.
 
 Power grid
@@ -256,11 +263,44 @@ Placement
 Global placement is timing-driven at a target density of 0.62 with one site
 of padding on each side of every cell. It is not routability-driven,
 because the placement routes globally without overflow and the routability
-mode costs two minutes. ``repair_design`` and detailed placement follow. Timing is
+mode costs two minutes. Every port then gets a buffer (``buffer_ports``),
+and ``repair_design`` and detailed placement follow. The case analysis on
+``scan_en`` and ``test_mode`` is lifted for the buffering and the repair,
+because both pass over constant nets and would leave the scan enable
+driving every scan flop unbuffered. Timing is
 reported at SS with the OCV derates and the uncertainty, with ideal clocks
 and the platform's wire estimates, and M5 for the clock. Every failing
 endpoint is listed in ``build/pipe/reports/4_place_paths.rpt`` with its
 startpoint and the number of cells between them, for the RTL.
+
+Clock tree
+~~~~~~~~~~
+
+The macros' clock pins are taken off ``clk`` before the tree is built,
+because the tree builder would give them a tree of their own, clocked well
+apart from the registers. The tree is built with BUFx4 to BUFx12 (LVT),
+clusters of at most 20 sinks within 40 um, and the clock estimated on M5.
+Each macro then gets a BUFx12 beside its clock pins, driven from the parent
+of the nearest register leaf, so the macro sees about a leaf's latency. The
+clock nets get a rule of double width and spacing. The constraints are read
+again with the clock propagated, because the port budgets count from the
+mean clock arrival, and setup and then hold are repaired at both corners
+with 10 ps of margin each. The stage reports the port registers' spread
+about their mean, the late arrival at SS and the early one at FF.
+
+Routing
+~~~~~~~
+
+Global routing runs on M2 to M6 with a quarter of every layer held back,
+followed by two rounds of repair with global-route parasitics, since hold
+opens again once the repaired nets are rerouted (stage ``6_1_global_route``).
+Detailed routing starts only from a global route with no overflow and setup
+within 20 ps of closing, and it ends after the router's first pass (see
+runs/pipe_first_pass.rst). The final stage adds filler cells and writes the
+database, DEF, netlist, the parasitics under each corner's name and the GDS,
+which ``def2stream.py`` from the platform's utilities merges with the kit's
+cell layouts. The macros ship no layout, so their cells stay empty in the
+GDS.
 
 Top
 ---
@@ -272,8 +312,8 @@ The top is synthesized by ``flow/synth.tcl`` with ``telemetry_pipe`` as a
 black box. The black-box instances leave Yosys with the partition's internal
 parameters attached, which the timer's netlist reader refuses, so they are
 removed from the netlist. The partitions keep their own defaults. At the
-first synthesis the top had 13,240 cells, 4,038 flops and 40 clock gates in
-1,987 um2.
+first synthesis the top had 13,240 cells. At commit a5ecb3e it has 14,881
+cells, 4,759 flops and 44 clock gates in 2,305 um2.
 
 The top sees each partition through views written from the partition's
 placed database by ``flow/quad/abstract.tcl``. The LEF comes from
@@ -305,16 +345,16 @@ band periods. The east margin is one channel wide.
      - value
    * - partition
      - its LEF
-     - 139.104 by 104.000 um
+     - 148.608 by 92.000 um
    * - west column
      - about 40 um on the grid
      - 39.744 um
    * - channel and east margin
      - at most 12 um, pitch on the grid
-     - 11.808 um
+     - 11.520 um
    * - partition pitch
      -
-     - 150.912 um
+     - 160.128 um
    * - spine
      - ``H`` plus spine a multiple of 12 um
      - 16.000 um
@@ -323,7 +363,7 @@ band periods. The east margin is one channel wide.
      - 8.000 um
    * - die
      -
-     - 643.392 by 240.000 um
+     - 680.256 by 216.000 um
 
 .. list-table::
    :header-rows: 1
@@ -333,10 +373,10 @@ band periods. The east margin is one channel wide.
      - lower left corners (um)
    * - ``u_pipe0`` to ``u_pipe3``
      - R0
-     - (39.744 + 150.912 c, 128.000)
+     - (39.744 + 160.128 c, 116.000)
    * - ``u_pipe4`` to ``u_pipe7``
      - MX
-     - (39.744 + 150.912 c, 8.000)
+     - (39.744 + 160.128 c, 8.000)
 
 Column ``c`` holds ``u_pipe<c>`` and ``u_pipe<c+4>``. The north row has its
 spine side to the south, the south row to the north.
@@ -367,36 +407,32 @@ Pins
      - place
    * - north
      - ``tm<n>_*``, ``mac<n>_*`` for n = 0 to 3
-     - M5 and M3 in turn
-     - beside the channel that faces the partition's pins
+     - M7
+     - above the partition's stubs, one per free M7 track
    * - south
      - ``tm<n>_*``, ``mac<n>_*`` for n = 4 to 7
-     - M5 and M3 in turn
+     - M7
      - as on the north edge
    * - west, spine centre line
      - ``clk``, ``rst_n``
      - M4
-     - y = 120 and 119.04 um
+     - y = 108 and 107.04 um
    * - west, above the spine
      - ``cfg_*``, ``scan_en``, ``test_mode``
      - M4
-     - y = 132 to 236 um
+     - y = 120 to 212 um
    * - west, below the spine
      - ``tod_*``, ``scan_in``, ``scan_out``
      - M4
-     - y = 72 to 112 um
+     - y = 60 to 100 um
    * - west, south part
      - ``exp_*``
      - M4
-     - y = 4 to 72 um
+     - y = 4 to 60 um
 
-A packet bus starts at the middle of the channel that its partition pins
-face and runs over the partition, one pin every 0.048 um on M5 and M3 in
-turn, so the 601 pins of ``tm<n>`` take 28.8 um and the 523 of ``mac<n>``
-25.1 um. The top pin in the channel goes to the partition pin farthest from
-the outer edge, and the pin farthest over the partition to the nearest one.
-The bus then runs down the channel and over the stubs without crossing
-itself.
+The packet ports are placed by the bus stage (see Packet buses) at the x of
+the M7 track that each net runs down, so each bus keeps its bit order along
+the edge over its partition's stubs.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -507,13 +543,11 @@ Placement
 ~~~~~~~~~
 
 Global placement is wirelength-driven at a target density of 0.6 over the
-rows of the spine and the column. The configuration request and response
-registers and the report merge node of column ``c`` (``u_column<c>`` and
-``u_node<c>``) are then moved into the spine under ``u_pipe<c>`` and
-``u_pipe<c+4>`` and legalized with the rest. The global placer diverges on
-fences this sparse, and the legalizer spends minutes on them, so the column
-is enforced by moving the registers rather than by a fence. Their balance to
-the partitions' clock pin latency belongs to the clock tree.
+rows of the spine and the column. An earlier flow then moved every register
+of ``u_column<c>`` and ``u_node<c>`` under its column and left their logic
+behind, which filled the spine with long nets between columns 2 and 3 and
+overflowed the global route there, so the registers now stay where global
+placement puts them (runs/quad_packet_buses.rst).
 
 A register of ``u_column<c>`` that drives partition pins (``rst_n``,
 ``time_ns``, ``time_valid`` and ``cfg_req_*``) is then placed in the middle
@@ -536,34 +570,62 @@ pin, and any cell of the top on them could only sit in the spine or the
 column, far off their path. Timing is reported at SS with the derates and
 uncertainty and ideal clocks, with the partitions timed by their SS view.
 
-The timing views of the partition are written from its database after its
-clock tree, while the abstract comes from the placed database. A view of
-the placed partition carries a clock tree path of about 1.8 ns, because its
-clock gates drive their registers unbuffered before the tree is built, and
-the top's ideal clock would put the partition's outputs that much early.
-The view after the tree carries the tree's own insertion delay (376 ps in
-run quad-3 of the runs table), which the top's tree
-must match at the spine registers.
+The top's own flops are swapped for scan flops in the floorplan stage and
+stitched after global placement by the procedures of ``flow/scan.tcl``:
+chains 32 and 33 hold the ``clk`` flops, split by x, and chain 34 the
+``tod_clk`` flops, found by tracing each clock pin back through gates and
+buffers to its port. Chains 0 to 31 run inside the partitions.
 
-Packet-pin stubs
-~~~~~~~~~~~~~~~~
+The partition's views are written from its final database with its
+extracted parasitics, each timing view in an OpenROAD session of its own.
+The SS session also writes the mean clock arrival of the partition's
+registers (``telemetry_pipe_SS_latency.txt``), which the top's clock tree
+meets at its own registers.
 
-``make route-study-quad`` routes the placed top globally on M2 to M7 with 10%
-of every layer held back, after finding the pins' access points, and reports
-for every packet pin how far in from the partition's edge its route reaches
-the stub from M7. A channel between partitions carries one partition's 523
-outputs and the next one's 601 inputs. Of its 770 vertical tracks on M3, M5
-and M7, after the M7 pairs and the 10% reserve about 650 remain, so about 470
-nets of each channel must land on their stubs from above. Over a partition
-M7 leaves 13.6 tracks per um once the pairs are taken, and each of those nets
-needs a track of its own down to its stub. In proportion to the two buses the
-west stubs of a partition take about 250 of them and the east stubs about
-215, which is 18 um and 16 um of stub. The 25 um of the partition's stubs
-leaves room for the nets to fan in from the bus pins.
+Clock tree
+~~~~~~~~~~
 
-The global router does not confirm this yet. It takes each stub at a single
-access point near the partition's edge, brings 8,963 of the 8,992 packet nets
-in from the channels and overflows (341,292 in all, most of it on M3 to M6
-over the partitions, where their capacity is zero), while M7 is 21% used. The
-stub length above therefore comes from the track count and not from the
-router.
+``flow/quad/cts.tcl`` takes the eight partition clock pins and every other
+sink off ``clk`` and draws the trunk and H-tree itself. The trunk runs east
+along the spine's centre line from the ``clk`` port, with a BUFx12 about
+every 60 um, to the middle of the four column taps, and the H-tree splits it
+twice with equal wire and buffers, with a buffer half way along each side of the first split. Each column tap (a BUFx8 in the spine at
+the x of the column's partition clock pins, which the two rows share) drives
+both partitions' pins and, through a root buffer, the column's own
+registers. The west column's registers join column 0. The tree builder then
+builds the register trees below each root and below every clock gate, and
+leaves the trunk and H-tree as drawn.
+
+The partitions' registers sit a tree's insertion delay inside their clock
+pins, and the spine's budgets count from the partitions' mean register clock
+arrival, so each column's registers are delayed to meet the pin arrival plus
+that latency. The script times both, inserts one BUFx4 between the tap and
+the root to learn its delay, and then as many more as close the shortfall to
+within about 15 ps. The column taps share the trunk and the H-tree, so only
+the paths below a tap are open to the OCV derates. The clock nets are routed
+at double width and spacing. Timing is then repaired at SS with the clock
+propagated and the constraints read again.
+
+Packet buses
+~~~~~~~~~~~~
+
+Every packet net runs straight down one M7 track from its port on the die's
+outer edge to its partition's M6 stub and lands on the stub by one V6
+(``flow/quad/buses.tcl``, stage ``3_1_buses``, after the grid). The global
+router takes a macro pin that spans more than one routing cell at its point
+nearest the macro's edge, so it would bring every packet net to the
+partition's edge through a channel, and it did (runs/quad_packet_buses.rst).
+The buses need no search, so they are drawn. In each bus the stub nearest
+the die edge takes the free track nearest the partition's edge, and so on
+inward, so the ports keep the bus's bit order.
+
+The M7 tracks over a stub zone are those clear of the top's M7 straps by
+0.1 um. With a VDD and VSS pair every 9.4 um that leaves about 13 tracks per
+um, and the 601 nets of ``tm<n>`` take 44.6 um of the 50 um zone and the 523
+of ``mac<n>`` 39.6 um. The channels carry no packet net.
+
+The packet nets are special nets from the bus stage until detailed routing
+has finished, so that neither router moves them or counts them as its own,
+and the route stage then rewrites each as an ordinary routed wire of one M7
+segment and one V6. No cell of the top sits on them, so the partition's
+port buffers drive and receive them directly.

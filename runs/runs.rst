@@ -86,3 +86,25 @@ and DRC are given where the run reached the stage that measures them.
      - not run
      - 8,922 clock sinks
      - ``pipe_cts_route_trial.rst``
+   * - quad-4
+     - 4d9753b, route study and global route trials before it
+     - top
+     - global route, drawn packet buses
+     - not judged (trial partition views)
+     - not judged
+     - not judged
+     - 341,292 (study), 729 and then 0 (buses drawn)
+     - not run
+     - 17,449
+     - ``quad_packet_buses.rst``
+   * - pipe-4
+     - a5ecb3e and 379a22c
+     - partition
+     - tree: +11.7 setup, +6.0 hold; global route: +5.0, +7.1
+     - +5.0 (global route)
+     - 0
+     - +7.1 (global route)
+     - 0
+     - 24,738 router markers after the first pass, stopped
+     - 30,351 at synthesis
+     - ``pipe_first_pass.rst``

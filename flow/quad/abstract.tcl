@@ -71,10 +71,16 @@ if {$::env(VIEW) eq "lef"} {
   set handle [open $::env(OUT)]
   set lef [read $handle]
   close $handle
+  set start [string first "\n  OBS\n" $lef]
+  if {$start < 0} {
+    error "no obstruction section in the abstract"
+  }
+  set obstruction [string range $lef $start end]
   set pattern {(\n\s*LAYER M6 ;\n)\s*RECT [^;]*;\n}
-  if {[regsub $pattern $lef "\\1$rects" lef] != 1} {
+  if {[regsub $pattern $obstruction "\\1$rects" obstruction] != 1} {
     error "no single M6 obstruction in the abstract"
   }
+  set lef [string range $lef 0 [expr {$start - 1}]]$obstruction
   set handle [open $::env(OUT) w]
   puts -nonewline $handle $lef
   close $handle
