@@ -85,6 +85,16 @@ signals after the mean clock edge. ``pipe_id`` is tied at the top and
 ``rst_n`` comes from a register there, so both take the spine budget like
 any other spine input.
 
+That is not enough for the packet inputs. The top's own input budget counts
+from its mean register clock arrival, about 730 ps into the tree at SS, and
+sign-off applies the OCV derates to that whole latency with no credit for
+the path that the reference pin shares with the partition's clock pin. With
+the top's tree built on views from the partition's tree stage, every packet
+input into a partition missed hold at the top by up to 31.8 ps (run quad-4),
+and no cell of the top may sit on those nets. The partition's minimum input
+delay on ``in_*`` and ``out_ready`` must therefore become negative, about
+-60 ps, so that the partition adds the delay itself. This is not yet done.
+
 Drivers and loads
 ~~~~~~~~~~~~~~~~~
 

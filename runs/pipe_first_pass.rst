@@ -42,8 +42,8 @@ top's drawn packet buses (runs/quad_packet_buses.rst).
      - +7.1
      - overflow 0, 378,687 um
    * - detailed route, first pass
-     - see below
-     - see below
+     - not extracted
+     - not extracted
      - 24,738 markers
 
 The router's first pass took 42 minutes on 8 threads and ended with 24,738
@@ -57,7 +57,11 @@ markers, most of them on M2 to M4::
   eolKeepOut           0   3777      0    708      0    955      0    976      0     73
 
 Its second pass had not ended 56 minutes later, and the stage was stopped.
-``route.tcl`` now ends detailed routing after the first pass
-(``-droute_end_iter 1``), so the first GDS and the whole sign-off run see
-every remaining problem, as this pass intends. The markers are the closure
-work that follows.
+``route.tcl`` now bounds detailed routing with ``-droute_end_iter 1``, so the
+first GDS and the whole sign-off run see every remaining problem, as this
+pass intends. The bound was meant to stop after the first pass, but the
+router counts its passes from 0 and ran a second one. The second bounded run
+repeated the first pass exactly (24,738 markers after 42 minutes of routing)
+and was still in its second pass when this record was written, so no routed
+database, GDS or extracted timing of the partition exists yet. The markers
+are the closure work that follows.

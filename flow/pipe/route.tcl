@@ -19,8 +19,9 @@ if {$overflow > 0 || $setup_slack < -20.0} {
 # detailed route
 # The first pass of the router took 42 minutes on 8 threads and left 24,738
 # markers, and its second pass had not ended 56 minutes later, so the stage
-# ends after the first pass. The markers left are counted below and by
-# sign-off, for the closure work.
+# ends after the second pass (iteration 1) rather than running to a clean
+# route. The markers left are counted below and by sign-off, for the closure
+# work.
 detailed_route -verbose 1 -droute_end_iter 1 \
     -output_drc $reports/6_route_drc.rpt
 set violations 0

@@ -12,35 +12,41 @@ placed eight times.
 
 ![placed partition](doc/images/telemetry_pipe_place.png)
 
-The placed partition (149.04 by 92 um): macros in green, flops in dark
-blue, logic in light blue, the reserved M6 bands in tan, packet pin stubs
-in grey on the west and east edges. The placed top, with the eight
-partitions in green about the spine, is in
-`doc/images/telemetry_quad_place.png`.
+The placed partition of an earlier run (149.04 by 92 um, 25 um stubs):
+macros in green, flops in dark blue, logic in light blue, the reserved M6
+bands in tan, packet pin stubs in grey on the west and east edges. The
+placed top of that run, with the eight partitions in green about the spine,
+is in `doc/images/telemetry_quad_place.png`.
 
-**Status: not signed off.** Both levels are placed. The partition's clock
-tree and global route have had a first trial (`runs/pipe_cts_route_trial.rst`),
-which stopped before detailed routing at -32.6 ps. Detailed routing, GDS and
-the whole sign-off run are not done yet, so every layout, timing, power and
-IR check is open (see `signoff/pending`).
+**Status: not signed off.** The RTL is frozen at commit a5ecb3e. After it,
+an RTL change needs a reason from a report, a review or a failing test,
+named in its commit. The partition has run through its clock tree, global
+route and the first pass of detailed routing (`runs/pipe_first_pass.rst`),
+which left 24,738 router markers, and no routed database or GDS exists yet.
+The top is placed with its packet buses drawn, its scan chains stitched and
+its trunk, H-tree and register trees built (`runs/quad_packet_buses.rst`),
+on partition views from the partition's tree stage. Neither level has had a
+whole sign-off run, so every layout, timing, power and IR check is open
+(see `signoff/pending`).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 888.8 ps (1.125 GHz) at SS, 0.63 V, 100 C | partition placed, WNS +4.5 ps, TNS 0 | `runs/pipe_place_bist_drain.rst`, commit 8d38f06 |
-| top placed timing | 888.8 ps at SS | WNS -4.4 ps, TNS -6.6 ps, partition timed by its view after its clock tree | `runs/quad_place_cts_view.rst` |
-| throughput | 576 Gb/s per pipeline (one beat per cycle) | 576.00 Gb/s | bench run `workload`, commit 8d38f06 |
+| clock | 888.8 ps (1.125 GHz) at SS, 0.63 V, 100 C | partition after global route: WNS +5.0 ps, TNS 0, hold +7.1 ps | pipe-4, `runs/pipe_first_pass.rst` |
+| top timing | 888.8 ps at SS | placed: WNS -3.6 ps; after its tree: -19.5 ps setup, -31.8 ps hold on packet inputs into the partitions (estimate: trial partition views) | quad-4, `runs/runs.rst` |
+| throughput | 576 Gb/s per pipeline (one beat per cycle) | 576.00 Gb/s | bench run `workload`, commit a5ecb3e |
 | first-beat latency | at most 11 cycles | 9 idle, 10 with every packet overflowing | bench runs `workload`, `insert` |
-| partition size | about 26,000 cells | 30,510 at synthesis (`MD_MAX_BYTES` 16) | `runs/pipe_sizing.rst` |
-| top size | about 14,000 cells | 13,240 at synthesis | `runs/runs.rst` |
-| starting utilization | 48% in partitions | 48% | `make check-floorplan` |
-| SLVT share | at most 28% of cells | 4.7% placed | partition placement log |
+| partition size | about 26,000 cells | 30,351 at synthesis (`MD_MAX_BYTES` 16) | `runs/pipe_sizing.rst`, commit a5ecb3e |
+| top size | about 14,000 cells | 14,881 at synthesis | commit a5ecb3e |
+| starting utilization | 48% in partitions | 47.7% | `make check-floorplan` |
+| port register spread | 5% of the period or 30 ps | 28.8 ps at SS, 23.0 ps at FF after the tree | pipe-4 |
+| SLVT share | at most 28% of cells | 4.0% of the placed partition | pipe-4 |
 | setup and hold at SS and FF, routed | no violation | not run | open |
 | static IR drop | 3% per rail at 1.25 times peak | not run (hand estimate only) | open |
-| DRC, LVS | no error beyond a stock block's | not run | open |
-| coverage | 90% of lines and branches | top 99.7% lines and 99.3% branches; partition 99.5% and 99.6% | `signoff run --only coverage`, commit 1a70326 |
-| mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; partition 29 of 30 and 20 of 20 | CI, commit e7e581a |
+| DRC, LVS | no error beyond a stock block's | not run; 24,738 router markers after the first pass | open |
+| coverage | 90% of lines and branches | top 99.7% lines and 99.3% branches; partition 99.5% and 99.6% | CI, commit 2cc4e81 |
+| mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; partition 29 of 30 and 20 of 20 | CI, commit 2cc4e81 |
 
 ## Building and testing
 
@@ -62,7 +68,12 @@ partition and on the top's netlist. It ends with a line of the form
 `N passed, M failed`.
 
 Other targets: `make place-pipe` and `make place-quad` build each level
-through placement. `build/` holds every output and is not committed.
+through placement, `make final-pipe` and `make final-quad` to GDS. `make
+signoff` builds both levels to GDS and then runs `signoff run` on each and
+the project's own checks: the scan flush and four-state simulations of both
+final netlists (`flow/sim.mk`), and the target, clock, flat-timing and IR
+sum scripts (`flow/checks.mk`). `build/` holds every output and is not
+committed.
 
 ## Documents
 
