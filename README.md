@@ -12,11 +12,12 @@ placed eight times.
 
 ![placed partition](doc/images/telemetry_pipe_place.png)
 
-The placed partition of an earlier run (149.04 by 92 um, 25 um stubs):
-macros in green, flops in dark blue, logic in light blue, the reserved M6
-bands in tan, packet pin stubs in grey on the west and east edges. The
-placed top of that run, with the eight partitions in green about the spine,
-is in `doc/images/telemetry_quad_place.png`.
+The partition after its clock tree and global route (148.608 by 92 um, run
+pipe-4): macros in green, flops in dark blue, logic in light blue, the
+reserved M6 bands in tan, and the 50 um packet stub zones in grey on the
+west and east edges. The top after its clock tree (run quad-4, 680.256 by
+216 um), with the eight partitions in green about the spine, is in
+`doc/images/telemetry_quad_place.png`.
 
 **Status: not signed off.** The RTL is frozen at commit a5ecb3e. After it,
 an RTL change needs a reason from a report, a review or a failing test,
