@@ -1,8 +1,8 @@
 Partition first full pass
 =========================
 
-The partition ran from synthesis to GDS for the first time (``make
-final-pipe``, 8 threads), at commit a5ecb3e with the flow changes that
+The partition ran from synthesis through detailed routing for the first time
+(``make route-pipe``, 8 threads), at commit a5ecb3e with the flow changes that
 followed it. Three changes came before it. The input stage's clock gates
 now open on registered state (commit fd71062), which removed the three
 gating misses of the trial (pipe-3). Every partition port gets a buffer in
@@ -41,10 +41,10 @@ top's drawn packet buses (runs/quad_packet_buses.rst).
      - +5.0 / 0
      - +7.1
      - overflow 0, 378,687 um
-   * - detailed route, first pass
-     - not extracted
-     - not extracted
-     - 24,738 markers
+   * - detailed route, two passes
+     - +5.9 / not read
+     - -4.7 at FF
+     - 8,380 markers
 
 The router's first pass took 42 minutes on 8 threads and ended with 24,738
 markers, most of them on M2 to M4::
@@ -57,11 +57,37 @@ markers, most of them on M2 to M4::
   eolKeepOut           0   3777      0    708      0    955      0    976      0     73
 
 Its second pass had not ended 56 minutes later, and the stage was stopped.
-``route.tcl`` now bounds detailed routing with ``-droute_end_iter 1``, so the
+A second run bounded by ``-droute_end_iter 1`` repeated the first pass
+exactly (24,738 markers), because the router counts its passes from 0 and
+so ran a second one, and after 87 minutes of routing in all it left 8,380 markers::
+
+  2652 Lef58EolKeepOut     1534 Metal Spacing     1518 Rect Only
+  1223 Short                527 Lef58SpacingEndOfLine
+   478 Lef58CutSpacingTable 412 Recheck  31 Cut Short  5 NS Metal
+
+Timing with parasitics extracted from that route (``6_route_setup.rpt``,
+``6_route_hold.rpt``) was +5.9 ps setup at SS and -4.7 ps hold at FF, the
+worst hold path from a report register to ``stage5_length`` and the next
+from ``in_qdepth[9]`` to stage 1. The stage then ended with an error after
+its last report, with no message in the log, and make deleted its
+database. The route stage now ends after the first pass
+(``-droute_end_iter 0``), writes its database straight after the antenna
+check, and leaves extraction and timing to the final stage, so that the
 first GDS and the whole sign-off run see every remaining problem, as this
-pass intends. The bound was meant to stop after the first pass, but the
-router counts its passes from 0 and ran a second one. The second bounded run
-repeated the first pass exactly (24,738 markers after 42 minutes of routing)
-and was still in its second pass when this record was written, so no routed
-database, GDS or extracted timing of the partition exists yet. The markers
-are the closure work that follows.
+pass intends. The markers are the closure work that follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed route
+     - markers
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - first pass, 42 minutes
+     - 24,738
+     - not extracted
+     - not extracted
+   * - second pass, 45 more minutes
+     - 8,380
+     - +5.9
+     - -4.7

@@ -22,8 +22,10 @@ west and east edges. The top after its clock tree (run quad-4, 680.256 by
 **Status: not signed off.** The RTL is frozen at commit a5ecb3e. After it,
 an RTL change needs a reason from a report, a review or a failing test,
 named in its commit. The partition has run through its clock tree, global
-route and the first pass of detailed routing (`runs/pipe_first_pass.rst`),
-which left 24,738 router markers, and no routed database or GDS exists yet.
+route and two passes of detailed routing (`runs/pipe_first_pass.rst`), which
+left 8,380 router markers with +5.9 ps setup and -4.7 ps hold extracted, but
+that run's database was lost to an error at its end, so no routed database
+or GDS exists yet.
 The top is placed with its packet buses drawn, its scan chains stitched and
 its trunk, H-tree and register trees built (`runs/quad_packet_buses.rst`),
 on partition views from the partition's tree stage. Neither level has had a
@@ -34,7 +36,7 @@ whole sign-off run, so every layout, timing, power and IR check is open
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 888.8 ps (1.125 GHz) at SS, 0.63 V, 100 C | partition after global route: WNS +5.0 ps, TNS 0, hold +7.1 ps | pipe-4, `runs/pipe_first_pass.rst` |
+| clock | 888.8 ps (1.125 GHz) at SS, 0.63 V, 100 C | partition after two detailed routing passes, extracted: setup +5.9 ps at SS, hold -4.7 ps at FF | pipe-4, `runs/pipe_first_pass.rst` |
 | top timing | 888.8 ps at SS | placed: WNS -3.6 ps; after its tree: -19.5 ps setup, -31.8 ps hold on packet inputs into the partitions (estimate: trial partition views) | quad-4, `runs/runs.rst` |
 | throughput | 576 Gb/s per pipeline (one beat per cycle) | 576.00 Gb/s | bench run `workload`, commit a5ecb3e |
 | first-beat latency | at most 11 cycles | 9 idle, 10 with every packet overflowing | bench runs `workload`, `insert` |
@@ -45,7 +47,7 @@ whole sign-off run, so every layout, timing, power and IR check is open
 | SLVT share | at most 28% of cells | 4.0% of the placed partition | pipe-4 |
 | setup and hold at SS and FF, routed | no violation | not run | open |
 | static IR drop | 3% per rail at 1.25 times peak | not run (hand estimate only) | open |
-| DRC, LVS | no error beyond a stock block's | not run; 24,738 router markers after the first pass | open |
+| DRC, LVS | no error beyond a stock block's | not run; 8,380 router markers after two passes | pipe-4 |
 | coverage | 90% of lines and branches | top 99.7% lines and 99.3% branches; partition 99.5% and 99.6% | CI, commit 2cc4e81 |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; partition 29 of 30 and 20 of 20 | CI, commit 2cc4e81 |
 
