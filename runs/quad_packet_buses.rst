@@ -76,3 +76,17 @@ placed partition (trial views, so timing was not judged):
 
 Not settled here: the overflow of the last row, the top's timing and the
 detailed route, which follow in the top's own records.
+
+A later run of the same stages on views from the partition's global route,
+with the abstract's M6 fix (commit 2cc4e81), was held to the targets by
+``scripts/check_targets.py`` after the top's tree stage::
+
+  pass quad channels: widest 11.520 um (at most 12.0 um), spine side of every partition inward
+  pass quad M6 bands: 18 bands, 0 shapes inside
+  pass quad M8 and M9 power only: 0 signal shapes on M8, M9, V7 or V8
+  pass quad slvt: 1835 of 20017 cells, 9.2% (at most 28.0%)
+
+Before the fix the LEF's ``in_data[0]`` pin had taken the rectangles meant
+for the obstruction, and eight V6 landings of ``tm<n>_data[0]`` lay in a
+band. After the tree, setup was -19.9 ps and hold -32.3 ps, the hold misses
+all on packet inputs into the partitions (see the constraints document).
