@@ -29,6 +29,8 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# A stage's summary lines are shown with errors ignored, because a failed
+# grep would otherwise delete the database the stage has just written.
 run_openroad = start=$$SECONDS; \
 	$(3) $(OPENROAD) -no_init -exit -log $(PIPE_LOGS)/$(1).log $(2) > /dev/null || { tail -n 20 $(PIPE_LOGS)/$(1).log; exit 1; }; \
 	echo "$(1): $$((SECONDS - start)) s"
@@ -87,7 +89,7 @@ $(STAMPS)/pipe-place: $(PIPE)/4_1_global_place.odb flow/pipe/place.tcl $(PIPE_SE
 
 $(PIPE)/4_place.odb: $(STAMPS)/pipe-place
 	$(call run_openroad,4_place,flow/pipe/place.tcl)
-	@grep -E "^(worst slack|tns|Design area|slvt)" $(PIPE_LOGS)/4_place.log
+	-@grep -E "^(worst slack|tns|Design area|slvt)" $(PIPE_LOGS)/4_place.log
 
 place-pipe: $(PIPE)/4_place.odb
 
@@ -97,7 +99,7 @@ $(STAMPS)/pipe-cts: $(PIPE)/4_place.odb flow/pipe/cts.tcl $(PIPE_CORNERS) FORCE
 
 $(PIPE)/5_cts.odb: $(STAMPS)/pipe-cts
 	$(call run_openroad,5_cts,flow/pipe/cts.tcl)
-	@grep -E "^(port registers|worst slack|tns|Design area)" $(PIPE_LOGS)/5_cts.log
+	-@grep -E "^(port registers|worst slack|tns|Design area)" $(PIPE_LOGS)/5_cts.log
 
 cts-pipe: $(PIPE)/5_cts.odb
 
@@ -107,7 +109,7 @@ $(STAMPS)/pipe-global-route: $(PIPE)/5_cts.odb flow/pipe/global_route.tcl $(PIPE
 
 $(PIPE)/6_1_global_route.odb: $(STAMPS)/pipe-global-route
 	$(call run_openroad,6_1_global_route,flow/pipe/global_route.tcl)
-	@grep -E "^(overflow|global route|tns)" $(PIPE_LOGS)/6_1_global_route.log
+	-@grep -E "^(overflow|global route|tns)" $(PIPE_LOGS)/6_1_global_route.log
 
 global-route-pipe: $(PIPE)/6_1_global_route.odb
 
@@ -117,7 +119,7 @@ $(STAMPS)/pipe-route: $(PIPE)/6_1_global_route.odb flow/pipe/route.tcl $(PIPE_CO
 
 $(PIPE)/6_route.odb: $(STAMPS)/pipe-route
 	$(call run_openroad,6_route,flow/pipe/route.tcl)
-	@grep -E "^(worst slack|tns|router|\[INFO ANT)" $(PIPE_LOGS)/6_route.log
+	-@grep -E "^(worst slack|tns|router|\[INFO ANT)" $(PIPE_LOGS)/6_route.log
 
 route-pipe: $(PIPE)/6_route.odb
 

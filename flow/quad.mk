@@ -119,7 +119,7 @@ $(STAMPS)/quad-buses: $(QUAD)/3_pdn.odb flow/quad/buses.tcl FORCE
 
 $(QUAD)/3_1_buses.odb: $(STAMPS)/quad-buses
 	$(call quad_openroad,3_1_buses,flow/quad/buses.tcl,IN=$(QUAD)/3_pdn.odb OUT=$@)
-	@grep -E "^(M7 straps|packet nets)" $(QUAD_LOGS)/3_1_buses.log
+	-@grep -E "^(M7 straps|packet nets)" $(QUAD_LOGS)/3_1_buses.log
 
 buses-quad: $(QUAD)/3_1_buses.odb
 

@@ -76,6 +76,14 @@ check, and leaves extraction and timing to the final stage, so that the
 first GDS and the whole sign-off run see every remaining problem, as this
 pass intends. The markers are the closure work that follows.
 
+A third run, bounded to the first pass, finished detailed routing in 53
+minutes (a second copy of the stage, started by a make target that depends
+on the partition's final views, ran beside it for 40 minutes and wrote to
+the same log). Its database was deleted too: make's summary ``grep`` found
+none of its lines in the log that the other copy had overwritten, failed,
+and ``.DELETE_ON_ERROR`` removed the target. The stages' summary lines now
+ignore errors, so only a failure of the stage itself removes its database.
+
 .. list-table::
    :header-rows: 1
 
