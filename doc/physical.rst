@@ -295,8 +295,10 @@ Global routing runs on M2 to M6 with a quarter of every layer held back,
 followed by two rounds of repair with global-route parasitics, since hold
 opens again once the repaired nets are rerouted (stage ``6_1_global_route``).
 Detailed routing starts only from a global route with no overflow and setup
-within 20 ps of closing, and it ends after the router's second pass
-(``-droute_end_iter 1``, see runs/pipe_first_pass.rst). The final stage adds filler cells and writes the
+within 20 ps of closing, and it ends after the router's first pass
+(``-droute_end_iter 0``, see runs/pipe_first_pass.rst). The stage writes its
+database after the antenna check, and extraction and timing wait for the
+final stage. The final stage adds filler cells and writes the
 database, DEF, netlist, the parasitics under each corner's name and the GDS,
 which ``def2stream.py`` from the platform's utilities merges with the kit's
 cell layouts. The macros ship no layout, so their cells stay empty in the
