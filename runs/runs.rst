@@ -87,12 +87,12 @@ and DRC are given where the run reached the stage that measures them.
      - 8,922 clock sinks
      - ``pipe_cts_route_trial.rst``
    * - quad-4
-     - 4d9753b, route study and global route trials before it
+     - 4d9753b to 2cc4e81, route study and global route trials before it
      - top
-     - global route, drawn packet buses
-     - not judged (trial partition views)
-     - not judged
-     - not judged
+     - tree; global route with the tree stopped after about three hours
+     - -19.9 after the tree (estimate: views from the partition's global route)
+     - -68.1
+     - -32.3 on packet inputs into the partitions
      - 341,292 (study), 729 and then 0 (buses drawn)
      - not run
      - 17,449
@@ -105,6 +105,6 @@ and DRC are given where the run reached the stage that measures them.
      - 0
      - +7.1 (global route)
      - 0
-     - 24,738 router markers after the first pass, stopped
+     - 24,738 router markers after the first pass; 8,380 after two passes (+5.9 setup, -4.7 hold extracted); database lost
      - 30,351 at synthesis
      - ``pipe_first_pass.rst``

@@ -36,18 +36,18 @@ whole sign-off run, so every layout, timing, power and IR check is open
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 888.8 ps (1.125 GHz) at SS, 0.63 V, 100 C | partition after two detailed routing passes, extracted: setup +5.9 ps at SS, hold -4.7 ps at FF | pipe-4, `runs/pipe_first_pass.rst` |
-| top timing | 888.8 ps at SS | placed: WNS -3.6 ps; after its tree: -19.5 ps setup, -31.8 ps hold on packet inputs into the partitions (estimate: trial partition views) | quad-4, `runs/runs.rst` |
+| clock | 888.8 ps (1.125 GHz) at SS, 0.63 V, 100 C | partition after two detailed routing passes, extracted: setup +5.9 ps at SS, hold -4.7 ps at FF (database lost, not signed off) | pipe-4 (commit 379a22c), `runs/pipe_first_pass.rst`; open |
+| top timing | 888.8 ps at SS | placed: WNS -3.6 ps; after its tree: -19.9 ps setup, -32.3 ps hold on packet inputs into the partitions (estimate: views from the partition's global route) | quad-4, commit 2cc4e81, `runs/quad_packet_buses.rst`; open |
 | throughput | 576 Gb/s per pipeline (one beat per cycle) | 576.00 Gb/s | bench run `workload`, commit a5ecb3e |
 | first-beat latency | at most 11 cycles | 9 idle, 10 with every packet overflowing | bench runs `workload`, `insert` |
 | partition size | about 26,000 cells | 30,351 at synthesis (`MD_MAX_BYTES` 16) | `runs/pipe_sizing.rst`, commit a5ecb3e |
 | top size | about 14,000 cells | 14,881 at synthesis | commit a5ecb3e |
-| starting utilization | 48% in partitions | 47.7% | `make check-floorplan` |
-| port register spread | 5% of the period or 30 ps | 28.8 ps at SS, 23.0 ps at FF after the tree | pipe-4 |
-| SLVT share | at most 28% of cells | 4.0% of the placed partition | pipe-4 |
+| starting utilization | 48% in partitions | 47.7% | pipe-4 (commit 379a22c), `make check-floorplan` |
+| port register spread | 5% of the period or 30 ps | 28.8 ps at SS, 23.0 ps at FF after the tree, not yet on a routed layout | pipe-4 (commit 379a22c) |
+| SLVT share | at most 28% of cells | 4.0% of the placed partition, 9.2% of the top after its tree | pipe-4, quad-4 |
 | setup and hold at SS and FF, routed | no violation | not run | open |
 | static IR drop | 3% per rail at 1.25 times peak | not run (hand estimate only) | open |
-| DRC, LVS | no error beyond a stock block's | not run; 8,380 router markers after two passes | pipe-4 |
+| DRC, LVS | no error beyond a stock block's | not run (no GDS); 8,380 router markers after two passes | pipe-4; open |
 | coverage | 90% of lines and branches | top 99.7% lines and 99.3% branches; partition 99.5% and 99.6% | CI, commit 2cc4e81 |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; partition 29 of 30 and 20 of 20 | CI, commit 2cc4e81 |
 
