@@ -79,7 +79,7 @@ and one register after the uncertainty is taken.
      - 200 ps
      - 200 ps
 
-The minimum delays are 0 on every port. This gives no credit for the top's
+The minimum delays are 0 on every port but the packet inputs (below). This gives no credit for the top's
 wire, so hold inside the partition is met for any top that changes its
 signals after the mean clock edge. ``pipe_id`` is tied at the top and
 ``rst_n`` comes from a register there, so both take the spine budget like
@@ -92,8 +92,10 @@ the path that the reference pin shares with the partition's clock pin. With
 the top's tree built on views from the partition's tree stage, every packet
 input into a partition missed hold at the top by up to 31.8 ps (run quad-4),
 and no cell of the top may sit on those nets. The partition's minimum input
-delay on ``in_*`` and ``out_ready`` must therefore become negative, about
--60 ps, so that the partition adds the delay itself. This is not yet done.
+delay on ``in_*`` and ``out_ready`` is therefore -60 ps, so that the
+partition adds the delay itself: about twice the worst miss of run quad-4,
+since views from the routed partition and flat timing both read hold a few
+picoseconds worse than the tree-stage views did.
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~

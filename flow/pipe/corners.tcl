@@ -1,4 +1,4 @@
-set_thread_count 6
+set_thread_count 8
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
 set build build/pipe
