@@ -35,7 +35,7 @@ run_openroad = start=$$SECONDS; \
 	$(3) $(OPENROAD) -no_init -exit -log $(PIPE_LOGS)/$(1).log $(2) > /dev/null || { tail -n 20 $(PIPE_LOGS)/$(1).log; exit 1; }; \
 	echo "$(1): $$((SECONDS - start)) s"
 
-.PHONY: all synth-pipe floorplan-pipe pdn-pipe global-place-pipe place-pipe cts-pipe global-route-pipe route-pipe final-pipe ci-flow check-floorplan ci ci-signoff-quad ci-signoff-pipe ci-early ci-layout clean-pipe FORCE
+.PHONY: all synth-pipe floorplan-pipe pdn-pipe global-place-pipe place-pipe cts-pipe global-route-pipe route-pipe eco-pipe final-pipe ci-flow check-floorplan ci ci-signoff-quad ci-signoff-pipe ci-early ci-layout clean-pipe FORCE
 all: place-pipe
 
 # synthesis
@@ -123,11 +123,22 @@ $(PIPE)/6_route.odb: $(STAMPS)/pipe-route
 
 route-pipe: $(PIPE)/6_route.odb
 
+# ECO on the routed database: repair from extracted parasitics, place the
+# new cells, route the changed nets and the markers left
+$(STAMPS)/pipe-eco: $(PIPE)/6_route.odb flow/pipe/eco.tcl $(PIPE_CORNERS) FORCE
+	$(content_stamp)
+
+$(PIPE)/6_eco.odb: $(STAMPS)/pipe-eco
+	$(call run_openroad,6_eco,flow/pipe/eco.tcl)
+	-@grep -E "^(before ECO|after ECO|ECO:|router)" $(PIPE_LOGS)/6_eco.log
+
+eco-pipe: $(PIPE)/6_eco.odb
+
 # fill, netlist, parasitics per corner and GDS
 # The macros ship no layout, so their cells stay empty in the GDS.
 PIPE_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(STAMPS)/pipe-final: $(PIPE)/6_route.odb flow/pipe/finish.tcl $(PIPE_CORNERS) FORCE
+$(STAMPS)/pipe-final: $(PIPE)/6_eco.odb flow/pipe/finish.tcl $(PIPE_CORNERS) FORCE
 	$(content_stamp)
 
 $(PIPE)/6_final.gds: $(STAMPS)/pipe-final

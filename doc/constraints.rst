@@ -92,10 +92,16 @@ the path that the reference pin shares with the partition's clock pin. With
 the top's tree built on views from the partition's tree stage, every packet
 input into a partition missed hold at the top by up to 31.8 ps (run quad-4),
 and no cell of the top may sit on those nets. The partition's minimum input
-delay on ``in_*`` and ``out_ready`` is therefore -60 ps, so that the
-partition adds the delay itself: about twice the worst miss of run quad-4,
-since views from the routed partition and flat timing both read hold a few
-picoseconds worse than the tree-stage views did.
+delay on ``in_*`` and ``out_ready`` is therefore -40 ps, so that the
+partition adds the delay itself. This is the worst miss of run quad-4 with
+a few picoseconds to spare, since views from the routed partition and flat
+timing both read hold a little worse than the tree-stage views did. A first
+try at -60 ps (run pipe-5) could not be met: a delay buffer gives about
+2.7 times as much delay at SS as at FF, so 70 ps of hold delay at FF cost
+about 240 ps at SS, more than the 150 ps of setup room on an input that
+passes an AO21 before its register (in_data[491] to
+``u_input.stage_fields[578]``, -83.5 ps setup and -58.6 ps hold after the
+tree stage's repair).
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~
