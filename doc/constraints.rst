@@ -50,7 +50,13 @@ partition budget is the top budget plus the top's share of the path:
 - one repeater where the top needs it, about 40 ps,
 - 30 ps between the partition's mean clock arrival and the top's.
 
-That share is 120 ps. The spine ports go to or from a register in the
+That share is 120 ps, and the partition's outputs keep it. Since the
+packet nets were drawn as M7 buses from the die edge straight onto the
+partition's stubs, no port buffer or repeater of the top stands on them,
+and the top's share on an input is the bus itself (under 10 ps), the 30 ps
+of clock offset and 20 ps of room: 60 ps. The inputs take that budget, 460
+ps on ``in_*`` and 415 ps on ``out_ready``, so that the hold delay that
+the packet inputs need (below) fits under their setup budget. The spine ports go to or from a register in the
 spine node of the partition's column. The top's share there is the
 register's clock-to-output or setup time (about 50 ps), about 80 um of
 wire with one repeater (about 60 ps), 30 ps of skew and room for hold
@@ -67,11 +73,11 @@ and one register after the uncertainty is taken.
      - output delay (max)
    * - packet in
      - ``in_*``
-     - 520 ps (400 + 120)
+     - 460 ps (400 + 60)
      - 520 ps on ``in_ready``
    * - packet out
      - ``out_*``
-     - 475 ps on ``out_ready``
+     - 415 ps on ``out_ready`` (355 + 60)
      - 475 ps (355 + 120)
    * - spine
      - ``rpt_*``, ``cfg_*``, ``time_*``, ``rst_n``, ``pipe_id``,
@@ -101,7 +107,9 @@ try at -60 ps (run pipe-5) could not be met: a delay buffer gives about
 about 240 ps at SS, more than the 150 ps of setup room on an input that
 passes an AO21 before its register (in_data[491] to
 ``u_input.stage_fields[578]``, -83.5 ps setup and -58.6 ps hold after the
-tree stage's repair).
+tree stage's repair). At -40 ps with the old 520 ps maximum (run pipe-6)
+the same input still missed, -40.3 ps setup and -19.0 ps hold, which led
+to the 460 ps maximum above.
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~
