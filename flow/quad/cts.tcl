@@ -237,7 +237,19 @@ foreach name {M4 M5 M6 M7} {
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_2w2s -width $widths -spacing $spacings
-assign_ndr -ndr clock_2w2s -all_clocks
+# Only the trunk, the H-tree and the column taps take the rule. On every
+# clock net, the rule tripled the clock's share of the spine's 16 um of
+# horizontal tracks, and a global route of this stage's database had not
+# ended after three hours; with the rule on the drawn nets alone it ended in
+# under eight minutes (runs/quad_route.rst).
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^clk(_(trunk|htree|tap)_\w+)?$} [$net getName]]} {
+    assign_ndr -ndr clock_2w2s -net [$net getName]
+    incr ndr_nets
+  }
+}
+puts "clock nets with the double rule: $ndr_nets"
 
 # timing repair with the built tree
 # the port budgets count from the mean clock arrival, so the constraints are

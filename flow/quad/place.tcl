@@ -11,7 +11,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DFFASRHQN* DHL* DL
 set block [ord::get_db_block]
 
 # global placement
-global_placement -density 0.6 -skip_io
+# The spine is 16 um tall, and at a density of 0.6 its west end, beside the
+# configuration decoder and column 0, filled to 54% and overflowed in
+# global route after the tree; the column to the west was filled to 11%.
+# A lower density and the placer's routability mode spread that logic out
+# (runs/quad_route.rst).
+global_placement -density 0.45 -routability_driven -skip_io
 
 # scan chains
 # the top's own flops form chains 32 to 34, two on clk and one on tod_clk,

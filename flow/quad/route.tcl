@@ -16,9 +16,12 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # global route
-# the packet nets are drawn already and stay special until detailed routing is done
-set_global_routing_layer_adjustment M2-M7 0.1
-tee -variable route_log -quiet [list global_route -congestion_iterations 50 -allow_congestion -verbose \
+# the packet nets are drawn already and stay special until detailed routing is done.
+# With the buses drawn, no layer needs holding back: at 0.1 on every layer the
+# router had not removed its last overflow after 30 minutes, and at 0 it ended
+# without overflow in about a minute (runs/quad_route.rst).
+set_global_routing_layer_adjustment M2-M7 0.0
+tee -variable route_log -quiet [list global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $reports/6_route_congestion.rpt]
 puts $route_log
 proc total_overflow {route_log} {
@@ -50,7 +53,9 @@ if {$overflow > 0} {
 }
 
 # detailed route
-detailed_route -verbose 1 \
+# The passes are bounded so that the stage ends in a known time; the markers
+# left are counted below and by sign-off.
+detailed_route -verbose 1 -droute_end_iter 4 \
   -output_drc $reports/6_route_drc.rpt
 set violations 0
 if {[file exists $reports/6_route_drc.rpt]} {
