@@ -11,13 +11,10 @@ file mkdir $reports
 # The M6 bands are routing blockages in the database, so the router sees
 # them as zero capacity. With 0.25 on every layer, M2 carried 46% of its
 # capacity and M5 15%, and most of the detailed router's first-pass
-# markers were on M2 (runs/pipe_first_pass.rst). M2 holds the cells' pin
-# access, so it and M3 are derated harder, which moves the longer
-# connections up to M4 and M5.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4 0.3
-set_global_routing_layer_adjustment M5-M6 0.25
+# markers were on M2 (runs/pipe_first_pass.rst). Derating M2 to 0.5, M3 to
+# 0.4 and M4 to 0.3 left the global route unfinished after 40 minutes
+# (run pipe-7), so every layer stays at 0.25.
+set_global_routing_layer_adjustment M2-M6 0.25
 proc total_overflow {route_log} {
     if {![regexp {Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
         error "no overflow total in the global route report"
