@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # Timing is read from the routed wires, the misses are repaired, only new
 # and resized cells are placed, and only the nets whose pins changed or
 # moved are routed again. With nothing to repair, the database passes
-# through unchanged apart from the router's passes over its markers.
+# through unchanged, and the router does not run.
 
 # parasitics from the routed wires, the same extraction under each corner
 define_process_corner -ext_model_index 0 X
@@ -95,15 +95,19 @@ global_route -end_incremental -verbose
 
 # detailed route of the changed nets and the markers left
 # The router's passes are bounded as in the route stage.
-detailed_route -verbose 1 -droute_end_iter 1 \
-    -output_drc $reports/6_eco_drc.rpt
-set violations 0
-if {[file exists $reports/6_eco_drc.rpt]} {
-    set handle [open $reports/6_eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
+if {$new_cells != 0 || $rerouted != 0} {
+    detailed_route -verbose 1 -droute_end_iter 1 \
+        -output_drc $reports/6_eco_drc.rpt
+    set violations 0
+    if {[file exists $reports/6_eco_drc.rpt]} {
+        set handle [open $reports/6_eco_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type} [read $handle]]
+        close $handle
+    }
+    puts "router violations $violations"
+} else {
+    puts "router not run: nothing changed"
 }
-puts "router violations $violations"
 check_antennas -report_file $reports/6_eco_antenna.rpt
 write_db $build/6_eco.odb
 
