@@ -147,7 +147,7 @@ $(QUAD)/5_cts.odb: $(STAMPS)/quad-cts
 cts-quad: $(QUAD)/5_cts.odb
 
 # global and detailed routing, 6 threads beside a partition run
-$(STAMPS)/quad-route: $(QUAD)/5_cts.odb $(PIPE_SS) $(QUAD_SDC) flow/quad/route.tcl FORCE
+$(STAMPS)/quad-route: $(QUAD)/5_cts.odb $(PIPE_SS) $(QUAD_VIEWS)/telemetry_pipe_FF.lib $(QUAD_SDC) flow/quad/route.tcl FORCE
 	$(content_stamp)
 
 $(QUAD)/6_route.odb: $(STAMPS)/quad-route

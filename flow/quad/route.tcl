@@ -1,8 +1,27 @@
-source [file dirname [info script]]/kit.tcl
 set_thread_count 6
+set kit $::env(FLOW_HOME)/platforms/asap7
 
 read_db $::env(IN)
-read_liberty $::env(PIPE_LIB)
+
+# slow corner for setup and hold, fast corner for hold, each with the
+# partition's view of its own corner, so that the repair below mends hold
+# at FF too
+define_corners ss ff
+foreach corner {ss ff} {
+  set tag [string toupper $corner]
+  foreach flavour {RVT LVT SLVT} {
+    foreach lib [list AO_${flavour}_${tag}_nldm_211120.lib.gz INVBUF_${flavour}_${tag}_nldm_220122.lib.gz \
+                   OA_${flavour}_${tag}_nldm_211120.lib.gz SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz \
+                   SEQ_${flavour}_${tag}_nldm_220123.lib] {
+      read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_$lib
+    }
+  }
+  set view [regsub {_SS\.lib$} $::env(PIPE_LIB) _${tag}.lib]
+  if {![file exists $view]} {
+    error "no $tag view of the partition: $view"
+  }
+  read_liberty -corner $corner $view
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $kit/setRC.tcl
