@@ -294,11 +294,25 @@ Routing
 Global routing runs on M2 to M6 with a quarter of every layer held back,
 followed by two rounds of repair with global-route parasitics, since hold
 opens again once the repaired nets are rerouted (stage ``6_1_global_route``).
-Detailed routing starts only from a global route with no overflow and setup
-within 20 ps of closing, and it ends after the router's first pass
-(``-droute_end_iter 0``, see runs/pipe_first_pass.rst). The stage writes its
-database after the antenna check, and extraction and timing wait for the
-final stage. The final stage adds filler cells and writes the
+A harder derating of M2 to M4 (0.5, 0.4 and 0.3), meant to move wire off
+M2, where most of the detailed router's first-pass markers were, left the
+global route unfinished after 40 minutes (run pipe-7), so every layer stays
+at 0.25. Detailed routing starts only from a global route with no overflow
+and setup within 20 ps of closing, and it ends after the router's second
+pass (``-droute_end_iter 1``, see runs/pipe_first_pass.rst). The stage
+writes its database after the antenna check, and extraction and timing wait
+for the later stages.
+
+The ECO stage (``flow/pipe/eco.tcl``, ``6_eco``) works on the routed
+database. It extracts the routed wires, times both corners, and repairs
+setup with 5 ps and hold with 5 ps of margin. Cells that kept their master,
+place and orientation are locked while the new and resized ones are
+legalized, and only the nets whose pins changed or moved lose their wires
+and are routed again, by an incremental global route and two router
+passes. With nothing to repair the router does not run. It is the stage in
+which the closure's later fixes are scripted.
+
+The final stage adds filler cells and writes the
 database, DEF, netlist, the parasitics under each corner's name and the GDS,
 which ``def2stream.py`` from the platform's utilities merges with the kit's
 cell layouts. The macros ship no layout, so their cells stay empty in the
@@ -544,8 +558,12 @@ routed top.
 Placement
 ~~~~~~~~~
 
-Global placement is wirelength-driven at a target density of 0.6 over the
-rows of the spine and the column. An earlier flow then moved every register
+Global placement runs in the placer's routability mode at a target density
+of 0.45 over the rows of the spine and the column. At 0.6 the spine's west
+end, beside the configuration decoder and column 0, filled to 54% and
+overflowed the global route after the tree, while the column beside it was
+11% full (runs/quad_route.rst); the spread cost about 17 ps of setup at
+placement. An earlier flow then moved every register
 of ``u_column<c>`` and ``u_node<c>`` under its column and left their logic
 behind, which filled the spine with long nets between columns 2 and 3 and
 overflowed the global route there, so the registers now stay where global
@@ -604,9 +622,22 @@ arrival, so each column's registers are delayed to meet the pin arrival plus
 that latency. The script times both, inserts one BUFx4 between the tap and
 the root to learn its delay, and then as many more as close the shortfall to
 within about 15 ps. The column taps share the trunk and the H-tree, so only
-the paths below a tap are open to the OCV derates. The clock nets are routed
-at double width and spacing. Timing is then repaired at SS with the clock
-propagated and the constraints read again.
+the paths below a tap are open to the OCV derates. The drawn trunk, H-tree
+and taps are routed at double width and spacing; the tree builder's own
+nets keep the default rule, because with the rule on every clock net the
+global router kept turning it off net by net in the 16 um spine and did not
+end in three hours (runs/quad_route.rst). Timing is then repaired at SS
+with the clock propagated and the constraints read again.
+
+Routing
+~~~~~~~
+
+Global routing runs on M2 to M7 with no layer held back, since the packet
+buses are drawn before placement; at a derating of 0.1 the router did not
+remove its last overflow in 30 minutes, and at 0 it ended in about a
+minute. Setup and hold are then repaired with global-route parasitics at
+SS and FF, the FF session reading the partition's FF view. Detailed
+routing runs five passes at most and starts only without overflow.
 
 Packet buses
 ~~~~~~~~~~~~
