@@ -124,7 +124,8 @@ $(PIPE)/6_route.odb: $(STAMPS)/pipe-route
 route-pipe: $(PIPE)/6_route.odb
 
 # ECO on the routed database: repair from extracted parasitics, place the
-# new cells, route the changed nets and the markers left
+# new cells, route the changed nets. It stands apart from the chain to GDS
+# (make eco-pipe) until the closure's fixes are scripted in it.
 $(STAMPS)/pipe-eco: $(PIPE)/6_route.odb flow/pipe/eco.tcl $(PIPE_CORNERS) FORCE
 	$(content_stamp)
 
@@ -138,7 +139,7 @@ eco-pipe: $(PIPE)/6_eco.odb
 # The macros ship no layout, so their cells stay empty in the GDS.
 PIPE_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(STAMPS)/pipe-final: $(PIPE)/6_eco.odb flow/pipe/finish.tcl $(PIPE_CORNERS) FORCE
+$(STAMPS)/pipe-final: $(PIPE)/6_route.odb flow/pipe/finish.tcl $(PIPE_CORNERS) FORCE
 	$(content_stamp)
 
 $(PIPE)/6_final.gds: $(STAMPS)/pipe-final

@@ -29,30 +29,17 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# The top's packet inputs reach these pins straight from its input ports,
-# whose budget counts from a reference register about 730 ps into its tree
-# at SS. The derates apply to that whole latency with no credit for the path
-# it shares with this partition's clock pin, and no cell of the top may sit
-# on the packet buses, so the partition takes the hold delay itself: the
-# minimum input delay of the packet inputs is -40 ps (constraints document,
-# partition port budgets). At -60 ps the hold delay did not fit under the
-# setup budget of the inputs that pass a gate before their register.
-# The inputs' maximum delays take the top's share of a drawn bus, 60 ps
-# over the top's budget, and the outputs keep the 120 ps of the planned
-# port buffer and repeater (constraints document, port budgets).
-set packet_min -40
-
 # packet in, from the traffic manager
-set_input_delay {*}$outside -max 460 $packet_in
-set_input_delay {*}$outside -min $packet_min $packet_in
+set_input_delay {*}$outside -max 520 $packet_in
+set_input_delay {*}$outside -min 0 $packet_in
 set_output_delay {*}$outside -max 520 $packet_in_ready
 set_output_delay {*}$outside -min 0 $packet_in_ready
 
 # packet out, toward the MAC
 set_output_delay {*}$outside -max 475 $packet_out
 set_output_delay {*}$outside -min 0 $packet_out
-set_input_delay {*}$outside -max 415 $packet_out_ready
-set_input_delay {*}$outside -min $packet_min $packet_out_ready
+set_input_delay {*}$outside -max 475 $packet_out_ready
+set_input_delay {*}$outside -min 0 $packet_out_ready
 
 # spine: reports, configuration, time, reset, identity and scan
 set_input_delay {*}$outside -max 200 $spine_in

@@ -36,14 +36,14 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "in_*"
-input_ns = [0.0, 0.460]
+input_ns = [0.0, 0.520]
 output_ns = [0.0, 0.520]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 15
 
 [[timing.port]]
 name = "out_*"
-input_ns = [0.0, 0.415]
+input_ns = [0.0, 0.475]
 output_ns = [0.0, 0.475]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 15

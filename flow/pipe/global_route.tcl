@@ -38,13 +38,6 @@ foreach round {1 2} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 5 -repair_tns 100
-    # In incremental mode every hold buffer makes the router update its
-    # dirty routes over the whole design, and with the packet inputs' hold
-    # delay that repair had not ended after 45 minutes (run pipe-8). Hold is
-    # therefore repaired on placement estimates; the router still takes the
-    # new nets at the end of the round, and the ECO stage repairs what the
-    # routed wires leave.
-    estimate_parasitics -placement
     repair_timing -hold -hold_margin 10 -max_buffer_percent 10
     detailed_placement
     tee -variable route_log -quiet [list global_route -end_incremental -allow_congestion -verbose \

@@ -19,10 +19,11 @@ if {$overflow > 0 || $setup_slack < -20.0} {
 # detailed route
 # With every layer derated by 0.25 at global route, the router's first
 # pass took about 42 minutes on 6 threads and left 24,738 markers, and its
-# second 45 more and left 8,380. The stage ends after the second pass
-# (the router counts from 0) rather than running to a clean route; the
-# markers left are counted below and by sign-off, for the closure work.
-detailed_route -verbose 1 -droute_end_iter 1 \
+# second 45 more and left 8,380. The stage ends after the first pass (the
+# router counts from 0) rather than running to a clean route, so that the
+# first whole sign-off run sees every remaining problem; the markers left
+# are counted below and by sign-off, for the closure work.
+detailed_route -verbose 1 -droute_end_iter 0 \
     -output_drc $reports/6_route_drc.rpt
 set violations 0
 if {[file exists $reports/6_route_drc.rpt]} {

@@ -59,7 +59,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 # hold on placement estimates: in incremental mode every hold buffer makes the
 # router update its dirty routes over the whole die
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 tee -variable route_log -quiet [list global_route -end_incremental -allow_congestion -verbose]
 if {[regexp {Total\s+\d+\s+\d+\s+\S+%} $route_log]} {
