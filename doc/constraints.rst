@@ -50,13 +50,7 @@ partition budget is the top budget plus the top's share of the path:
 - one repeater where the top needs it, about 40 ps,
 - 30 ps between the partition's mean clock arrival and the top's.
 
-That share is 120 ps, and the partition's outputs keep it. Since the
-packet nets were drawn as M7 buses from the die edge straight onto the
-partition's stubs, no port buffer or repeater of the top stands on them,
-and the top's share on an input is the bus itself (under 10 ps), the 30 ps
-of clock offset and 20 ps of room: 60 ps. The inputs take that budget, 460
-ps on ``in_*`` and 415 ps on ``out_ready``, so that the hold delay that
-the packet inputs need (below) fits under their setup budget. The spine ports go to or from a register in the
+That share is 120 ps. The spine ports go to or from a register in the
 spine node of the partition's column. The top's share there is the
 register's clock-to-output or setup time (about 50 ps), about 80 um of
 wire with one repeater (about 60 ps), 30 ps of skew and room for hold
@@ -73,11 +67,11 @@ and one register after the uncertainty is taken.
      - output delay (max)
    * - packet in
      - ``in_*``
-     - 460 ps (400 + 60)
+     - 520 ps (400 + 120)
      - 520 ps on ``in_ready``
    * - packet out
      - ``out_*``
-     - 415 ps on ``out_ready`` (355 + 60)
+     - 475 ps on ``out_ready``
      - 475 ps (355 + 120)
    * - spine
      - ``rpt_*``, ``cfg_*``, ``time_*``, ``rst_n``, ``pipe_id``,
@@ -85,7 +79,7 @@ and one register after the uncertainty is taken.
      - 200 ps
      - 200 ps
 
-The minimum delays are 0 on every port but the packet inputs (below). This gives no credit for the top's
+The minimum delays are 0 on every port. This gives no credit for the top's
 wire, so hold inside the partition is met for any top that changes its
 signals after the mean clock edge. ``pipe_id`` is tied at the top and
 ``rst_n`` comes from a register there, so both take the spine budget like
@@ -98,18 +92,28 @@ the path that the reference pin shares with the partition's clock pin. With
 the top's tree built on views from the partition's tree stage, every packet
 input into a partition missed hold at the top by up to 31.8 ps (run quad-4),
 and no cell of the top may sit on those nets. The partition's minimum input
-delay on ``in_*`` and ``out_ready`` is therefore -40 ps, so that the
-partition adds the delay itself. This is the worst miss of run quad-4 with
-a few picoseconds to spare, since views from the routed partition and flat
-timing both read hold a little worse than the tree-stage views did. A first
-try at -60 ps (run pipe-5) could not be met: a delay buffer gives about
-2.7 times as much delay at SS as at FF, so 70 ps of hold delay at FF cost
-about 240 ps at SS, more than the 150 ps of setup room on an input that
-passes an AO21 before its register (in_data[491] to
-``u_input.stage_fields[578]``, -83.5 ps setup and -58.6 ps hold after the
-tree stage's repair). At -40 ps with the old 520 ps maximum (run pipe-6)
-the same input still missed, -40.3 ps setup and -19.0 ps hold, which led
-to the 460 ps maximum above.
+delay on ``in_*`` and ``out_ready`` would have to become negative, so that
+the partition adds the delay itself. Four runs tried it (runs pipe-5 to
+pipe-8, runs/pipe_input_budget.rst), and none could be routed:
+
+- At -60 ps the hold delay did not fit: a delay buffer gives about 2.7
+  times as much delay at SS as at FF, so 70 ps of hold delay at FF cost
+  about 240 ps at SS, more than the 150 ps of setup room on an input that
+  passes an AO21 before its register (-83.5 ps setup, -58.6 ps hold after
+  the tree stage).
+- At -40 ps the same input still missed setup by 40.3 ps and hold by 19.0
+  ps.
+- At -40 ps with the packet inputs' maximum cut to 460 ps (the drawn buses
+  leave the top no buffer or repeater on them, so its share is about 60 ps
+  rather than 120), the tree stage met hold and missed setup by 23.1 ps, but
+  the global route's repair left 23 overflow, -39.4 ps setup and -40.6 ps
+  hold, and the partition was 57% full against 56%.
+
+So the minimum input delays stay 0, and the top's hold misses on its packet
+inputs stay open, listed in the sign-off's pending list with their figure.
+The way forward is a shorter clock latency at the top, which shrinks the
+derated part of the path, or an input register stage whose hold delay sits
+ahead of a register with a full cycle behind it.
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~

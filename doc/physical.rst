@@ -298,8 +298,9 @@ A harder derating of M2 to M4 (0.5, 0.4 and 0.3), meant to move wire off
 M2, where most of the detailed router's first-pass markers were, left the
 global route unfinished after 40 minutes (run pipe-7), so every layer stays
 at 0.25. Detailed routing starts only from a global route with no overflow
-and setup within 20 ps of closing, and it ends after the router's second
-pass (``-droute_end_iter 1``, see runs/pipe_first_pass.rst). The stage
+and setup within 20 ps of closing, and it ends after the router's first
+pass (``-droute_end_iter 0``, see runs/pipe_first_pass.rst), so that the
+first whole sign-off run sees every remaining problem. The stage
 writes its database after the antenna check, and extraction and timing wait
 for the later stages.
 
@@ -309,8 +310,10 @@ setup with 5 ps and hold with 5 ps of margin. Cells that kept their master,
 place and orientation are locked while the new and resized ones are
 legalized, and only the nets whose pins changed or moved lose their wires
 and are routed again, by an incremental global route and two router
-passes. With nothing to repair the router does not run. It is the stage in
-which the closure's later fixes are scripted.
+passes. With nothing to repair the router does not run. It stands apart
+from the chain to GDS (``make eco-pipe`` writes ``6_eco.odb``), and it is
+the stage in which the closure's fixes are to be scripted; it has not yet
+run on a routed database.
 
 The final stage adds filler cells and writes the
 database, DEF, netlist, the parasitics under each corner's name and the GDS,

@@ -44,11 +44,11 @@ corners for hold.
      - +3.3
      - global route with M2 to M4 derated harder had not ended after 40 minutes; stopped
    * - pipe-8
-     - 6fc5c47
+     - 6fc5c47, 7c3a734
      - 460 / -40
      - -23.1 (the tree stage of pipe-7, reused)
      - +3.3
-     - global route at 0.25 on every layer, then detailed routing
+     - global route at 0.25 on every layer: hold repair inside the router's incremental mode had not ended after 45 minutes; with hold repaired on placement estimates the stage ended in 748 s with 23 overflow, -39.4 ps setup and -40.6 ps hold, and detailed routing was refused
 
 Why -60 ps failed: in this kit a BUFx2 gives about 2.7 times as much
 delay at SS as at FF (15 ps against 40). The hold repair at -60 ps needed
@@ -66,6 +66,9 @@ hold met after the tree (+3.3 ps) and setup missed by 23.1 ps on an input
 that fans out through three gates, with two hold buffers ahead of its port
 buffer; the global route stage's repair works on it next.
 
-The partition's limits file (``signoff/telemetry_pipe.toml``) and the
-constraints document carry the new budgets. The outputs keep the 120 ps
-share.
+None of the four could be routed, so the partition went back to the
+budgets of pipe-4 (520 / 0 ps, 475 / 0 ps on ``out_ready``) for the first
+whole pass (run pipe-9), and the top's packet-input hold misses stay open
+in the pending list. The constraints document gives the two ways forward
+that these runs leave: a shorter clock latency at the top, or a hold delay
+that sits ahead of a register with a full cycle behind it.
