@@ -108,3 +108,47 @@ and DRC are given where the run reached the stage that measures them.
      - 24,738 router markers after the first pass; 8,380 after two passes (+5.9 setup, -4.7 hold extracted); database lost
      - 30,351 at synthesis
      - ``pipe_first_pass.rst``
+   * - pipe-5
+     - 5d26564
+     - partition
+     - global route, stopped (packet inputs -60 ps minimum)
+     - -83.5 after the tree
+     - -3,482
+     - -58.6
+     - not reached
+     - not run
+     - 7,562 um2, 58%
+     - ``pipe_input_budget.rst``
+   * - pipe-6
+     - 78f9fa6
+     - partition
+     - global route, stopped (packet inputs -40 ps minimum)
+     - -40.3 after the tree
+     - -348.7
+     - -19.0
+     - not reached
+     - not run
+     - 7,491 um2, 57%
+     - ``pipe_input_budget.rst``
+   * - pipe-7, pipe-8
+     - 110cb2a, 6fc5c47, 7c3a734
+     - partition
+     - global route (packet inputs 460 / -40 ps); detailed route refused
+     - -39.4 (global route)
+     - -385.4
+     - -40.6
+     - 23
+     - not run
+     - 7,500 um2, 57%
+     - ``pipe_input_budget.rst``
+   * - quad-5
+     - b587936 (trial of the top's placement and clock rule on the quad-4 views)
+     - top
+     - tree; global route probes
+     - -27.5 after the tree
+     - -107.9
+     - -24.6 on packet inputs
+     - 0 (derating 0), not ended at 0.1
+     - not run
+     - 18,164
+     - ``quad_route.rst``

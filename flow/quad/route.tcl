@@ -52,7 +52,11 @@ proc total_overflow {route_log} {
 set overflow [total_overflow $route_log]
 
 # repair with global route parasitics
+# The packet nets and the drawn trunk, H-tree and taps stay as they are, as
+# in the tree stage: no cell of the top may sit on a packet bus.
 estimate_parasitics -global_routing
+set_dont_touch [get_nets {tm*_* mac*_*}]
+set_dont_touch [get_nets {clk clk_trunk_* clk_htree_* clk_tap_*}]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
@@ -60,6 +64,8 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 # router update its dirty routes over the whole die
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+unset_dont_touch [get_nets {tm*_* mac*_*}]
+unset_dont_touch [get_nets {clk clk_trunk_* clk_htree_* clk_tap_*}]
 detailed_placement
 tee -variable route_log -quiet [list global_route -end_incremental -allow_congestion -verbose]
 if {[regexp {Total\s+\d+\s+\d+\s+\S+%} $route_log]} {
