@@ -24,7 +24,7 @@ quad_openroad = start=$$SECONDS; \
 	$(3) $(OPENROAD) -no_init -exit -log $(QUAD_LOGS)/$(1).log $(2) > /dev/null || { tail -n 20 $(QUAD_LOGS)/$(1).log; exit 1; }; \
 	echo "$(1): $$((SECONDS - start)) s"
 
-.PHONY: synth-quad views-quad floorplan-quad bumps-quad pdn-quad landings-quad check-landings buses-quad ir-quad place-quad cts-quad route-quad final-quad route-study-quad clean-quad
+.PHONY: synth-quad views-quad floorplan-quad bumps-quad pdn-quad landings-quad check-landings buses-quad ir-quad place-quad cts-quad global-route-quad route-quad final-quad route-study-quad clean-quad
 
 # synthesis, the partitions as black boxes
 # The black-box instances come out of Yosys with the partition's internal parameters,
@@ -146,12 +146,23 @@ $(QUAD)/5_cts.odb: $(STAMPS)/quad-cts
 
 cts-quad: $(QUAD)/5_cts.odb
 
-# global and detailed routing, 6 threads beside a partition run
-$(STAMPS)/quad-route: $(QUAD)/5_cts.odb $(PIPE_SS) $(QUAD_VIEWS)/telemetry_pipe_FF.lib $(QUAD_SDC) flow/quad/route.tcl FORCE
+# global route and repair at SS and FF
+$(STAMPS)/quad-global-route: $(QUAD)/5_cts.odb $(PIPE_SS) $(QUAD_VIEWS)/telemetry_pipe_FF.lib $(QUAD_SDC) flow/quad/global_route.tcl FORCE
+	$(content_stamp)
+
+$(QUAD)/6_1_global_route.odb: $(STAMPS)/quad-global-route
+	$(call quad_openroad,6_1_global_route,flow/quad/global_route.tcl,IN=$(QUAD)/5_cts.odb PIPE_LIB=$(PIPE_SS) \
+		SDC=constraints/telemetry_quad.sdc REPORT=$(QUAD_REPORTS)/6_1_global_route.txt OUT=$@)
+	@cat $(QUAD_REPORTS)/6_1_global_route.txt
+
+global-route-quad: $(QUAD)/6_1_global_route.odb
+
+# detailed routing, 8 threads
+$(STAMPS)/quad-route: $(QUAD)/6_1_global_route.odb $(PIPE_SS) $(QUAD_VIEWS)/telemetry_pipe_FF.lib $(QUAD_SDC) flow/quad/route.tcl FORCE
 	$(content_stamp)
 
 $(QUAD)/6_route.odb: $(STAMPS)/quad-route
-	$(call quad_openroad,6_route,flow/quad/route.tcl,IN=$(QUAD)/5_cts.odb PIPE_LIB=$(PIPE_SS) \
+	$(call quad_openroad,6_route,flow/quad/route.tcl,IN=$(QUAD)/6_1_global_route.odb PIPE_LIB=$(PIPE_SS) \
 		SDC=constraints/telemetry_quad.sdc REPORT=$(QUAD_REPORTS)/6_route.txt OUT=$@)
 	@cat $(QUAD_REPORTS)/6_route.txt
 

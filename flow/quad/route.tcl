@@ -1,4 +1,4 @@
-set_thread_count 6
+set_thread_count 8
 set kit $::env(FLOW_HOME)/platforms/asap7
 
 read_db $::env(IN)
@@ -34,56 +34,12 @@ set reports [file dirname $::env(REPORT)]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# global route
-# the packet nets are drawn already and stay special until detailed routing is done.
-# With the buses drawn, no layer needs holding back: at 0.1 on every layer the
-# router had not removed its last overflow after 30 minutes, and at 0 it ended
-# without overflow in about a minute (runs/quad_route.rst).
-set_global_routing_layer_adjustment M2-M7 0.0
-tee -variable route_log -quiet [list global_route -congestion_iterations 30 -allow_congestion -verbose \
-  -congestion_report_file $reports/6_route_congestion.rpt]
-puts $route_log
-proc total_overflow {route_log} {
-  if {![regexp {Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
-    error "no overflow total in the global route report"
-  }
-  return $overflow
-}
-set overflow [total_overflow $route_log]
-
-# repair with global route parasitics
-# The packet nets and the drawn trunk, H-tree and taps stay as they are, as
-# in the tree stage: no cell of the top may sit on a packet bus.
-estimate_parasitics -global_routing
-set_dont_touch [get_nets {tm*_* mac*_*}]
-set_dont_touch [get_nets {clk clk_trunk_* clk_htree_* clk_tap_*}]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-# hold on placement estimates: in incremental mode every hold buffer makes the
-# router update its dirty routes over the whole die
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-unset_dont_touch [get_nets {tm*_* mac*_*}]
-unset_dont_touch [get_nets {clk clk_trunk_* clk_htree_* clk_tap_*}]
-detailed_placement
-tee -variable route_log -quiet [list global_route -end_incremental -allow_congestion -verbose]
-if {[regexp {Total\s+\d+\s+\d+\s+\S+%} $route_log]} {
-  set overflow [total_overflow $route_log]
-}
-estimate_parasitics -global_routing
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "global route: overflow %d, worst setup slack %.1f ps, hold %.1f ps" $overflow $setup_slack $hold_slack]
-write_db [file rootname $::env(OUT)]_global.odb
-if {$overflow > 0} {
-  error "detailed route skipped: overflow $overflow"
-}
-
 # detailed route
-# The passes are bounded so that the stage ends in a known time; the markers
-# left are counted below and by sign-off.
-detailed_route -verbose 1 -droute_end_iter 4 \
+# The router's first pass over the top took about 70 minutes on 6 threads,
+# so the stage ends after it (the router counts from 0), so that the first
+# whole sign-off run sees every remaining problem; the markers left are
+# counted below and by sign-off.
+detailed_route -verbose 1 -droute_end_iter 0 \
   -output_drc $reports/6_route_drc.rpt
 set violations 0
 if {[file exists $reports/6_route_drc.rpt]} {
@@ -143,7 +99,7 @@ extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef [file rootname $::env(OUT)].spef
 read_spef [file rootname $::env(OUT)].spef
 set report [open $::env(REPORT) w]
-puts $report [format "global route overflow %d, router violations %d, packet nets %d" $overflow $violations $converted]
+puts $report [format "router violations %d, packet nets %d" $violations $converted]
 puts $report [format "worst setup slack %.1f ps, tns %.1f ps, worst hold slack %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
