@@ -8,7 +8,10 @@ set reports $build/reports
 file mkdir $reports
 
 # fill
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# one filler pair for each flavour, since the placer fills a gap with the
+# flavour (implant) of its neighbours
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

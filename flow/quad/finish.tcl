@@ -5,7 +5,10 @@ read_db $::env(IN)
 set out [file rootname $::env(OUT)]
 
 # fill
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# one filler pair for each flavour, since the placer fills a gap with the
+# flavour (implant) of its neighbours
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 
