@@ -136,7 +136,9 @@ $(PIPE)/6_eco.odb: $(STAMPS)/pipe-eco
 eco-pipe: $(PIPE)/6_eco.odb
 
 # fill, netlist, parasitics per corner and GDS
-# The macros ship no layout, so their cells stay empty in the GDS.
+# The macros ship no layout, so their cells stay empty in the GDS; the
+# platform's def2stream.py takes the cells allowed to be empty from
+# GDS_ALLOW_EMPTY.
 PIPE_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(STAMPS)/pipe-final: $(PIPE)/6_route.odb flow/pipe/finish.tcl $(PIPE_CORNERS) FORCE
@@ -144,7 +146,7 @@ $(STAMPS)/pipe-final: $(PIPE)/6_route.odb flow/pipe/finish.tcl $(PIPE_CORNERS) F
 
 $(PIPE)/6_final.gds: $(STAMPS)/pipe-final
 	$(call run_openroad,6_final,flow/pipe/finish.tcl)
-	start=$$SECONDS; klayout -zz -rd design_name=telemetry_pipe \
+	start=$$SECONDS; GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=telemetry_pipe \
 		-rd in_def=$(PIPE)/6_final.def -rd in_files="$(PIPE_GDS)" -rd seal_file="" \
 		-rd tech_file=$(PIPE)/asap7.lyt -rd layer_map="" -rd out_file=$@ \
 		-rd config_file="" -rd allow_empty="fakeram.*,fakeregfile.*" \

@@ -176,7 +176,7 @@ $(STAMPS)/quad-final: $(QUAD)/6_route.odb $(PIPE_LEF) $(PIPE)/6_final.gds flow/q
 
 $(QUAD)/6_final.gds: $(STAMPS)/quad-final
 	$(call quad_openroad,6_final,flow/quad/finish.tcl,IN=$(QUAD)/6_route.odb PIPE_LEF=$(PIPE_LEF) OUT=$(QUAD)/6_final.odb)
-	start=$$SECONDS; klayout -zz -rd design_name=telemetry_quad \
+	start=$$SECONDS; GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=telemetry_quad \
 		-rd in_def=$(QUAD)/6_final.def -rd in_files="$(QUAD_GDS_IN)" -rd seal_file="" \
 		-rd tech_file=$(QUAD)/asap7.lyt -rd layer_map="" -rd out_file=$@ \
 		-rd config_file="" -rd allow_empty="fakeram.*,fakeregfile.*" \
