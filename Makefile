@@ -149,7 +149,7 @@ $(PIPE)/6_final.gds: $(STAMPS)/pipe-final
 	start=$$SECONDS; GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=telemetry_pipe \
 		-rd in_def=$(PIPE)/6_final.def -rd in_files="$(PIPE_GDS)" -rd seal_file="" \
 		-rd tech_file=$(PIPE)/asap7.lyt -rd layer_map="" -rd out_file=$@ \
-		-rd config_file="" -rd allow_empty="fakeram.*,fakeregfile.*" \
+		-rd config_file="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(PIPE_LOGS)/6_final_gds.log 2>&1 \
 		|| { tail -n 20 $(PIPE_LOGS)/6_final_gds.log; exit 1; }; \
 		echo "6_final_gds: $$((SECONDS - start)) s"

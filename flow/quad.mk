@@ -179,7 +179,7 @@ $(QUAD)/6_final.gds: $(STAMPS)/quad-final
 	start=$$SECONDS; GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=telemetry_quad \
 		-rd in_def=$(QUAD)/6_final.def -rd in_files="$(QUAD_GDS_IN)" -rd seal_file="" \
 		-rd tech_file=$(QUAD)/asap7.lyt -rd layer_map="" -rd out_file=$@ \
-		-rd config_file="" -rd allow_empty="fakeram.*,fakeregfile.*" \
+		-rd config_file="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(QUAD_LOGS)/6_final_gds.log 2>&1 \
 		|| { tail -n 20 $(QUAD_LOGS)/6_final_gds.log; exit 1; }; \
 		echo "6_final_gds: $$((SECONDS - start)) s"
