@@ -70,12 +70,15 @@ foreach net [$block getNets] {
     error "[$net getName] is special but holds no packet wire"
   }
   lassign [$via_box getViaXY] x y
+  set via [$via_box getTechVia]
   set half [expr {[$m7 getWidth] / 2}]
   if {[$wire_box yMax] > $y + [$m7 getWidth]} {
     set end [expr {[$wire_box yMax] - $half}]
   } else {
     set end [expr {[$wire_box yMin] + $half}]
   }
+  # the boxes are gone once the special wires are destroyed, so nothing of
+  # them is read after this point
   $net destroySWires
   $net clearSpecial
   set wire [odb::dbWire_create $net]
@@ -84,7 +87,7 @@ foreach net [$block getNets] {
   $encoder newPath $m7 ROUTED
   $encoder addPoint $x $end
   $encoder addPoint $x $y
-  $encoder addTechVia [$via_box getTechVia]
+  $encoder addTechVia $via
   $encoder end
   incr converted
 }
