@@ -54,3 +54,18 @@ input_ns = [0.0, 0.200]
 output_ns = [0.0, 0.200]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8
+
+# The scan flops are swapped in at the floorplan and chained after global
+# placement by the flow's own scan script, so the synthesized netlist has
+# neither; the functional compare holds the scan controls at 0, as the
+# functional mode does.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and chained after global placement (flow/scan.tcl)"
+
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[0]", "rpt_data[1]", "rpt_data[2]", "rpt_data[3]", "rpt_data[4]", "rpt_data[5]", "rpt_data[6]"]
+reason = "bits 6 to 0 of a report are zero (interface specification, report format)"

@@ -87,3 +87,13 @@ name = "exp*"
 modes = ["shift"]
 input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.445]
+
+# The scan flops are swapped in at the floorplan and chained after global
+# placement by the flow's own scan script, so the synthesized netlist has
+# neither; the functional compare holds the scan controls at 0, as the
+# functional mode does.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and chained after global placement (flow/scan.tcl)"
