@@ -639,8 +639,16 @@ Global routing runs on M2 to M7 with no layer held back, since the packet
 buses are drawn before placement; at a derating of 0.1 the router did not
 remove its last overflow in 30 minutes, and at 0 it ended in about a
 minute. Setup and hold are then repaired with global-route parasitics at
-SS and FF, the FF session reading the partition's FF view. Detailed
-routing runs five passes at most and starts only without overflow.
+SS and FF, the FF session reading the partition's FF view, with the
+packet nets and the drawn clock nets kept from the repair; hold is repaired
+on placement estimates, because inside the router's incremental mode every
+hold buffer made it update its routes over the whole die. This is stage
+``6_1_global_route``. Detailed routing (stage ``6_route``, 8 threads) starts
+only without overflow and ends after the router's first pass, which took
+15 minutes. It then turns each packet net into an ordinary routed wire.
+The final stage fills with every flavour's fillers, renames any net that
+shares its name with an instance (Verilog has one namespace for both), and
+writes the netlist, the parasitics and the GDS.
 
 Packet buses
 ~~~~~~~~~~~~

@@ -152,3 +152,25 @@ and DRC are given where the run reached the stage that measures them.
      - not run
      - 18,164
      - ``quad_route.rst``
+   * - pipe-9
+     - 2f563a2 (route), 9e65605 (final)
+     - partition
+     - GDS; first whole sign-off run
+     - +1.7 (sign-off, SS)
+     - 0
+     - -0.0002 at FF, 1 endpoint (sign-off)
+     - 0
+     - 24,738 router markers after the first pass; 1,030 LVS shorts
+     - 30,351 at synthesis; 7,438 um2, 57%
+     - ``first_full_pass.rst``
+   * - quad-6
+     - 0d9cfd6 (global route), d72d21c (route), 9f12561 (final)
+     - top
+     - GDS (views of pipe-9's tree stage, an estimate)
+     - -147.1 (route stage, extracted, SS)
+     - -1,545.5
+     - -40.2
+     - 0
+     - 21,213 router markers after the first pass
+     - 18,184 placed
+     - ``first_full_pass.rst``

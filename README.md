@@ -10,44 +10,47 @@ configuration decoder for the CPU port, report collection with the export
 packer, and time-of-day synchronization. The partition is hardened once and
 placed eight times.
 
-![placed partition](doc/images/telemetry_pipe_place.png)
+![routed partition](doc/images/telemetry_pipe_route.png)
 
-The partition after its clock tree and global route (148.608 by 92 um, run
-pipe-4): macros in green, flops in dark blue, logic in light blue, the
-reserved M6 bands in tan, and the 50 um packet stub zones in grey on the
-west and east edges. The top after its clock tree (run quad-4, 680.256 by
-216 um), with the eight partitions in green about the spine, is in
-`doc/images/telemetry_quad_place.png`.
+The partition after its first routing pass (148.608 by 92 um, run pipe-9):
+macros in green, flops in dark blue, logic in light blue, buffers in grey,
+the reserved M6 bands in tan and the 50 um packet stub zones in grey on the
+west and east edges. The routed top (run quad-6, 680.256 by 216 um), with
+the eight partitions in green about the spine, is in
+`doc/images/telemetry_quad_route.png`.
 
 **Status: not signed off.** The RTL is frozen at commit a5ecb3e. After it,
 an RTL change needs a reason from a report, a review or a failing test,
-named in its commit. The partition has run through its clock tree, global
-route and two passes of detailed routing (`runs/pipe_first_pass.rst`), which
-left 8,380 router markers with +5.9 ps setup and -4.7 ps hold extracted, but
-that run's database was lost to an error at its end, so no routed database
-or GDS exists yet.
-The top is placed with its packet buses drawn, its scan chains stitched and
-its trunk, H-tree and register trees built (`runs/quad_packet_buses.rst`),
-on partition views from the partition's tree stage. Neither level has had a
-whole sign-off run, so every layout, timing, power and IR check is open
-(see `signoff/pending`).
+named in its commit. Both levels have been taken to GDS for the first time
+(runs pipe-9 and quad-6, `runs/first_full_pass.rst`), each with its router
+stopped after the first pass, and the partition has had its first whole
+sign-off run (`runs/signoff.csv`). The partition meets setup (+1.7 ps at SS)
+and misses hold at FF by 0.0002 ps on one endpoint; its open items are the
+first pass's routing markers (24,738, with 1,030 shorts in LVS and DRC
+violations), 38 slew misses of up to 345 ps against 320, and one IR feed
+point off its strap. The top misses setup by 147.1 ps (a reset fan-out from
+column 0 to column 3) and hold by 40.2 ps after routing, and its whole
+sign-off run was not finished in this pass. Every open item is in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 888.8 ps (1.125 GHz) at SS, 0.63 V, 100 C | partition after two detailed routing passes, extracted: setup +5.9 ps at SS, hold -4.7 ps at FF (database lost, not signed off) | pipe-4 (commit 379a22c), `runs/pipe_first_pass.rst`; open |
-| top timing | 888.8 ps at SS | placed: WNS -3.6 ps; after its tree: -19.9 ps setup, -32.3 ps hold on packet inputs into the partitions (estimate: views from the partition's global route) | quad-4, commit 2cc4e81, `runs/quad_packet_buses.rst`; open |
-| throughput | 576 Gb/s per pipeline (one beat per cycle) | 576.00 Gb/s | bench run `workload`, commit a5ecb3e |
+| clock, partition | 888.8 ps (1.125 GHz) at SS, 0.63 V, 100 C | sign-off: setup +1.7 ps at SS; hold -0.0002 ps at FF on 1 endpoint | pipe-9, sign-off run; open |
+| clock, top | 888.8 ps at SS | route stage, extracted at SS: setup -147.1 ps, hold -40.2 ps (estimate: partition views from its tree stage) | quad-6, `runs/first_full_pass.rst`; open |
+| throughput | 576 Gb/s per pipeline (one beat per cycle) | 576.00 Gb/s | bench run `workload`, commit a5ecb3e; sign-off bench, pipe-9 |
 | first-beat latency | at most 11 cycles | 9 idle, 10 with every packet overflowing | bench runs `workload`, `insert` |
 | partition size | about 26,000 cells | 30,351 at synthesis (`MD_MAX_BYTES` 16) | `runs/pipe_sizing.rst`, commit a5ecb3e |
 | top size | about 14,000 cells | 14,881 at synthesis | commit a5ecb3e |
-| starting utilization | 48% in partitions | 47.7% | pipe-4 (commit 379a22c), `make check-floorplan` |
-| port register spread | 5% of the period or 30 ps | 28.8 ps at SS, 23.0 ps at FF after the tree, not yet on a routed layout | pipe-4 (commit 379a22c) |
-| SLVT share | at most 28% of cells | 4.0% of the placed partition, 9.2% of the top after its tree | pipe-4, quad-4 |
-| setup and hold at SS and FF, routed | no violation | not run | open |
-| static IR drop | 3% per rail at 1.25 times peak | not run (hand estimate only) | open |
-| DRC, LVS | no error beyond a stock block's | not run (no GDS); 8,380 router markers after two passes | pipe-4; open |
+| starting utilization | 48% in partitions | 47.7% | pipe-9, `make check-floorplan` |
+| port register spread | 5% of the period or 30 ps | sign-off `clocks` passes on the routed partition | pipe-9, sign-off run |
+| SLVT share | at most 28% of cells | 4.0% of the placed partition, 9.8% of the placed top | pipe-9, quad-6 |
+| partition power | | 40.38 mW at TT (estimate: the macros have no power model) | pipe-9, sign-off run |
+| setup and hold at SS and FF, routed | no violation | partition: see clock; top: not yet signed off | open |
+| static IR drop | 3% per rail at 1.25 times peak | partition VDD within its share; VSS not read (a feed point off its strap); top not read | pipe-9; open |
+| DRC, LVS | no error beyond a stock block's | partition: 1,030 shorts, DRC violations on M3 to M6 after the first routing pass; top: not read | pipe-9; open |
+| gate-level simulation | bench runs on the final netlist, BIST over every macro | partition passes | pipe-9, sign-off run |
 | coverage | 90% of lines and branches | top 99.7% lines and 99.3% branches; partition 99.5% and 99.6% | CI, commit 2cc4e81 |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; partition 29 of 30 and 20 of 20 | CI, commit 2cc4e81 |
 
