@@ -44,13 +44,14 @@ sign-off run was not finished in this pass. Every open item is in
 | partition size | about 26,000 cells | 30,351 at synthesis (`MD_MAX_BYTES` 16) | `runs/pipe_sizing.rst`, commit a5ecb3e |
 | top size | about 14,000 cells | 14,881 at synthesis | commit a5ecb3e |
 | starting utilization | 48% in partitions | 47.7% | pipe-9, `make check-floorplan` |
-| port register spread | 5% of the period or 30 ps | sign-off `clocks` passes on the routed partition | pipe-9, sign-off run |
+| port register spread | 5% of the period or 30 ps | 29.9 ps at SS, 22.7 ps at FF on the routed partition (insertion 267.6 ps mean at SS); sign-off `clocks` passes | pipe-9, `make clock-report-pipe` and sign-off run |
 | SLVT share | at most 28% of cells | 4.0% of the placed partition, 9.8% of the placed top | pipe-9, quad-6 |
 | partition power | | 40.38 mW at TT (estimate: the macros have no power model) | pipe-9, sign-off run |
 | setup and hold at SS and FF, routed | no violation | partition: see clock; top: not yet signed off | open |
 | static IR drop | 3% per rail at 1.25 times peak | partition VDD within its share; VSS not read (a feed point off its strap); top not read | pipe-9; open |
 | DRC, LVS | no error beyond a stock block's | partition: 1,030 shorts, DRC violations on M3 to M6 after the first routing pass; top: not read | pipe-9; open |
 | gate-level simulation | bench runs on the final netlist, BIST over every macro | partition passes | pipe-9, sign-off run |
+| scan | every flop in a chain, flushed on the final netlists | partition: 4 chains of 2,220 and 2,221 flops; top: chains 32 to 34 (2,344, 2,345 and 70) with the partitions' 32; every chain flushes with 0 errors | pipe-9, quad-6, `make scan-flush-pipe scan-flush-quad` |
 | coverage | 90% of lines and branches | top 99.7% lines and 99.3% branches; partition 99.5% and 99.6% | CI, commit 2cc4e81 |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; partition 29 of 30 and 20 of 20 | CI, commit 2cc4e81 |
 
