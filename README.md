@@ -38,19 +38,21 @@ sign-off run was not finished in this pass. Every open item is in
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 888.8 ps (1.125 GHz) at SS, 0.63 V, 100 C | sign-off: setup +1.7 ps at SS; hold -0.0002 ps at FF on 1 endpoint | pipe-9, sign-off run; open |
-| clock, top | 888.8 ps at SS | route stage, extracted at SS: setup -147.1 ps, hold -40.2 ps (estimate: partition views from its tree stage) | quad-6, `runs/first_full_pass.rst`; open |
+| clock, top | 888.8 ps at SS | sign-off: setup -146.8 ps at SS (36 endpoints, the core reset's fan-out to column 3); hold -38.4 ps at FF (137 endpoints between spine registers of neighbouring columns); views of the routed partition | quad-6, sign-off run; open |
 | throughput | 576 Gb/s per pipeline (one beat per cycle) | 576.00 Gb/s | bench run `workload`, commit a5ecb3e; sign-off bench, pipe-9 |
 | first-beat latency | at most 11 cycles | 9 idle, 10 with every packet overflowing | bench runs `workload`, `insert` |
 | partition size | about 26,000 cells | 30,351 at synthesis (`MD_MAX_BYTES` 16) | `runs/pipe_sizing.rst`, commit a5ecb3e |
 | top size | about 14,000 cells | 14,881 at synthesis | commit a5ecb3e |
 | starting utilization | 48% in partitions | 47.7% | pipe-9, `make check-floorplan` |
 | port register spread | 5% of the period or 30 ps | 29.9 ps at SS, 22.7 ps at FF on the routed partition (insertion 267.6 ps mean at SS); sign-off `clocks` passes | pipe-9, `make clock-report-pipe` and sign-off run |
+| four-state after reset | no control output unknown | partition and top: 0 unknown (39 control outputs of the top over 64 cycles) | pipe-9, quad-6, `make four-state-pipe four-state-quad` |
+| top clock tree | trunk and H-tree to the partitions, registers at the partitions' latency | partition clock pins 441.6 to 452.9 ps at SS; top registers 626.4 to 824.4 ps, mean 725.9 ps | quad-6, `make clock-report-quad` |
 | SLVT share | at most 28% of cells | 4.0% of the placed partition, 9.8% of the placed top | pipe-9, quad-6 |
 | partition power | | 40.38 mW at TT (estimate: the macros have no power model) | pipe-9, sign-off run |
 | setup and hold at SS and FF, routed | no violation | partition: see clock; top: not yet signed off | open |
 | static IR drop | 3% per rail at 1.25 times peak | partition VDD within its share; VSS not read (a feed point off its strap); top not read | pipe-9; open |
 | DRC, LVS | no error beyond a stock block's | partition: 1,030 shorts, DRC violations on M3 to M6 after the first routing pass; top: not read | pipe-9; open |
-| gate-level simulation | bench runs on the final netlist, BIST over every macro | partition passes | pipe-9, sign-off run |
+| gate-level simulation | bench runs on the final netlist, BIST over every macro | partition passes; top passes with all eight partitions' netlists (32 macros) | pipe-9, quad-6, sign-off runs |
 | scan | every flop in a chain, flushed on the final netlists | partition: 4 chains of 2,220 and 2,221 flops; top: chains 32 to 34 (2,344, 2,345 and 70) with the partitions' 32; every chain flushes with 0 errors | pipe-9, quad-6, `make scan-flush-pipe scan-flush-quad` |
 | coverage | 90% of lines and branches | top 99.7% lines and 99.3% branches; partition 99.5% and 99.6% | CI, commit 2cc4e81 |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; partition 29 of 30 and 20 of 20 | CI, commit 2cc4e81 |
