@@ -50,7 +50,7 @@ sign-off run was not finished in this pass. Every open item is in
 | SLVT share | at most 28% of cells | 4.0% of the placed partition, 9.8% of the placed top | pipe-9, quad-6 |
 | partition power | | 40.38 mW at TT (estimate: the macros have no power model) | pipe-9, sign-off run |
 | setup and hold at SS and FF, routed | no violation | partition: see clock; top: not yet signed off | open |
-| static IR drop | 3% per rail at 1.25 times peak | partition VDD within its share; VSS not read (a feed point off its strap); top not read | pipe-9; open |
+| static IR drop | 3% per rail at 1.25 times peak (1.6% top, 0.8% partition at peak) | top, fed at its bumps only: VDD 0.43%, VSS 0.36% (sign-off passes); partition, fed at the top's V6 landings: VDD 0.76%; partition VSS not analysed (a feed point off its strap). Estimates: the macros have no power model | quad-6, pipe-9 sign-off runs; partition VSS open |
 | DRC, LVS | no error beyond a stock block's | partition: 1,030 shorts, DRC violations on M3 to M6 after the first routing pass; top: not read | pipe-9; open |
 | gate-level simulation | bench runs on the final netlist, BIST over every macro | partition passes; top passes with all eight partitions' netlists (32 macros) | pipe-9, quad-6, sign-off runs |
 | scan | every flop in a chain, flushed on the final netlists | partition: 4 chains of 2,220 and 2,221 flops; top: chains 32 to 34 (2,344, 2,345 and 70) with the partitions' 32; every chain flushes with 0 errors | pipe-9, quad-6, `make scan-flush-pipe scan-flush-quad` |
