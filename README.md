@@ -23,8 +23,10 @@ the eight partitions in green about the spine, is in
 an RTL change needs a reason from a report, a review or a failing test,
 named in its commit. Both levels have been taken to GDS for the first time
 (runs pipe-9 and quad-6, `runs/first_full_pass.rst`), each with its router
-stopped after the first pass, and the partition has had its first whole
-sign-off run (`runs/signoff.csv`). The partition meets setup (+1.7 ps at SS)
+stopped after the first pass, and each has had a whole sign-off run (the
+partition's figures in `runs/signoff.csv`, written by `signoff run
+--record`). The partition's second run is OPEN: everything that fails is
+in the pending list. The partition meets setup (+1.7 ps at SS)
 and misses hold at FF by 0.0002 ps on one endpoint; its open items are the
 first pass's routing markers (24,738, with 1,030 shorts in LVS and DRC
 violations), 38 slew misses of up to 345 ps against 320, and one IR feed
