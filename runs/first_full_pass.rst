@@ -122,3 +122,46 @@ Three things stopped the top on the way and were fixed:
 The worst setup path is the core reset's fan-out from ``u_reset`` in column
 0 along the spine to column 3, with a 165 ps stage on a long wire; the
 worst hold paths run between spine registers of neighbouring columns at FF.
+
+Sign-off of the partition, second run
+-------------------------------------
+
+With the inserted scan held at 0 in the functional compare and the
+reserved report bits listed, the second whole run (``signoff run
+signoff/telemetry_pipe.toml -j 5``, about 40 minutes beside the top's run)
+passed equiv, rtl, structure and record (its figures within 2% of the
+first run's), and its verdict is OPEN: slack, electrical, lvs, drc, routing
+and ir fail as above, each with its pending row.
+
+Sign-off of the top
+-------------------
+
+The top's whole run (``signoff run signoff/telemetry_quad.toml --record -j
+6``) read the routed partition's views. Its first attempt stopped at the
+netlist reader (the name clash above) and was run again after the fix.
+Figures read from it:
+
+- slack: setup at SS -146.8 ps on 36 endpoints (the core reset's fan-out),
+  output setup -57.8 ps on ``scan_out[12]``; hold at FF -38.4 ps on 137
+  endpoints (``u_column1.col_req_target[1]`` to ``u_column2``), -13.4 ps at
+  TT, -0.05 ps at SS (``u_pipe5/cfg_rsp_rdata[3]``);
+- electrical: 193 pins over the slew limit at SS (worst 554 ps at the
+  clock gate ``u_column3.u_req_gate``'s SE pin), 8 over the capacitance limit;
+- crossings: 181 crossings with no entry, among them the two reset
+  synchronizers, the time toggle synchronizers and the partition outputs
+  that the views leave unclocked (the constant report bits among them);
+- passed: lock, size, design, structure, equiv, rtl, placement, grid,
+  macros, antenna, bench, gatesim (all eight partitions' netlists, 32
+  macros), parasitics, corners, coverage, power, and ir (VDD 0.43%, VSS
+  0.36%, fed at the bumps only).
+
+Own checks on the final netlists and databases (``make scan-flush-pipe
+scan-flush-quad four-state-pipe four-state-quad clock-report-pipe
+clock-report-quad check-targets flat-timing``): every chain of both levels
+flushes with 0 errors; no control output is unknown after reset; the
+partition's port registers lie within 29.9 ps of their mean at SS (22.7 at
+FF); the top's partition clock pins are at 441.6 to 452.9 ps and its
+registers at 626.4 to 824.4 ps at SS; flat timing in mode func misses
+setup by 147.8 ps at SS and hold by 41.5 ps at FF; the target check finds
+signal shapes in the reserved M6 bands (24 in the partition, 48 at the
+top) and passes the rest.
