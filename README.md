@@ -30,10 +30,12 @@ in the pending list. The partition meets setup (+1.7 ps at SS)
 and misses hold at FF by 0.0002 ps on one endpoint; its open items are the
 first pass's routing markers (24,738, with 1,030 shorts in LVS and DRC
 violations), 38 slew misses of up to 345 ps against 320, and one IR feed
-point off its strap. The top misses setup by 147.1 ps (a reset fan-out from
-column 0 to column 3) and hold by 40.2 ps after routing, and its whole
-sign-off run was not finished in this pass. Every open item is in
-`signoff/pending` with its figure.
+point off its strap. The top misses setup by 146.8 ps at SS (a reset
+fan-out from column 0 to column 3) and hold by 38.4 ps at FF; its gate-level
+simulation with all eight partitions, its netlist compares, power and IR
+(0.43% from the bumps) pass, and its whole sign-off run had not reached DRC,
+LVS and the clock and constraint checks when this pass was landed. Every
+open item is in `signoff/pending` with its figure.
 
 ## Targets and results
 
