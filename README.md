@@ -47,11 +47,11 @@ open item is in `signoff/pending` with its figure.
 | first-beat latency | at most 11 cycles | 9 idle, 10 with every packet overflowing | bench runs `workload`, `insert` |
 | partition size | about 26,000 cells | 30,351 at synthesis (`MD_MAX_BYTES` 16) | `runs/pipe_sizing.rst`, commit a5ecb3e |
 | top size | about 14,000 cells | 14,881 at synthesis | commit a5ecb3e |
-| starting utilization | 48% in partitions | 47.7% | pipe-9, `make check-floorplan` |
+| starting utilization | 48% in partitions | 47.91% | pipe-9, `make check-targets` |
 | port register spread | 5% of the period or 30 ps | 29.9 ps at SS, 22.7 ps at FF on the routed partition (insertion 267.6 ps mean at SS); sign-off `clocks` passes | pipe-9, `make clock-report-pipe` and sign-off run |
 | four-state after reset | no control output unknown | partition and top: 0 unknown (39 control outputs of the top over 64 cycles) | pipe-9, quad-6, `make four-state-pipe four-state-quad` |
 | top clock tree | trunk and H-tree to the partitions, registers at the partitions' latency | partition clock pins 441.6 to 452.9 ps at SS; top registers 626.4 to 824.4 ps, mean 725.9 ps | quad-6, `make clock-report-quad` |
-| SLVT share | at most 28% of cells | 4.0% of the placed partition, 9.8% of the placed top | pipe-9, quad-6 |
+| SLVT share | at most 28% of cells | 3.4% of the routed partition, 10.0% of the routed top | pipe-9, quad-6, `make check-targets` |
 | partition power | | 40.38 mW at TT (estimate: the macros have no power model) | pipe-9, sign-off run |
 | setup and hold at SS and FF, routed | no violation | partition: see clock; top: not yet signed off | open |
 | static IR drop | 3% per rail at 1.25 times peak (1.6% top, 0.8% partition at peak) | top, fed at its bumps only: VDD 0.43%, VSS 0.36% (sign-off passes); partition, fed at the top's V6 landings: VDD 0.76%; partition VSS not analysed (a feed point off its strap). Estimates: the macros have no power model | quad-6, pipe-9 sign-off runs; partition VSS open |
@@ -60,6 +60,11 @@ open item is in `signoff/pending` with its figure.
 | scan | every flop in a chain, flushed on the final netlists | partition: 4 chains of 2,220 and 2,221 flops; top: chains 32 to 34 (2,344, 2,345 and 70) with the partitions' 32; every chain flushes with 0 errors | pipe-9, quad-6, `make scan-flush-pipe scan-flush-quad` |
 | coverage | 90% of lines and branches | top 99.7% lines and 99.3% branches; partition 99.5% and 99.6% | CI, commit 2cc4e81 |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; partition 29 of 30 and 20 of 20 | CI, commit 2cc4e81 |
+
+Commits behind the runs: pipe-9 was built at 2f563a2 through its route
+stage and 9e65605 for its final stage; quad-6 at 0d9cfd6 (global route),
+d72d21c (detailed route) and 9f12561 (final stage); both levels' sign-off
+runs read the configurations of 997acf3 (`runs/runs.rst`).
 
 ## Building and testing
 
