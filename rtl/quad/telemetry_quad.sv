@@ -177,6 +177,7 @@ module telemetry_quad (
 );
 
   logic         core_reset_n;
+  logic [3:0]   column_core_reset_n;
   logic         tod_reset_n;
 
   // time
@@ -248,6 +249,7 @@ module telemetry_quad (
     .tod_clk(tod_clk),
     .tod_rst_n(tod_rst_n),
     .core_reset_n(core_reset_n),
+    .column_reset_n(column_core_reset_n),
     .tod_reset_n(tod_reset_n)
   );
 
@@ -329,9 +331,9 @@ module telemetry_quad (
   // spine columns, west to east
   quad_column #(.COLUMN(0)) u_column0 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(column_core_reset_n[0]),
     .scan_en(scan_en),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(column_core_reset_n[0]),
     .time_ns(time_ns),
     .time_valid(time_valid),
     .pipe_rst_n(column_rst_n[0]),
@@ -367,9 +369,9 @@ module telemetry_quad (
 
   quad_column #(.COLUMN(1)) u_column1 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(column_core_reset_n[1]),
     .scan_en(scan_en),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(column_core_reset_n[1]),
     .time_ns(time_ns),
     .time_valid(time_valid),
     .pipe_rst_n(column_rst_n[1]),
@@ -405,9 +407,9 @@ module telemetry_quad (
 
   quad_column #(.COLUMN(2)) u_column2 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(column_core_reset_n[2]),
     .scan_en(scan_en),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(column_core_reset_n[2]),
     .time_ns(time_ns),
     .time_valid(time_valid),
     .pipe_rst_n(column_rst_n[2]),
@@ -443,9 +445,9 @@ module telemetry_quad (
 
   quad_column #(.COLUMN(3)) u_column3 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(column_core_reset_n[3]),
     .scan_en(scan_en),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(column_core_reset_n[3]),
     .time_ns(time_ns),
     .time_valid(time_valid),
     .pipe_rst_n(column_rst_n[3]),
@@ -482,7 +484,7 @@ module telemetry_quad (
   // report spine, east to west
   quad_report_node #(.COLUMN(3)) u_node3 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(column_core_reset_n[3]),
     .scan_en(scan_en),
     .north_valid(rpt_valid[3]),
     .north_ready(rpt_ready[3]),
@@ -500,7 +502,7 @@ module telemetry_quad (
 
   quad_report_node #(.COLUMN(2)) u_node2 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(column_core_reset_n[2]),
     .scan_en(scan_en),
     .north_valid(rpt_valid[2]),
     .north_ready(rpt_ready[2]),
@@ -518,7 +520,7 @@ module telemetry_quad (
 
   quad_report_node #(.COLUMN(1)) u_node1 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(column_core_reset_n[1]),
     .scan_en(scan_en),
     .north_valid(rpt_valid[1]),
     .north_ready(rpt_ready[1]),
@@ -536,7 +538,7 @@ module telemetry_quad (
 
   quad_report_node #(.COLUMN(0)) u_node0 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(column_core_reset_n[0]),
     .scan_en(scan_en),
     .north_valid(rpt_valid[0]),
     .north_ready(rpt_ready[0]),
