@@ -97,3 +97,40 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and chained after global placement (flow/scan.tcl)"
+
+# Clock-domain crossings and asynchronous inputs, as the specification's
+# clocking and reset sections describe them.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.stage1"]
+modes = ["func"]
+reason = "the core reset input is asynchronous and enters only the two-stage core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["tod_rst_n"]
+to = ["u_reset.u_tod_sync.stage1"]
+modes = ["func"]
+reason = "the time-sync reset input is asynchronous and enters only the two-stage time-sync reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tod_sample.sample_toggle", "u_time.toggle_seen"]
+reason = "the request and acknowledge toggles of the time-sample handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.tod_reset_n"]
+reason = "the time-sync domain's reset, which tells the core side whether time is running, through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tod_sample.sample_ns"]
+to = ["u_time.sample"]
+reason = "held data: the time-sync side holds the sample from its toggle until the acknowledge returns, and the core loads it through a clock gate enabled by the synchronized toggle"
+
+[[crossing]]
+scheme = "static"
+from = ["u_pipe*.rpt_data[0]", "u_pipe*.rpt_data[1]", "u_pipe*.rpt_data[2]", "u_pipe*.rpt_data[3]", "u_pipe*.rpt_data[4]", "u_pipe*.rpt_data[5]", "u_pipe*.rpt_data[6]"]
+reason = "report bits 6 to 0 are zero in every report (interface specification, report format), so the partition's timing view has no arc for them; they never change"
