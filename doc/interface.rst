@@ -48,6 +48,12 @@ dropped. A packet that was leaving on a MAC port when the reset was asserted
 ends without its last beat (``mac<n>_eop`` is never given for it). The
 configuration operation in progress is abandoned without a response.
 
+The synchronized core reset leaves the synchronizer in five equal registers,
+one for the top's own units and one for each spine column with its report
+node, all loaded from the same synchronizer stage. They change in the same
+cycle, so the copies behave as one reset; each lies beside the loads it
+drives.
+
 After the reset is released, each partition initializes its four memories.
 Initialization takes 128 cycles and writes the reset value (zero) of every
 statistics and profile word. During reset and initialization:
