@@ -25,19 +25,33 @@ foreach net {VDD VSS} {
       lappend columns [expr {([$box xMin] + [$box xMax]) / 2 - [$outline xMin]}]
     }
   }
-  set rows {}
+  # a strap lands only where the pin lies under it: the partition's straps
+  # are cut where its packet stubs run, so each M6 pin shape is kept with
+  # its extent
+  set shapes {}
   foreach mterm [[$instance getMaster] getMTerms] {
     if {[$mterm getName] ne $net} continue
     foreach pin [$mterm getMPins] {
       foreach box [$pin getGeometry] {
         if {[$box getTechLayer] ne $m6} continue
-        lappend rows [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend shapes [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
       }
     }
   }
   set points {}
+  set rows {}
   foreach x [lsort -integer -unique $columns] {
-    foreach y [lsort -integer -unique $rows] {
+    foreach y [lsort -integer -unique [lmap shape $shapes {lindex $shape 2}]] {
+      set covered 0
+      foreach shape $shapes {
+        lassign $shape left right centre
+        if {$centre == $y && $left <= $x && $x <= $right} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} continue
+      lappend rows $y
       lappend points [format {  ["M6", %.3f, %.3f],} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
   }
