@@ -24,7 +24,7 @@ quad_openroad = start=$$SECONDS; \
 	$(3) $(OPENROAD) -no_init -exit -log $(QUAD_LOGS)/$(1).log $(2) > /dev/null || { tail -n 20 $(QUAD_LOGS)/$(1).log; exit 1; }; \
 	echo "$(1): $$((SECONDS - start)) s"
 
-.PHONY: synth-quad views-quad floorplan-quad bumps-quad pdn-quad landings-quad check-landings buses-quad ir-quad place-quad cts-quad global-route-quad route-quad final-quad route-study-quad clean-quad
+.PHONY: synth-quad views-quad floorplan-quad bumps-quad pdn-quad landings-quad check-landings buses-quad ir-quad place-quad cts-quad global-route-quad route-quad eco-quad final-quad route-study-quad clean-quad
 
 # synthesis, the partitions as black boxes
 # The black-box instances come out of Yosys with the partition's internal parameters,
@@ -167,6 +167,21 @@ $(QUAD)/6_route.odb: $(STAMPS)/quad-route
 	@cat $(QUAD_REPORTS)/6_route.txt
 
 route-quad: $(QUAD)/6_route.odb
+
+# ECO on the routed database: repair from extracted parasitics at SS and FF,
+# place the new cells, route the changed nets and the markers left, 8 threads.
+# It stands apart from the chain to GDS (make eco-quad): in run quad-7 its
+# router counted 897,059 markers half way through its first pass and then
+# stopped with a segmentation fault (runs/closure_pass.rst).
+$(STAMPS)/quad-eco: $(QUAD)/6_route.odb $(PIPE_SS) $(QUAD_VIEWS)/telemetry_pipe_FF.lib $(QUAD_SDC) flow/quad/eco.tcl FORCE
+	$(content_stamp)
+
+$(QUAD)/6_eco.odb: $(STAMPS)/quad-eco
+	$(call quad_openroad,6_eco,flow/quad/eco.tcl,IN=$(QUAD)/6_route.odb PIPE_LIB=$(PIPE_SS) \
+		SDC=constraints/telemetry_quad.sdc REPORT=$(QUAD_REPORTS)/6_eco.txt OUT=$@)
+	@cat $(QUAD_REPORTS)/6_eco.txt
+
+eco-quad: $(QUAD)/6_eco.odb
 
 # fill, netlist, parasitics and GDS with the partition's layout
 QUAD_GDS_IN := $(PIPE_GDS) $(PIPE)/6_final.gds

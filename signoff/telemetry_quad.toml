@@ -2,6 +2,11 @@ include = ["signoff/telemetry_quad.limits.toml", "flow/quad/bump_sources.toml"]
 design = "design.json"
 patience = 6
 
+# the partition's final layout; another build of it can be named with
+# -D pipe_build=FOLDER
+[vars]
+pipe_build = "build/pipe"
+
 [files]
 synth = "build/quad/1_synth.v"
 odb = "build/quad/6_final.odb"
@@ -26,7 +31,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "telemetry_pipe"
 lef = "build/quad/views/telemetry_pipe.lef"
-gds = "build/pipe/6_final.gds"
+gds = "$pipe_build/6_final.gds"
 lib = { slow = "build/quad/views/telemetry_pipe_SS.lib", typical = "build/quad/views/telemetry_pipe_TT.lib", fast = "build/quad/views/telemetry_pipe_FF.lib" }
 
 [power]

@@ -101,14 +101,32 @@ puts [format "trunk of %d buffers to %.1f um, H-tree taps at %s um" $steps [expr
 
 # register roots
 # each column's registers hang from its tap through a root buffer, ahead of
-# which the delay chain below is inserted
+# which the delay chain below is inserted. The column's clock gates hang from
+# a root of their own beside it, so that a gated register gets the gate and
+# its branch in place of the register tree's levels, not on top of them. In
+# run quad-6 the gates were sinks of the register tree, and a gated register
+# in u_time was clocked 253 ps after a free one at SS, which cost 107 ps of
+# setup on u_time.diff_far.
 set roots {}
+set gate_roots {}
 foreach column {0 1 2 3} tap $taps {
   set root [clock_buffer clk_registers_$column $tap_master [lindex $column_x $column] $spine_y $tap]
+  set gate_root [clock_buffer clk_gates_$column $tap_master [lindex $column_x $column] $spine_y $tap]
+  set gates 0
   foreach iterm [dict get $sinks $column] {
-    $iterm connect $root
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      $iterm connect $gate_root
+      incr gates
+    } else {
+      $iterm connect $root
+    }
   }
+  if {$gates == 0} {
+    error "column $column has no clock gate, so its gate root would be empty"
+  }
+  puts "column $column: [expr {[llength [dict get $sinks $column]] - $gates}] register sinks, $gates clock gates"
   lappend roots $root
+  lappend gate_roots $gate_root
 }
 
 # register trees
@@ -129,7 +147,8 @@ foreach instance [$block getInsts] {
 set tod_net [[$block findBTerm tod_clk] getNet]
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
-  -clk_nets [concat [lmap net $roots {$net getName}] $gated [list [$tod_net getName]]] \
+  -clk_nets [concat [lmap net $roots {$net getName}] [lmap net $gate_roots {$net getName}] $gated \
+               [list [$tod_net getName]]] \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr none
 
@@ -143,11 +162,11 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 set pipe_latency $::env(PIPE_LATENCY_PS)
-proc register_mean {root_name} {
+proc register_mean {root_names} {
   set sum 0.0
   set count 0
   set block [ord::get_db_block]
-  set pending [list [$block findNet $root_name]]
+  set pending [lmap name $root_names {$block findNet $name}]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -174,24 +193,29 @@ proc register_mean {root_name} {
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 proc shortfall {column root} {
   set pipe_pin [get_property [get_pins u_pipe$column/clk] arrival_max_rise]
-  return [list [expr {$pipe_pin + $::pipe_latency - [register_mean [$root getName]]}] $pipe_pin [register_mean [$root getName]]]
+  set names [list [$root getName] [[lindex $::gate_roots $column] getName]]
+  set registers [register_mean $names]
+  return [list [expr {$pipe_pin + $::pipe_latency - $registers}] $pipe_pin $registers]
 }
 proc add_delay {column count} {
   global block delay_master root_inputs chain_ends chain_lengths
-  set input [lindex $root_inputs $column]
-  lassign [$input getAvgXY] found x y
+  lassign [[lindex [lindex $root_inputs $column] 0] getAvgXY] found x y
   for {set k 0} {$k < $count} {incr k} {
     set index [expr {[lindex $chain_lengths $column] + 1}]
     lset chain_lengths $column $index
-    set next [odb::dbNet_create $block clk_delay_${column}_$index]
+    # the net takes a suffix, since Verilog gives nets and instances one
+    # namespace
+    set next [odb::dbNet_create $block clk_delay_${column}_${index}_clk]
     $next setSigType CLOCK
     set buffer [odb::dbInst_create $block $delay_master clk_delay_${column}_$index]
     [$buffer findITerm A] connect [lindex $chain_ends $column]
     [$buffer findITerm Y] connect $next
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
-    $input disconnect
-    $input connect $next
+    foreach input [lindex $root_inputs $column] {
+      $input disconnect
+      $input connect $next
+    }
     lset chain_ends $column $next
   }
 }
@@ -201,9 +225,13 @@ set root_inputs {}
 set chain_ends $taps
 set chain_lengths {0 0 0 0}
 set before {}
-foreach column {0 1 2 3} root $roots {
-  set driver [lindex [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  lappend root_inputs [[$driver getInst] findITerm A]
+foreach column {0 1 2 3} root $roots gate_root $gate_roots {
+  set inputs {}
+  foreach net [list $root $gate_root] {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    lappend inputs [[$driver getInst] findITerm A]
+  }
+  lappend root_inputs $inputs
   lappend before [lindex [shortfall $column $root] 0]
   if {[lindex $before end] > 15.0} {
     add_delay $column 1

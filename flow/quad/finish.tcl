@@ -12,18 +12,15 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 global_connect
 check_placement
 
-# Verilog gives nets and instances one namespace, and the tree stage named
-# each delay-chain buffer and its output net alike (clk_delay_<c>_<n>), so
-# such a net takes a suffix before the netlist is written.
+# Verilog gives nets and instances one namespace, so a net named like an
+# instance would make the netlist unreadable; the tree stage names its nets
+# apart, and this stops the stage if one is not.
 set block [ord::get_db_block]
-set renamed 0
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
+    error "net [$net getName] has the name of an instance"
   }
 }
-puts "nets renamed apart from instances: $renamed"
 
 # database, DEF and netlist
 write_db $::env(OUT)

@@ -35,11 +35,11 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # detailed route
-# The router's first pass over the top took about 70 minutes on 6 threads,
-# so the stage ends after it (the router counts from 0), so that the first
-# whole sign-off run sees every remaining problem; the markers left are
-# counted below and by sign-off.
-detailed_route -verbose 1 -droute_end_iter 0 \
+# The router's first pass over the top took about 20 minutes on 8 threads
+# and left 21,213 markers (run quad-6), 18,000 of them in the spine channel
+# between the partition rows, on M2, M3 and M4. The stage now makes four
+# passes; the markers left are counted below and by sign-off.
+detailed_route -verbose 1 -droute_end_iter 3 \
   -output_drc $reports/6_route_drc.rpt
 set violations 0
 if {[file exists $reports/6_route_drc.rpt]} {

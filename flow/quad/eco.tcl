@@ -1,0 +1,149 @@
+set_thread_count 8
+set kit $::env(FLOW_HOME)/platforms/asap7
+
+read_db $::env(IN)
+
+# slow corner for setup and hold, fast corner for hold, each with the
+# partition's view of its own corner
+define_corners ss ff
+foreach corner {ss ff} {
+  set tag [string toupper $corner]
+  foreach flavour {RVT LVT SLVT} {
+    foreach lib [list AO_${flavour}_${tag}_nldm_211120.lib.gz INVBUF_${flavour}_${tag}_nldm_220122.lib.gz \
+                   OA_${flavour}_${tag}_nldm_211120.lib.gz SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz \
+                   SEQ_${flavour}_${tag}_nldm_220123.lib] {
+      read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_$lib
+    }
+  }
+  set view [regsub {_SS\.lib$} $::env(PIPE_LIB) _${tag}.lib]
+  if {![file exists $view]} {
+    error "no $tag view of the partition: $view"
+  }
+  read_liberty -corner $corner $view
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $kit/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DFFASRHQN* DHL* DLL* ICG*}
+set reports [file dirname $::env(REPORT)]
+set block [ord::get_db_block]
+
+# ECO on the routed database
+# Timing is read from the routed wires, the misses are repaired, only new
+# and resized cells are placed, and only the nets whose pins changed or
+# moved are routed again, with the markers that the router left. The
+# packet nets, drawn from the ports to the partitions' stubs, and the drawn
+# trunk, H-tree and taps are left as they are.
+define_process_corner -ext_model_index 0 X
+proc extract_routed {file} {
+  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+  write_spef $file
+  foreach corner {ss ff} {
+    read_spef -corner $corner $file
+  }
+}
+set out [file rootname $::env(OUT)]
+extract_routed ${out}_before.spef
+set before_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set before_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "before ECO: worst setup slack %.1f ps, hold %.1f ps" $before_setup $before_hold]
+
+# what each cell and net looks like before the edits
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_state {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [cell_state $inst]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_state $net]
+}
+
+# repair, with the margins of the global route stage
+set_dont_touch [get_nets {tm*_* mac*_*}]
+set_dont_touch [get_nets {clk clk_trunk_* clk_htree_* clk_tap_*}]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+unset_dont_touch [get_nets {tm*_* mac*_*}]
+unset_dont_touch [get_nets {clk clk_trunk_* clk_htree_* clk_tap_*}]
+
+# new and resized cells are placed; the rest stay where the router left them
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# wires of the nets whose pins changed or moved are taken up
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_state $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+set new_cells [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+puts "ECO: $new_cells cells added, $rerouted nets to route again"
+global_route -end_incremental -verbose
+
+# detailed route of the changed nets and the markers left, with the route
+# stage's bound on the router's passes
+set violations 0
+if {$new_cells != 0 || $rerouted != 0} {
+  detailed_route -verbose 1 -droute_end_iter 3 \
+    -output_drc $reports/6_eco_drc.rpt
+  if {[file exists $reports/6_eco_drc.rpt]} {
+    set handle [open $reports/6_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+  }
+  puts "router violations $violations"
+} else {
+  puts "router not run: nothing changed"
+}
+check_antennas -report_file $reports/6_eco_antenna.rpt
+write_db $::env(OUT)
+
+extract_routed ${out}_after.spef
+set report [open $::env(REPORT) w]
+puts $report [format "before ECO: worst setup slack %.1f ps, hold %.1f ps" $before_setup $before_hold]
+puts $report "ECO: $new_cells cells added, $rerouted nets routed again, router violations $violations"
+puts $report [format "after ECO: worst setup slack %.1f ps, tns %.1f ps, worst hold slack %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $report
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/6_eco_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/6_eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_electrical.rpt
