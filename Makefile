@@ -125,7 +125,9 @@ route-pipe: $(PIPE)/6_route.odb
 
 # ECO on the routed database: repair from extracted parasitics, place the
 # new cells, route the changed nets. It stands apart from the chain to GDS
-# (make eco-pipe) until the closure's fixes are scripted in it.
+# (make eco-pipe): the same steps at the top (flow/quad/eco.tcl, run quad-7)
+# left the router with 897,059 markers half way through its first pass and
+# a segmentation fault (runs/closure_pass.rst).
 $(STAMPS)/pipe-eco: $(PIPE)/6_route.odb flow/pipe/eco.tcl $(PIPE_CORNERS) FORCE
 	$(content_stamp)
 

@@ -33,12 +33,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Hold opens again once the repaired nets are rerouted, so a second round
-# follows.
+# follows. In run pipe-9, repair to the bare limits left 38 pins over the
+# 320 ps slew limit at SS after detailed routing (worst 345 ps, sinks of a
+# few wide fan-outs), setup +1.7 ps and hold -0.0002 ps at FF at sign-off:
+# the routed wires are longer than the global route's. Slew and
+# capacitance are therefore repaired with 15% and 10% margins, setup with
+# 10 ps and hold with 15 ps.
 foreach round {1 2} {
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 5 -repair_tns 100
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+    repair_design -slew_margin 15 -cap_margin 10
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+    repair_timing -hold -hold_margin 15 -max_buffer_percent 10
     detailed_placement
     tee -variable route_log -quiet [list global_route -end_incremental -allow_congestion -verbose \
                                         -congestion_report_file $reports/6_route_congestion_repair.rpt]

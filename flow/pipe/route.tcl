@@ -18,12 +18,11 @@ if {$overflow > 0 || $setup_slack < -20.0} {
 
 # detailed route
 # With every layer derated by 0.25 at global route, the router's first
-# pass took about 42 minutes on 6 threads and left 24,738 markers, and its
-# second 45 more and left 8,380. The stage ends after the first pass (the
-# router counts from 0) rather than running to a clean route, so that the
-# first whole sign-off run sees every remaining problem; the markers left
-# are counted below and by sign-off, for the closure work.
-detailed_route -verbose 1 -droute_end_iter 0 \
+# pass took about 35 minutes on 8 threads and left 24,738 markers (run
+# pipe-9), and in run pipe-4 its second pass took them to 8,380. The
+# router now runs until it is clean or has made 24 passes, whichever comes
+# first; the markers left are counted below and by sign-off.
+detailed_route -verbose 1 -droute_end_iter 24 \
     -output_drc $reports/6_route_drc.rpt
 set violations 0
 if {[file exists $reports/6_route_drc.rpt]} {
