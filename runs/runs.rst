@@ -174,3 +174,25 @@ and DRC are given where the run reached the stage that measures them.
      - 21,213 router markers after the first pass
      - 18,184 placed
      - ``first_full_pass.rst``
+   * - quad-7
+     - dcb8c4a (committed while it ran)
+     - top
+     - GDS on pipe-9's routed views; whole sign-off run stopped by the memory limit
+     - -86.2 (sign-off, SS)
+     - -602.4 (sign-off, SS)
+     - -22.2 at FF, 554 endpoints (sign-off)
+     - 0
+     - 3,033 router markers after four passes; 2,953 routing violations at sign-off
+     - 18,085 placed
+     - ``closure_pass.rst``
+   * - pipe-10
+     - ab9b7d2
+     - partition
+     - detailed route, stopped in the fifth pass
+     - +9.7 (global route)
+     - 0
+     - +10.6 (global route)
+     - 0
+     - 26,493, 8,886, 8,250 and 4,826 router markers after four passes
+     - not written
+     - ``closure_pass.rst``

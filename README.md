@@ -15,56 +15,68 @@ placed eight times.
 The partition after its first routing pass (148.608 by 92 um, run pipe-9):
 macros in green, flops in dark blue, logic in light blue, buffers in grey,
 the reserved M6 bands in tan and the 50 um packet stub zones in grey on the
-west and east edges. The routed top (run quad-6, 680.256 by 216 um), with
+west and east edges. The routed top (run quad-7, 680.256 by 216 um), with
 the eight partitions in green about the spine, is in
 `doc/images/telemetry_quad_route.png`.
 
 **Status: not signed off.** The RTL is frozen at commit a5ecb3e. After it,
 an RTL change needs a reason from a report, a review or a failing test,
-named in its commit. Both levels have been taken to GDS for the first time
-(runs pipe-9 and quad-6, `runs/first_full_pass.rst`), each with its router
-stopped after the first pass, and each has had a whole sign-off run (the
-partition's figures in `runs/signoff.csv`, written by `signoff run
---record`). The partition's second run is OPEN: everything that fails is
-in the pending list. The partition meets setup (+1.7 ps at SS)
-and misses hold at FF by 0.0002 ps on one endpoint; its open items are the
-first pass's routing markers (24,738, with 1,030 shorts in LVS and DRC
-violations), 38 slew misses of up to 345 ps against 320, and one IR feed
-point off its strap. The top misses setup by 146.8 ps at SS (a reset
-fan-out from column 0 to column 3) and hold by 38.4 ps at FF; its gate-level
-simulation with all eight partitions, its netlist compares, power and IR
-(0.43% from the bumps) pass, and its whole sign-off run had not reached DRC,
-LVS and the clock and constraint checks when this pass was landed. Every
-open item is in `signoff/pending` with its figure.
+named in its commit; the one since is 79c2025 (five copies of the
+synchronized core reset, for the top's setup miss of 146.8 ps in run
+quad-6's sign-off timing). Both levels have a routed database and GDS from
+make. The partition's latest complete build is run pipe-9
+(`runs/first_full_pass.rst`), its whole sign-off run OPEN: it meets setup
+(+1.7 ps at SS) and misses hold at FF by 0.0002 ps on one endpoint, 38 slew
+limits, and its router's first pass left 24,738 markers (1,030 shorts in
+LVS); its VSS drop is 1.50% against 0.8%, in rows between two stacked
+macros that the grid feeds from one side. The next partition run, pipe-10,
+repairs with margins and lets the router run on; it was stopped in its
+router's fifth pass (26,493, 8,886, 8,250 and 4,826 markers after the
+first four) to free the machine for the top's sign-off. The top, run quad-7
+(`runs/closure_pass.rst`), built on pipe-9's routed views, misses setup by
+86.2 ps at SS (scan ports in mode func, to and from the easternmost
+partitions) and hold by 22.2 ps at FF (packet inputs into the partitions);
+its router left 3,033 markers after four passes, 2,929 of the 2,953
+violations that sign-off counts lie in the spine channel. Its whole
+sign-off run passed gatesim with all eight partitions (32 macros), bench,
+mutants, coverage, equiv, rtl, structure, crossings, placement, grid,
+macros, parasitics, corners, power and IR (VDD 0.52%, VSS 0.45% from the
+bumps), and was then stopped by the machine's memory limit, with the
+sign-off's own process at 35.5 GB, before DRC, LVS and the clock and
+constraint checks had finished. Every open item is in `signoff/pending`
+with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 888.8 ps (1.125 GHz) at SS, 0.63 V, 100 C | sign-off: setup +1.7 ps at SS; hold -0.0002 ps at FF on 1 endpoint | pipe-9, sign-off run; open |
-| clock, top | 888.8 ps at SS | sign-off: setup -146.8 ps at SS (36 endpoints, the core reset's fan-out to column 3); hold -38.4 ps at FF (137 endpoints between spine registers of neighbouring columns); views of the routed partition | quad-6, sign-off run; open |
+| clock, top | 888.8 ps at SS | sign-off: setup -86.2 ps at SS (26 endpoints; `scan_in[12]` into `u_pipe3` in mode func), output setup -68.8 ps (`scan_out[12]`); hold -22.2 ps at FF (554 endpoints, the packet inputs into the partitions), -14.3 ps at SS; views of the routed partition pipe-9 | quad-7, sign-off run; open |
 | throughput | 576 Gb/s per pipeline (one beat per cycle) | 576.00 Gb/s | bench run `workload`, commit a5ecb3e; sign-off bench, pipe-9 |
 | first-beat latency | at most 11 cycles | 9 idle, 10 with every packet overflowing | bench runs `workload`, `insert` |
 | partition size | about 26,000 cells | 30,351 at synthesis (`MD_MAX_BYTES` 16) | `runs/pipe_sizing.rst`, commit a5ecb3e |
 | top size | about 14,000 cells | 14,881 at synthesis | commit a5ecb3e |
 | starting utilization | 48% in partitions | 47.91% | pipe-9, `make check-targets` |
 | port register spread | 5% of the period or 30 ps | 29.9 ps at SS, 22.7 ps at FF on the routed partition (insertion 267.6 ps mean at SS); sign-off `clocks` passes | pipe-9, `make clock-report-pipe` and sign-off run |
-| four-state after reset | no control output unknown | partition and top: 0 unknown (39 control outputs of the top over 64 cycles) | pipe-9, quad-6, `make four-state-pipe four-state-quad` |
-| top clock tree | trunk and H-tree to the partitions, registers at the partitions' latency | partition clock pins 441.6 to 452.9 ps at SS; top registers 626.4 to 824.4 ps, mean 725.9 ps | quad-6, `make clock-report-quad` |
-| SLVT share | at most 28% of cells | 3.4% of the routed partition, 10.0% of the routed top | pipe-9, quad-6, `make check-targets` |
+| four-state after reset | no control output unknown | partition and top: 0 unknown (39 control outputs of the top over 64 cycles) | pipe-9, quad-7, `make four-state-pipe four-state-quad` |
+| top clock tree | trunk and H-tree to the partitions, registers at the partitions' latency | partition clock pins 460.0 to 477.9 ps at SS; top registers 582.1 to 780.8 ps, mean 722.7 ps | quad-7, `make clock-report-quad` |
+| SLVT share | at most 28% of cells | 3.4% of the routed partition, 8.0% of the routed top | pipe-9, quad-7, `make check-targets` |
 | partition power | | 40.38 mW at TT (estimate: the macros have no power model) | pipe-9, sign-off run |
-| setup and hold at SS and FF, routed | no violation | partition: see clock; top: not yet signed off | open |
-| static IR drop | 3% per rail at 1.25 times peak (1.6% top, 0.8% partition at peak) | top, fed at its bumps only: VDD 0.43%, VSS 0.36% (sign-off passes); partition, fed at the top's V6 landings: VDD 0.76%; partition VSS not analysed (a feed point off its strap). Estimates: the macros have no power model | quad-6, pipe-9 sign-off runs; partition VSS open |
-| DRC, LVS | no error beyond a stock block's | partition: 1,030 shorts, DRC violations on M3 to M6 after the first routing pass; top: not read | pipe-9; open |
-| gate-level simulation | bench runs on the final netlist, BIST over every macro | partition passes; top passes with all eight partitions' netlists (32 macros) | pipe-9, quad-6, sign-off runs |
-| scan | every flop in a chain, flushed on the final netlists | partition: 4 chains of 2,220 and 2,221 flops; top: chains 32 to 34 (2,344, 2,345 and 70) with the partitions' 32; every chain flushes with 0 errors | pipe-9, quad-6, `make scan-flush-pipe scan-flush-quad` |
+| setup and hold at SS and FF, routed | no violation | partition and top: see clock; flat across both levels: func -156.9 ps setup at SS, -47.7 ps hold at FF (packet inputs); shift passes at SS and misses hold by 10.8 ps at FF | pipe-9, quad-7, `make flat-timing`; open |
+| static IR drop | 3% per rail at 1.25 times peak (1.6% top, 0.8% partition at peak) | top, fed at its bumps only: VDD 0.52%, VSS 0.45% (sign-off passes); partition, fed at the top's 390 V6 landings: VDD 0.76%, VSS 1.50% (rows between two stacked macros fed from one side). Estimates: the macros have no power model | quad-7 sign-off run, pipe-9 database with a run of ir alone; partition VSS open |
+| DRC, LVS | no error beyond a stock block's | partition: 1,030 shorts, DRC violations on M3 to M6 after the first routing pass; top: not reached (the whole run was stopped by the memory limit); the top's routing check counts 2,953 violations, 1,013 of them shorts | pipe-9, quad-7; open |
+| gate-level simulation | bench runs on the final netlist, BIST over every macro | partition passes; top passes with all eight partitions (32 macros) | pipe-9, quad-7, sign-off runs |
+| scan | every flop in a chain, flushed on the final netlists | partition: 4 chains of 2,220 and 2,221 flops; top: chains 32 to 34 (2,346, 2,347 and 70) with the partitions' 32; every chain flushes with 0 errors | pipe-9, quad-7, `make scan-flush-pipe scan-flush-quad` |
 | coverage | 90% of lines and branches | top 99.7% lines and 99.3% branches; partition 99.5% and 99.6% | CI, commit 2cc4e81 |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; partition 29 of 30 and 20 of 20 | CI, commit 2cc4e81 |
 
 Commits behind the runs: pipe-9 was built at 2f563a2 through its route
-stage and 9e65605 for its final stage; quad-6 at 0d9cfd6 (global route),
-d72d21c (detailed route) and 9f12561 (final stage); both levels' sign-off
-runs read the configurations of 997acf3 (`runs/runs.rst`).
+stage and 9e65605 for its final stage, and its sign-off run read the
+configuration of 997acf3; quad-7 was built with the RTL and scripts of
+dcb8c4a (committed while it ran), and its sign-off run read the
+configuration of dcb8c4a with `-D
+pipe_build=FOLDER` naming pipe-9's final layout, kept aside
+(`runs/runs.rst`).
 
 ## Building and testing
 
