@@ -299,8 +299,11 @@ M2, where most of the detailed router's first-pass markers were, left the
 global route unfinished after 40 minutes (run pipe-7), so every layer stays
 at 0.25. Detailed routing starts only from a global route with no overflow
 and setup within 20 ps of closing, and it ends after the router's first
-pass (``-droute_end_iter 0``, see runs/pipe_first_pass.rst), so that the
-first whole sign-off run sees every remaining problem. The stage
+pass in run pipe-9 (``-droute_end_iter 0``, see runs/pipe_first_pass.rst),
+and now runs until the route is clean or has made 24 passes. At global
+route, slew and capacitance are repaired with 15% and 10% margins, setup
+with 10 ps and hold with 15 ps, since the routed wires are longer than
+the global route's (runs/closure_pass.rst). The stage
 writes its database after the antenna check, and extraction and timing wait
 for the later stages.
 
@@ -313,7 +316,11 @@ and are routed again, by an incremental global route and two router
 passes. With nothing to repair the router does not run. It stands apart
 from the chain to GDS (``make eco-pipe`` writes ``6_eco.odb``), and it is
 the stage in which the closure's fixes are to be scripted; it has not yet
-run on a routed database.
+run on a routed partition. The top's copy of it (``flow/quad/eco.tcl``,
+``make eco-quad``) ran once on the routed top and stopped with a
+segmentation fault in its router, which had read guides for every net and
+counted 897,059 markers half way through its first pass
+(runs/closure_pass.rst).
 
 The final stage adds filler cells and writes the
 database, DEF, netlist, the parasitics under each corner's name and the GDS,
@@ -615,16 +622,18 @@ every 60 um, to the middle of the four column taps, and the H-tree splits it
 twice with equal wire and buffers, with a buffer half way along each side of the first split. Each column tap (a BUFx8 in the spine at
 the x of the column's partition clock pins, which the two rows share) drives
 both partitions' pins and, through a root buffer, the column's own
-registers. The west column's registers join column 0. The tree builder then
-builds the register trees below each root and below every clock gate, and
-leaves the trunk and H-tree as drawn.
+registers. The column's clock gates hang from a second root buffer beside
+it, so that a gated register's clock passes the gate and its branch in
+place of the register tree, not after it. The west column's registers join
+column 0. The tree builder then builds the trees below each root and below
+every clock gate, and leaves the trunk and H-tree as drawn.
 
 The partitions' registers sit a tree's insertion delay inside their clock
 pins, and the spine's budgets count from the partitions' mean register clock
 arrival, so each column's registers are delayed to meet the pin arrival plus
 that latency. The script times both, inserts one BUFx4 between the tap and
 the root to learn its delay, and then as many more as close the shortfall to
-within about 15 ps. The column taps share the trunk and the H-tree, so only
+within about 15 ps; the chain feeds both roots. The column taps share the trunk and the H-tree, so only
 the paths below a tap are open to the OCV derates. The drawn trunk, H-tree
 and taps are routed at double width and spacing; the tree builder's own
 nets keep the default rule, because with the rule on every clock net the
@@ -644,11 +653,12 @@ packet nets and the drawn clock nets kept from the repair; hold is repaired
 on placement estimates, because inside the router's incremental mode every
 hold buffer made it update its routes over the whole die. This is stage
 ``6_1_global_route``. Detailed routing (stage ``6_route``, 8 threads) starts
-only without overflow and ends after the router's first pass, which took
-15 minutes. It then turns each packet net into an ordinary routed wire.
-The final stage fills with every flavour's fillers, renames any net that
-shares its name with an instance (Verilog has one namespace for both), and
-writes the netlist, the parasitics and the GDS.
+only without overflow and makes four router passes (3,033 markers left in
+run quad-7, from 21,213 after the one pass of quad-6). It then turns each
+packet net into an ordinary routed wire. The final stage fills with every
+flavour's fillers, stops if a net shares its name with an instance (Verilog
+has one namespace for both), and writes the netlist, the parasitics and the
+GDS.
 
 Packet buses
 ~~~~~~~~~~~~
