@@ -191,3 +191,14 @@ only through one M3 and M4 stack at x 67.1 um.
 The fix belongs to the partition's grid (core straps across the rows
 between the macros, or no rows there), which needs a new partition run
 from the grid stage.
+
+The IR sum (``scripts/ir_sum.py`` on the reports of the two runs of ir
+alone, the top's ``signoff run signoff/telemetry_quad.toml --only ir`` on
+quad-7) fails on the partition's VSS share and passes the sums::
+
+  top        VDD     0.516%   1.6%  pass
+  top        VSS     0.451%   1.6%  pass
+  partition  VDD     0.763%   0.8%  pass
+  partition  VSS     1.503%   0.8%  FAIL
+  VDD         1.279%        1.598%   3.0%  pass
+  VSS         1.954%        2.443%   3.0%  pass

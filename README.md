@@ -63,7 +63,7 @@ with its figure.
 | SLVT share | at most 28% of cells | 3.4% of the routed partition, 8.0% of the routed top | pipe-9, quad-7, `make check-targets` |
 | partition power | | 40.38 mW at TT (estimate: the macros have no power model) | pipe-9, sign-off run |
 | setup and hold at SS and FF, routed | no violation | partition and top: see clock; flat across both levels: func -156.9 ps setup at SS, -47.7 ps hold at FF (packet inputs); shift passes at SS and misses hold by 10.8 ps at FF | pipe-9, quad-7, `make flat-timing`; open |
-| static IR drop | 3% per rail at 1.25 times peak (1.6% top, 0.8% partition at peak) | top, fed at its bumps only: VDD 0.52%, VSS 0.45% (sign-off passes); partition, fed at the top's 390 V6 landings: VDD 0.76%, VSS 1.50% (rows between two stacked macros fed from one side). Estimates: the macros have no power model | quad-7 sign-off run, pipe-9 database with a run of ir alone; partition VSS open |
+| static IR drop | 3% per rail at 1.25 times peak (1.6% top, 0.8% partition at peak) | top, fed at its bumps only: VDD 0.52%, VSS 0.45% (sign-off passes); partition, fed at the top's 390 V6 landings: VDD 0.76%, VSS 1.50% (rows between two stacked macros fed from one side); sums at 1.25 times peak VDD 1.60%, VSS 2.44%. Estimates: the macros have no power model | quad-7 and pipe-9 databases, runs of ir alone, `scripts/ir_sum.py`; partition VSS open |
 | DRC, LVS | no error beyond a stock block's | partition: 1,030 shorts, DRC violations on M3 to M6 after the first routing pass; top: not reached (the whole run was stopped by the memory limit); the top's routing check counts 2,953 violations, 1,013 of them shorts | pipe-9, quad-7; open |
 | gate-level simulation | bench runs on the final netlist, BIST over every macro | partition passes; top passes with all eight partitions (32 macros) | pipe-9, quad-7, sign-off runs |
 | scan | every flop in a chain, flushed on the final netlists | partition: 4 chains of 2,220 and 2,221 flops; top: chains 32 to 34 (2,346, 2,347 and 70) with the partitions' 32; every chain flushes with 0 errors | pipe-9, quad-7, `make scan-flush-pipe scan-flush-quad` |
