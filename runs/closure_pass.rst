@@ -82,9 +82,15 @@ capacitance misses, repaired setup and hold (161 cells in all, 755 nets to
 route again), and its router then counted 425,317 markers at 20% of its
 first pass and 897,059 at 50%, and stopped with a segmentation fault after
 about 40 minutes. Its global route had rerouted 348 nets, but the detailed
-router read 237,929 guides, as for every net of the top; the cause was not
-looked into further in this pass. The GDS is made from the route stage, and
-the ECO stands apart from the chain.
+router read 237,929 guides, as for every net of the top. The ECO's log
+shows that its global route, started in a fresh session on the routed
+database, counted only the 348 rerouted nets as demand (M2 usage 0.84%,
+against 14.7% for the route stage's global route), and that the detailed
+router then took up the guides that the route stage had left in the
+database for every other net as well. What the router did with the wires
+already there was not looked into further in this pass; the next attempt
+is to keep guides on the changed nets only. The GDS is made from the route
+stage, and the ECO stands apart from the chain.
 
 Sign-off of the top
 ~~~~~~~~~~~~~~~~~~~
