@@ -26,8 +26,8 @@ synchronized core reset, for the top's setup miss of 146.8 ps in run
 quad-6's sign-off timing). Both levels have a routed database and GDS from
 make. The partition's latest complete build is run pipe-9
 (`runs/first_full_pass.rst`), its whole sign-off run OPEN: it meets setup
-(+1.7 ps at SS) and misses hold at FF by 0.0002 ps on one endpoint, 38 slew
-limits, and its router's first pass left 24,738 markers (1,030 shorts in
+(+1.7 ps at SS), misses hold at FF by 0.0002 ps on one endpoint and the
+slew limit on 38 pins, and its router's first pass left 24,738 markers (1,030 shorts in
 LVS); its VSS drop is 1.50% against 0.8%, in rows between two stacked
 macros that the grid feeds from one side. The next partition run, pipe-10,
 repairs with margins and lets the router run on; it was stopped in its
