@@ -43,8 +43,14 @@ mutants, coverage, equiv, rtl, structure, crossings, placement, grid,
 macros, parasitics, corners, power and IR (VDD 0.52%, VSS 0.45% from the
 bumps), and was then stopped by the machine's memory limit, with the
 sign-off's own process at 35.5 GB, before DRC, LVS and the clock and
-constraint checks had finished. Every open item is in `signoff/pending`
-with its figure.
+constraint checks had finished. Run alone, the command's `lvs` check grew
+its own process to 41.1 GB in six minutes and was stopped the same way, so
+on this machine (48 GB) the top's LVS, and with it a whole run and its
+record, cannot end: those rows of the pending list begin with `tool:`, and
+no own check stands in for the top's LVS yet. The other checks that the
+whole run left unfinished were run by themselves (DRC, and the clock and
+constraint checks). Every open item is in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
