@@ -208,3 +208,22 @@ quad-7) fails on the partition's VSS share and passes the sums::
   partition  VSS     1.503%   0.8%  FAIL
   VDD         1.279%        1.598%   3.0%  pass
   VSS         1.954%        2.443%   3.0%  pass
+
+Memory of the top's sign-off
+----------------------------
+
+The kernel log shows every top run of the command that read LVS stopped by
+the memory limit of this machine (48 GB), each time in the command's own
+Python process::
+
+  Out of memory: Killed process ... (python3) ... anon-rss:42724784kB   (quad-6's whole run, previous session)
+  Out of memory: Killed process 10212 (python3) ... anon-rss:35513324kB (quad-7's whole run)
+  Out of memory: Killed process 13373 (python3) ... anon-rss:43550960kB (--only clocks,sdc,constrained,exceptions,lvs,drc)
+  Out of memory: Killed process 20088 (python3) ... anon-rss:41138068kB (--only lvs -j 2)
+
+A sampler of the processes' resident memory every 30 s showed the lvs-only
+run at 3.5 GB until 16:47 and then 11.2, 22.9, 32.5 and 35.9 GB a minute
+apart, with nothing else large running beside it but the DRC-only run of the
+same layout, whose process stayed at 2.8 GB. DRC and the clock and
+constraint checks were therefore run by themselves (``--only drc`` and
+``--only clocks,sdc,constrained,exceptions``, each with its own ``--out``).
