@@ -223,7 +223,7 @@ Python process::
 
 A sampler of the processes' resident memory every 30 s showed the lvs-only
 run at 3.5 GB until 16:47 and then 11.2, 22.9, 32.5 and 35.9 GB a minute
-apart, with nothing else large running beside it but the DRC-only run of the
-same layout, whose process stayed at 2.8 GB. DRC and the clock and
+apart; beside it ran only the DRC-only run of the same layout, whose
+process stayed at 2.8 GB, and the constraint-only run at 0.7 GB. DRC and the clock and
 constraint checks were therefore run by themselves (``--only drc`` and
 ``--only clocks,sdc,constrained,exceptions``, each with its own ``--out``).
