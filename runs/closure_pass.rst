@@ -227,3 +227,19 @@ apart; beside it ran only the DRC-only run of the same layout, whose
 process stayed at 2.8 GB, and the constraint-only run at 0.7 GB. DRC and the clock and
 constraint checks were therefore run by themselves (``--only drc`` and
 ``--only clocks,sdc,constrained,exceptions``, each with its own ``--out``).
+
+The checks run by themselves on quad-7 with pipe-9's layout:
+
+- ``--only clocks,sdc,constrained,exceptions`` (74 minutes): sdc,
+  constrained and exceptions pass (12 exceptions over 276 endpoints);
+  clocks misses the port-register spread at SS (74.4 ps against 44.4, on
+  22 of 1,179 port registers, ``u_cfg_decoder.state[3]`` at 648 ps against
+  a mean of 723 ps) and at TT (54.7 ps), and the clock-pin slew at TT on 20
+  pins of the tod_clk tree (88 ps against 60);
+- ``--only drc`` (88 minutes, 8 windows at a time): 3 of the 22 judged rules
+  pass; 6,129 markers in the other 19 on the 304 of 1,518 windows that the
+  check draws, led by ``M4.AUX.3`` (1,288), ``M4.W.3`` (1,055), ``M4.S.1``
+  (1,004), ``M4.S.2`` (496), ``M5.AUX.3`` (401) and ``V5.S.1-2-3`` (389),
+  most of them in the spine channel, the rest inside the partitions, whose
+  first-pass routing the top's GDS holds. 301,742 markers lie in the 18
+  rules that stock blocks break too and are not judged.

@@ -48,9 +48,11 @@ its own process to 41.1 GB in six minutes and was stopped the same way, so
 on this machine (48 GB) the top's LVS, and with it a whole run and its
 record, cannot end: those rows of the pending list begin with `tool:`, and
 no own check stands in for the top's LVS yet. The other checks that the
-whole run left unfinished were run by themselves (DRC, and the clock and
-constraint checks). Every open item is in `signoff/pending` with its
-figure.
+whole run left unfinished were run by themselves: sdc, constrained and
+exceptions pass; clocks misses the port-register spread (74.4 ps against
+44.4 at SS) and the clock-pin slew of the tod_clk tree at TT; DRC finds
+6,129 markers in 19 rules on the windows it draws, most of them in the
+spine channel. Every open item is in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -70,7 +72,7 @@ figure.
 | partition power | | 40.38 mW at TT (estimate: the macros have no power model) | pipe-9, sign-off run |
 | setup and hold at SS and FF, routed | no violation | partition and top: see clock; flat across both levels: func -156.9 ps setup at SS, -47.7 ps hold at FF (packet inputs); shift passes at SS and misses hold by 10.8 ps at FF | pipe-9, quad-7, `make flat-timing`; open |
 | static IR drop | 3% per rail at 1.25 times peak (1.6% top, 0.8% partition at peak) | top, fed at its bumps only: VDD 0.52%, VSS 0.45% (sign-off passes); partition, fed at the top's 390 V6 landings: VDD 0.76%, VSS 1.50% (rows between two stacked macros fed from one side); sums at 1.25 times peak VDD 1.60%, VSS 2.44%. Estimates: the macros have no power model | quad-7 and pipe-9 databases, runs of ir alone, `scripts/ir_sum.py`; partition VSS open |
-| DRC, LVS | no error beyond a stock block's | partition: 1,030 shorts, DRC violations on M3 to M6 after the first routing pass; top: not reached (the whole run was stopped by the memory limit); the top's routing check counts 2,953 violations, 1,013 of them shorts | pipe-9, quad-7; open |
+| DRC, LVS | no error beyond a stock block's | partition: 1,030 shorts, DRC violations on M3 to M6 after the first routing pass; top DRC: 6,129 markers in 19 rules on the check's 304 windows, most in the spine channel; top LVS: the command's check outgrows the machine's 48 GB (a `tool:` row); the top's routing check counts 2,953 violations, 1,013 of them shorts | pipe-9, quad-7; open |
 | gate-level simulation | bench runs on the final netlist, BIST over every macro | partition passes; top passes with all eight partitions (32 macros) | pipe-9, quad-7, sign-off runs |
 | scan | every flop in a chain, flushed on the final netlists | partition: 4 chains of 2,220 and 2,221 flops; top: chains 32 to 34 (2,346, 2,347 and 70) with the partitions' 32; every chain flushes with 0 errors | pipe-9, quad-7, `make scan-flush-pipe scan-flush-quad` |
 | coverage | 90% of lines and branches | top 99.7% lines and 99.3% branches; partition 99.5% and 99.6% | CI, commit 2cc4e81 |
