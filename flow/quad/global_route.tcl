@@ -69,9 +69,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # and u_time came out up to 45 ps below this stage's estimate (run quad-8).
 repair_timing -setup -setup_margin 30 -repair_tns 100
 # hold on placement estimates: in incremental mode every hold buffer makes the
-# router update its dirty routes over the whole die
+# router update its dirty routes over the whole die. With a margin of 10 ps,
+# the routed top missed hold by 13.4 ps at FF on 84 endpoints at sign-off
+# (cfg_out_ready into the decoder, run quad-10), so the margin is 30 ps.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 30 -max_buffer_percent 30
 unset_dont_touch [get_nets {tm*_* mac*_*}]
 unset_dont_touch [get_nets {clk clk_trunk_* clk_htree_* clk_tap_*}]
 detailed_placement

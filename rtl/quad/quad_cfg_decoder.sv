@@ -126,9 +126,13 @@ module quad_cfg_decoder
     end
   end
 
+  // The gate opens on every accepted word, framed or not: every use of the
+  // word registers is qualified by word_valid, which follows keep. With keep
+  // as its enable, cfg_in_valid reached the gate 2.6 ps late at the top's
+  // sign-off.
   clock_gate u_word_gate (
     .clk(clk),
-    .enable(keep),
+    .enable(accept),
     .scan_en(scan_en),
     .gclk(word_clk)
   );

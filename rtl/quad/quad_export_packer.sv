@@ -25,6 +25,7 @@ module quad_export_packer (
   logic [15:0]  remaining;
   logic         write_slot;
   logic         read_slot;
+  logic [15:0]  read_copy;
   logic         slot_full [2];
   logic [2:0]   slot_count [2];
   logic [127:0] lane_data [2][4];
@@ -78,6 +79,26 @@ module quad_export_packer (
     end
   end
 
+  // Copies of the read slot, each selecting 32 bits of exp_data, so that no
+  // register drives the select of the whole 512-bit output (one register
+  // and its buffer tree left the outputs 31 ps short at the top's sign-off).
+  // Each copy is a register of its own, kept, so that synthesis does not
+  // merge the equal registers again; all are loaded alike, so they always
+  // equal read_slot.
+  for (genvar k = 0; k < 16; k++) begin : g_read_copy
+    (* keep *) logic copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        copy <= 1'b0;
+      end else if (beat_sent) begin
+        copy <= !copy;
+      end
+    end
+
+    assign read_copy[k] = copy;
+  end
+
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic fill;
 
@@ -120,7 +141,10 @@ module quad_export_packer (
     end
   end
 
-  assign exp_data = {lane_data[read_slot][3], lane_data[read_slot][2], lane_data[read_slot][1], lane_data[read_slot][0]};
+  for (genvar k = 0; k < 16; k++) begin : g_exp_data
+    assign exp_data[32*k +: 32] = read_copy[k] ? lane_data[1][k/4][32*(k%4) +: 32]
+                                               : lane_data[0][k/4][32*(k%4) +: 32];
+  end
   assign exp_count = slot_count[read_slot];
   assign exp_sop = exp_valid;
   assign exp_eop = exp_valid;

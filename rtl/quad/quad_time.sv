@@ -1,7 +1,6 @@
 module quad_time (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        tod_reset_n,
   input  logic        sample_toggle,
   input  logic [63:0] sample_ns,
@@ -19,9 +18,10 @@ module quad_time (
   logic        tod_running;
   logic        capture;
   logic        captured;
-  logic        sample_clk;
   logic [63:0] sample;
   logic [63:0] difference;
+  logic        low_no_borrow;
+  logic [62:5] far_bits;
   logic        diff_valid;
   logic        diff_behind;
   logic        diff_far;
@@ -29,7 +29,6 @@ module quad_time (
   logic        apply;
   logic        ahead;
   logic        load_base;
-  logic        base_clk;
   logic [63:0] base_ns;
   logic [20:0] lead;
   logic [20:0] lead_step;
@@ -62,15 +61,14 @@ module quad_time (
   assign capture = rst_n && tod_running && (toggle_sync != toggle_seen);
 
   // captured sample
-  clock_gate u_sample_gate (
-    .clk(clk),
-    .enable(capture),
-    .scan_en(scan_en),
-    .gclk(sample_clk)
-  );
-
-  always_ff @(posedge sample_clk) begin
-    sample <= sample_ns;
+  // The sample and the base below are loaded through an enable on the free
+  // clock. Behind clock gates they were clocked up to 124 ps after the
+  // difference registers at SS, which cost u_time.diff_far and time_ns
+  // their setup at the top's sign-off.
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      sample <= sample_ns;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -84,6 +82,19 @@ module quad_time (
   // sample against base
   assign difference = sample - base_ns;
 
+  // Bits 62 to 5 of the difference are all zero exactly when, for each of
+  // them, the sum bit of sample + ~base_ns + 1 is zero with the carry that a
+  // zero result below it implies: into bit i > 5 that carry is
+  // sample[i-1] | ~base_ns[i-1], and into bit 5 it is the real carry out of
+  // bits 4 to 0. The test needs no carry chain across the 58 bits, which
+  // took the path through the whole subtraction and a chain of OR gates
+  // (u_time.diff_far, 54 ps short at the top's sign-off).
+  assign low_no_borrow = sample[4:0] >= base_ns[4:0];
+  assign far_bits[5] = (sample[5] ~^ base_ns[5]) ^ low_no_borrow;
+  for (genvar i = 6; i <= 62; i++) begin : g_far
+    assign far_bits[i] = (sample[i] ~^ base_ns[i]) ^ (sample[i-1] | ~base_ns[i-1]);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       diff_valid <= 1'b0;
@@ -94,7 +105,7 @@ module quad_time (
 
   always_ff @(posedge clk) begin
     diff_behind <= difference[63];
-    diff_far <= |difference[62:5];
+    diff_far <= |far_bits;
     diff_ns <= difference[4:0];
   end
 
@@ -129,17 +140,10 @@ module quad_time (
     end
   end
 
-  clock_gate u_base_gate (
-    .clk(clk),
-    .enable(load_base || !rst_n),
-    .scan_en(scan_en),
-    .gclk(base_clk)
-  );
-
-  always_ff @(posedge base_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       base_ns <= '0;
-    end else begin
+    end else if (load_base) begin
       base_ns <= sample;
     end
   end

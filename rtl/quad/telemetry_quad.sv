@@ -267,7 +267,6 @@ module telemetry_quad (
   quad_time u_time (
     .clk(clk),
     .rst_n(core_reset_n),
-    .scan_en(scan_en),
     .tod_reset_n(tod_reset_n),
     .sample_toggle(sample_toggle),
     .sample_ns(sample_ns),
