@@ -67,7 +67,8 @@ Testbench
 The bench drives every input on the falling edge of ``clk`` and samples every
 output on the rising edge. ``clk`` takes its period from ``+period_ns``, and
 ``tod_clk`` runs at 4.0 ns. ``tod_ns`` advances by 4 on each rising edge of
-``tod_clk``, from a base that each run sets.
+``tod_clk``, from a base that each run sets. A run can change this step for a
+stretch, so that the time of day runs slower than the core clock.
 
 The traffic manager driver of each pipeline plays its records in order, with
 the idle cycles they give before a packet or between beats, and holds valid,
@@ -125,9 +126,14 @@ sample interval and the register stages to the partitions. The egress time is
 taken between the handshake and the first output cycle, and the report time 5
 cycles after the handshake. The hop latency must equal the egress time less
 the ingress time when both are in the packet, and the report's hop latency
-its report time less the ingress time. Egress times of a pipeline must never
-decrease. For 100 cycles after a jump of ``tod_ns`` the lower bound is taken
-from before the jump.
+its report time less the ingress time. For 100 cycles after a jump of
+``tod_ns`` the lower bound is taken from before the jump.
+
+Time must never decrease. The egress times of a pipeline, the report times of
+a pipeline in the order of its reports, and successive reads of ``TIME_NOW``
+are each compared with the one before. The comparison starts again after a
+core reset and after the release of ``tod_rst_n``, because time restarts from
+a new sample then.
 
 A time value may be zero when its cycles fall between the assertion of
 ``rst_n`` and the first cycle in which ``tm<n>_ready`` is high again, or
@@ -251,7 +257,11 @@ Each run is named by its ``+test`` plusarg. All twelve together take about
        reset alone, a core reset inside a time-sync reset, and a time-sync
        release inside a long core reset, each with the time registers read
        from the first ready cycle and traffic with time fields and reports
-       after it
+       after it. Last, ``tod_ns`` advances by 2 per ``tod_clk`` period while
+       every pipeline sends one-beat packets with egress times and
+       ``TIME_NOW`` is read back to back. Core time reaches its 16 ns lead,
+       and each new sample arrives behind it but ahead of the one before.
+       Traffic goes on after the step returns to 4
      - Time-sync reset, Time of day
    * - ``queues``
      - one queue in consecutive cycles with every packet marked, ECT(0),
@@ -335,6 +345,24 @@ response checked, ``+max_errors=<n>`` changes the stop after 20 errors, and
 last line is ``BENCH PASS``. A failure names the specification's section. A
 watchdog ends every run after 40,000 cycles.
 
+Mutants
+-------
+
+The sign-off command draws mutants of the RTL and runs the bench on each. In
+its draw on commit d32b642 with the stretch of slow ``tod_ns`` in
+``reset_tod``, every mutant of the whole draw is caught, and one of the 20
+control mutants survives: ``rst_n && tod_running`` stuck at 1 in
+``u_time.capture``, which lets a sample be loaded during a core reset or
+while the time-sync reset is held. No output can show it. A sample loaded
+in a core reset is loaded again by the next capture before it reaches the
+base, and ``captured`` is held at 0 in reset. A capture taken with
+``tod_running`` low reaches ``apply`` only if ``tod_running`` rises in the
+very next cycle, but the toggle and the time-sync reset are both
+``tod_clk`` registers and cross through equal synchronizers, so the core
+sees both change in the same cycle. Only two synchronizers that resolve a
+one-period ``tod_rst_n`` pulse one cycle apart could separate the two
+designs, and the bench does not model that.
+
 Netlist checks of the project
 -----------------------------
 
@@ -375,6 +403,7 @@ Choices where the specification is silent
   when it is at least 24 cycles above the register round trip.
 - A finished BIST reads 0xF2: done and the four pass bits.
 - ``tod_ns`` only jumps forward, since the core time never goes backwards.
+  It may advance more slowly than real time.
 - The latency bound of 10 cycles is applied to every packet that met no MAC
   backpressure, not only to back-to-back packets that all need an extra beat.
 - An input stall means a cycle with ``tm<n>_ready`` low, whether or not a beat

@@ -858,6 +858,20 @@ def run_reset_tod():
     run.traffic({pipe: time_traffic(pipe, 54, 12) for pipe in range(PIPES)})
     run.drain()
     run.op("SC_EXPORT_DRAIN", a=400)
+
+    # tod_ns at half rate, so core time reaches its lead and samples arrive behind it
+    run.op("SC_TOD_RATE", a=2)
+    run.wait_cycles(80)
+    run.cfg_begin(background=True)
+    for _ in range(24):
+        run.read(TARGET_TOP, SPACE_REGS, TOP_TIME_NOW, check="time", section_name="Time of day")
+    run.traffic({pipe: egress_traffic(pipe, 55, 120) for pipe in range(PIPES)})
+    run.op("SC_CFG_JOIN")
+    run.drain()
+    run.op("SC_TOD_RATE", a=4)
+    run.traffic({pipe: time_traffic(pipe, 56, 12, gap=2) for pipe in range(PIPES)})
+    run.drain()
+    run.op("SC_EXPORT_DRAIN", a=400)
     readback(run, range(PIPES), (3, 4), spaces=(SPACE_DEPTH, SPACE_COUNT),
              counters=(REG_TELEMETRY_INSERTED,), reports=True)
     run.end()
@@ -872,6 +886,16 @@ def time_traffic(pipe, seed, count, gap=0):
                          bitmap=TIME_BITMAPS[n], vlan=index % 2 == 0, ecn=2)
         specs.append(Spec(data, queue=3 + index % 2, qdepth=20 + index, port=0x500 + pipe,
                           gap=gap))
+    return specs
+
+
+def egress_traffic(pipe, seed, count):
+    specs = []
+    for index in range(count):
+        data = telemetry((64, 54, 70)[index % 3], seed_of(seed, pipe, index),
+                         bitmap=TIME_BITMAPS[16], vlan=index % 2 == 1, ecn=2)
+        specs.append(Spec(data, queue=3 if index % 4 == pipe % 4 else 4, qdepth=20 + index % 7,
+                          port=0x500 + pipe))
     return specs
 
 

@@ -254,6 +254,7 @@ module telemetry_quad_tb;
   logic [63:0] tod_at [MAX_CYCLES];
   logic [63:0] tod_set_value;
   bit tod_set_pending;
+  logic [63:0] tod_step;
   int jump_cycle;
 
   int core_assert_cycle;
@@ -333,6 +334,8 @@ module telemetry_quad_tb;
   logic [511:0] mon_last_data [PIPES];
   logic [8:0] mon_last_side [PIPES];
   logic [63:0] last_egress [PIPES];
+  logic [63:0] last_report_time [PIPES];
+  logic [63:0] last_time_now;
   int  latency_max;
   int  latency_count;
 
@@ -918,6 +921,7 @@ module telemetry_quad_tb;
     logic [63:0] low;
     logic [63:0] high;
     logic [31:0] report_time;
+    logic [63:0] full_time;
     logic [31:0] hop;
     bit uncertain;
     p = int'(value[127:125]);
@@ -955,9 +959,16 @@ module telemetry_quad_tb;
       if (report_time != 0 || hop != 0)
         fail("Time-sync reset", $sformatf("pipe %0d report of packet %0d has time %0d while time is not valid", p, seq, report_time));
     end else if (!(uncertain && report_time == 0)) begin
-      if (!in_window32(report_time, low, high))
+      if (!in_window32(report_time, low, high)) begin
         fail("Reports", $sformatf("pipe %0d report of packet %0d: time %0d outside [%0d, %0d] (low 32 bits)",
                                   p, seq, report_time, low[31:0], high[31:0]));
+      end else begin
+        full_time = low + 64'(report_time - low[31:0]);
+        if (full_time < last_report_time[p])
+          fail("Time of day", $sformatf("pipe %0d report of packet %0d: time %0d is before the previous report's %0d",
+                                        p, seq, full_time, last_report_time[p]));
+        last_report_time[p] = full_time;
+      end
       if (hop != report_time - ingress_y[p][seq][31:0])
         fail("Reports", $sformatf("pipe %0d report of packet %0d: hop latency %0d, expected %0d", p, seq, hop,
                                   report_time - ingress_y[p][seq][31:0]));
@@ -1090,7 +1101,6 @@ module telemetry_quad_tb;
       delivered[p] = 0;
       skipped[p] = 0;
       last_seq[p] = -1;
-      last_egress[p] = '0;
       for (int q = 0; q < 128; q++) begin
         lfsr_packets[p][q] = 0;
         lfsr_marks[p][q] = 0;
@@ -1104,6 +1114,16 @@ module telemetry_quad_tb;
     exp_waiting = 0;
     cfg_waiting = 0;
     rsp_second = 0;
+    forget_times();
+  endfunction
+
+  // time restarts from a fresh sample after a reset of either domain
+  function automatic void forget_times();
+    for (int p = 0; p < PIPES; p++) begin
+      last_egress[p] = '0;
+      last_report_time[p] = '0;
+    end
+    last_time_now = '0;
   endfunction
 
   function automatic logic ready_for(logic [1:0] mode, int probability, logic [31:0] random);
@@ -1203,7 +1223,7 @@ module telemetry_quad_tb;
       tod_set_pending <= 0;
       jump_cycle <= cycle;
     end else begin
-      tod_ns <= tod_ns + 64'd4;
+      tod_ns <= tod_ns + tod_step;
     end
   end
 
@@ -1296,6 +1316,11 @@ module telemetry_quad_tb;
         high = time_upper(at);
         if (!(word1 == 0 && (r.allow_zero || time_uncertain(sent, at))) && !in_window(word1, low, high))
           fail(section, $sformatf("%s: time %0d outside [%0d, %0d] from the tod_ns driven", status_text(word0), word1, low, high));
+        if (word1 != 0) begin
+          if (word1 < last_time_now)
+            fail("Time of day", $sformatf("%s: time %0d is before the %0d read earlier", status_text(word0), word1, last_time_now));
+          last_time_now = word1;
+        end
         return;
       end
       CHECK_TABLE: begin
@@ -1573,6 +1598,7 @@ module telemetry_quad_tb;
               tod_set_pending = 1;
               tod_rst_n = 1;
               tod_release_cycle = cycle;
+              forget_times();
             end
           join_none
         end
@@ -1630,6 +1656,10 @@ module telemetry_quad_tb;
           wait (tod_rst_n);
           repeat (int'(s.a)) @(posedge clk);
         end
+        SC_TOD_RATE: begin
+          @(negedge tod_clk);
+          tod_step = 64'(s.a);
+        end
         SC_STALL_CHECK: begin
           if (s.a != 0) begin
             for (int p = 0; p < PIPES; p++) begin
@@ -1662,6 +1692,7 @@ module telemetry_quad_tb;
     tod_ns = '0;
     tod_set_pending = 0;
     tod_set_value = '0;
+    tod_step = 64'd4;
     cycle = 0;
     errors = 0;
     started = 0;

@@ -153,7 +153,8 @@ package telemetry_tb_pkg;
     SC_FAIRNESS     = 8'd21,
     SC_WRAP_CHECK   = 8'd22,
     SC_TOD_WAIT     = 8'd23,
-    SC_STALL_CHECK  = 8'd24
+    SC_STALL_CHECK  = 8'd24,
+    SC_TOD_RATE     = 8'd25
   } script_op_t;
 
   typedef struct packed {
