@@ -320,16 +320,18 @@ foreach column {0 1 2 3} root $roots {
 }
 set chains $chain_lengths
 
-# clock wires at double width and spacing
+# clock wires at double spacing
+# The wires keep their width. At twice the width, an M4 or M5 wire is an even
+# multiple of the layer's width, which the kit's deck forbids (M4.W.3,
+# M5.W.3), and its joints to plain wires break the rule that M4 may not bend
+# (232, 41 and 184 markers in pipe-12's sign-off drc).
 set tech [ord::get_db_tech]
-set widths {}
 set spacings {}
 foreach name {M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
-create_ndr -name clock_2w2s -width $widths -spacing $spacings
+create_ndr -name clock_2s -spacing $spacings
 # Only the trunk, the H-tree and the column taps take the rule. On every
 # clock net, the rule tripled the clock's share of the spine's 16 um of
 # horizontal tracks, and a global route of this stage's database had not
@@ -338,11 +340,11 @@ create_ndr -name clock_2w2s -width $widths -spacing $spacings
 set ndr_nets 0
 foreach net [$block getNets] {
   if {[regexp {^clk(_(trunk|htree|tap)_\w+)?$} [$net getName]]} {
-    assign_ndr -ndr clock_2w2s -net [$net getName]
+    assign_ndr -ndr clock_2s -net [$net getName]
     incr ndr_nets
   }
 }
-puts "clock nets with the double rule: $ndr_nets"
+puts "clock nets with the double spacing rule: $ndr_nets"
 
 # timing repair with the built tree
 # the port budgets count from the mean clock arrival, so the constraints are
