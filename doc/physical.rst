@@ -286,18 +286,8 @@ because the tree builder would give them a tree of their own, clocked well
 apart from the registers. The tree is built with BUFx4 to BUFx12 (LVT),
 clusters of at most 20 sinks within 40 um, and the clock estimated on M5.
 Each macro then gets a BUFx12 beside its clock pins, driven from the parent
-of the nearest register leaf, so the macro sees about a leaf's latency.
-A leaf whose registers span more than 60 um is then split at its widest
-gap, and the half away from its driver gets a BUFx8 of its own at its
-centre. The statistics loop's stage 2 clock gate drives about a hundred
-registers across the whole partition, and the tree builder left one leaf of
-it spanning 105 um, whose clock pins missed the clock slew limit at TT (run
-pipe-12). Buffering every clock wire longer than 60 um instead also
-delayed the partition's time registers, which then lay 52 ps from the port
-registers' mean against 29 ps before. The clock nets
-get a rule of double spacing at the default width, since a wire of twice
-the width on M4 or M5 is an even multiple of the layer's width, which the
-kit's deck forbids (M4.W.3, M5.W.3). The constraints are read
+of the nearest register leaf, so the macro sees about a leaf's latency. The
+clock nets get a rule of double width and spacing. The constraints are read
 again with the clock propagated, because the port budgets count from the
 mean clock arrival, and setup and then hold are repaired at both corners
 with 10 ps of margin each. The stage reports the port registers' spread
@@ -669,8 +659,9 @@ gate root's tree, the gate and the gated tree, and in run quad-7 the free
 registers came about 100 ps earlier, so the configuration decoder's port
 registers lay 75 ps before the mean at SS. The column taps share the trunk and the H-tree, so only
 the paths below a tap are open to the OCV derates. The drawn trunk, H-tree
-and taps are routed at double spacing and the default width, for the same
-rule of the deck as in the partition; the tree builder's own
+and taps are routed at double spacing and the default width, since twice
+the width on M4 or M5 is an even multiple of the layer's width, which the
+kit's deck forbids (M4.W.3, M5.W.3); the tree builder's own
 nets keep the default rule, because with the rule on every clock net the
 global router kept turning it off net by net in the 16 um spine and did not
 end in three hours (runs/quad_route.rst). Timing is then repaired at SS

@@ -119,95 +119,18 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# long clock leaves
-# The stage 2 clock gate of the statistics loop drives about a hundred
-# registers spread over the whole partition, and the tree builder left one
-# leaf of it spanning 105 um (clknet_3_6__leaf_u_stats.stage2_clk), whose
-# clock pins saw 210 ps of slew at TT against 60 in pipe-12's sign-off. A
-# leaf whose registers span more than 60 um is split at its widest gap, and
-# the half away from the driver gets a buffer of its own at its centre.
-# repair_clock_nets served less well: it buffered every leaf longer than 60
-# um, among them those of the partition's time registers, which then lay 52
-# ps from the port registers' mean.
-set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set split 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set sinks {}
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[string match *DF* [[[$iterm getInst] getMaster] getName]]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend sinks [list $iterm $x $y]
-        }
-    }
-    if {$driver eq "" || [llength $sinks] < 2} {
-        continue
-    }
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {max($dx, $dy) <= 60 * $micron} {
-        continue
-    }
-    set axis [expr {$dx >= $dy ? 1 : 2}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set cut 1
-    set widest 0
-    for {set i 1} {$i < [llength $sinks]} {incr i} {
-        set gap [expr {[lindex $sinks $i $axis] - [lindex $sinks [expr {$i - 1}] $axis]}]
-        if {$gap > $widest} {
-            set widest $gap
-            set cut $i
-        }
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
-    set low [lrange $sinks 0 [expr {$cut - 1}]]
-    set high [lrange $sinks $cut end]
-    set low_end [lindex $low end $axis]
-    set high_end [lindex $high 0 $axis]
-    set far [expr {abs($driver_at - $low_end) > abs($driver_at - $high_end) ? $low : $high}]
-    set x [expr {int([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / [llength $far])}]
-    set y [expr {int([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / [llength $far])}]
-    set buffer [odb::dbInst_create $block $leaf_master clkbuf_split_$split]
-    set branch [odb::dbNet_create $block clknet_split_$split]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $branch
-    foreach sink $far {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $branch
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "%s: registers over %.1f um, %d moved to clkbuf_split_%d" [$net getName] \
-              [expr {max($dx, $dy) / double($micron)}] [llength $far] $split]
-    incr split
-}
-puts "clock leaves split: $split"
-
-# clock wires at double spacing
-# The wires keep their width. At twice the width, an M4 or M5 wire is an even
-# multiple of the layer's width, which the kit's deck forbids (M4.W.3,
-# M5.W.3), and its joints to plain wires break the rule that M4 may not bend
-# (232, 41 and 184 markers in pipe-12's sign-off drc).
+# clock wires at double width and spacing
 set tech [ord::get_db_tech]
 set micron [$tech getDbUnitsPerMicron]
+set widths {}
 set spacings {}
 foreach name {M4 M5 M6} {
     set layer [$tech findLayer $name]
+    lappend widths $name [expr {2.0 * [$layer getWidth] / $micron}]
     lappend spacings $name [expr {2.0 * [$layer getSpacing] / $micron}]
 }
-create_ndr -name clock_2s -spacing $spacings
-assign_ndr -ndr clock_2s -all_clocks
+create_ndr -name clock_2w2s -width $widths -spacing $spacings
+assign_ndr -ndr clock_2w2s -all_clocks
 
 # propagated clocks and port budgets from the built tree
 reload_constraints

@@ -1,6 +1,6 @@
 source flow/pipe/corners.tcl
-# The router takes 11 of the 15 cores, beside the top's 4-thread stages.
-set_thread_count 11
+# The router takes 12 of the 15 cores, beside the top's 4-thread stages.
+set_thread_count 12
 
 read_db $build/6_1_global_route.odb
 load_settings
