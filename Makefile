@@ -213,7 +213,8 @@ SIGNOFF_CHECKS := scan-flush-pipe scan-flush-quad four-state-pipe four-state-qua
 	test-top-connectivity top-connectivity test-scan-static scan-static
 
 .PHONY: signoff layouts
-layouts: final-pipe final-quad
+# the partition's TT view is read by the top's sign-off, though no stage needs it
+layouts: final-pipe final-quad views-quad
 
 signoff: layouts
 	@rm -f build/signoff-results

@@ -262,3 +262,47 @@ and DRC are given where the run reached the stage that measures them.
      - 18,688, 6,269, 5,255 and 2,557 router markers after four passes; 2,483 routing violations at sign-off
      - 23,294 routed, without taps and fillers
      - ``third_closure_pass.rst``
+   * - pipe-14
+     - e382c8f
+     - partition
+     - global route; detailed route refused (limit -20 ps)
+     - -25.9 (global route; pipe-12: +9.0)
+     - not kept
+     - +3.7 (global route)
+     - 0
+     - not run
+     - one clock leaf split; port registers within 28.8 ps after the tree
+     - ``fourth_closure_pass.rst``
+   * - quad-11
+     - d32b642 (RTL), e382c8f (top flow), on pipe-12's views
+     - top
+     - GDS after an ECO of 47 flavour swaps; sign-off checks but drc, lvs and the whole run's own items
+     - outputs -26.0 (sign-off, SS; 7 ``exp_data``); registers pass
+     - not kept
+     - -6.3 at FF, 52 endpoints (sign-off); flat -25.1 at FF
+     - 0
+     - 3,490 router markers after four passes; drc not ended (machine lost)
+     - 14,862 at synthesis
+     - ``fourth_closure_pass.rst``
+   * - pipe-15
+     - c7d299d, from an empty build folder
+     - partition
+     - GDS; whole sign-off run (``--record``)
+     - -0.9 (sign-off, SS; 1 endpoint)
+     - -0.9
+     - -1.8 at FF, 3 endpoints (sign-off)
+     - 0
+     - 3,974 router markers after four passes; 4,074 routing violations, 231 LVS shorts, 544 DRC violations at sign-off
+     - 30,351 at synthesis; 7,695 um2, 59% after fill
+     - ``fourth_closure_pass.rst``
+   * - quad-12
+     - c7d299d, from an empty build folder, on pipe-15's views
+     - top
+     - GDS after an ECO of 15 flavour swaps; sign-off checks but drc, lvs, gatesim and the whole run's own items
+     - -6.6 (ECO's extraction, 3 endpoints, ``exp_data[316]``)
+     - -15.3 (ECO)
+     - -24.8 after global route repair; sign-off below
+     - 0
+     - 3,777 router markers after four passes
+     - 14,862 at synthesis
+     - ``fourth_closure_pass.rst``

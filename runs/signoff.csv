@@ -3,15 +3,15 @@ telemetry_pipe,bench_cycles,3975
 telemetry_pipe,bench_throughput_gbps,576
 telemetry_pipe,bench_window_end_ns,2217.8
 telemetry_pipe,bench_window_start_ns,797
-telemetry_pipe,cell_area_um2,6408.22
+telemetry_pipe,cell_area_um2,6430.14
 telemetry_pipe,core_area_um2,13127.6
 telemetry_pipe,die_area_um2,13671.9
 telemetry_pipe,excepted_endpoints,0
 telemetry_pipe,exceptions,4
-telemetry_pipe,hold_slack_ns,0.002047
+telemetry_pipe,hold_slack_ns,-0.001827
 telemetry_pipe,period_ns,0.8888
-telemetry_pipe,power_mw,40.4436
-telemetry_pipe,setup_slack_ns,0.004816
+telemetry_pipe,power_mw,40.4428
+telemetry_pipe,setup_slack_ns,-0.000896
 telemetry_pipe,synth_cells,30351
 telemetry_pipe,timed_endpoints,37659
-telemetry_pipe,wire_length_um,312238
+telemetry_pipe,wire_length_um,310738
