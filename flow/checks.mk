@@ -144,3 +144,63 @@ test-scan-static:
 	expect missing 2 '^FAIL scan static: cannot run: netlist .* is missing' $(SCAN_STATIC_CASES)/absent.v; \
 	expect unread 2 '^FAIL scan static: cannot run: netlist: .*syntax error' $(SCAN_STATIC_CASES)/case.sdc; \
 	exit $$status
+
+# channels between the top's partitions in CI, on a floorplan built from views
+# of the placed partition, whose outline and pins its own floorplan fixes
+.PHONY: ci-channels test-channels
+CI_TOP := build/ci-top
+CI_TOP_LOGS := $(CI_TOP)/logs
+CHANNELS := $(OPENROAD) -no_init -exit -python scripts/check_targets.py --channels
+CHANNEL_CASES := $(CI_TOP)/cases
+
+# $(1) step, $(2) script, $(3) the script's environment; 4 threads, set in each script
+ci_top_openroad = start=$$SECONDS; \
+	$(3) $(OPENROAD) -no_init -exit -log $(CI_TOP_LOGS)/$(1).log $(2) > /dev/null || { tail -n 20 $(CI_TOP_LOGS)/$(1).log; exit 1; }; \
+	echo "$(1): $$((SECONDS - start)) s"
+
+$(CI_TOP)/telemetry_pipe.lef: $(PIPE)/4_1_global_place.odb flow/quad/abstract.tcl flow/quad/kit.tcl
+	@mkdir -p $(CI_TOP_LOGS)
+	$(call ci_top_openroad,views_lef,flow/quad/abstract.tcl,PIPE_ODB=$< VIEW=lef OUT=$@)
+
+# placement parasitics, since the placed partition has no SPEF
+$(CI_TOP)/telemetry_pipe_SS.lib: $(PIPE)/4_1_global_place.odb constraints/telemetry_pipe.sdc \
+		constraints/telemetry_pipe_ports.sdc flow/quad/abstract.tcl flow/quad/kit.tcl
+	@mkdir -p $(CI_TOP_LOGS)
+	$(call ci_top_openroad,views_SS,flow/quad/abstract.tcl,PIPE_ODB=$< PIPE_SDC=constraints/telemetry_pipe.sdc \
+		VIEW=lib CORNER=SS OUT=$@)
+
+$(CI_TOP)/2_floorplan.odb: $(QUAD)/1_synth.v $(CI_TOP)/telemetry_pipe.lef $(CI_TOP)/telemetry_pipe_SS.lib \
+		flow/quad/floorplan.tcl flow/quad/kit.tcl flow/scan.tcl
+	$(call ci_top_openroad,2_floorplan,flow/quad/floorplan.tcl,NETLIST=$(QUAD)/1_synth.v \
+		PIPE_LEF=$(CI_TOP)/telemetry_pipe.lef PIPE_LIB=$(CI_TOP)/telemetry_pipe_SS.lib \
+		REPORT=$(CI_TOP)/2_floorplan.txt OUT=$@)
+
+ci-channels: $(CI_TOP)/2_floorplan.odb
+	$(CHANNELS) $< 2>&1 | grep -v '^swig/python' | tee $(CI_TOP)/channels.txt
+	@tail -n 1 $(CI_TOP)/channels.txt | grep -q '^target checks: pass'
+
+# the floorplan and a channel of exactly 12 um must pass, a wider channel and
+# a partition turned outward must fail, and a database with no partition, a
+# truncated one or a missing one must stop the check
+test-channels: $(CI_TOP)/2_floorplan.odb
+	@mkdir -p $(CHANNEL_CASES)
+	$(OPENROAD) -no_init -exit -python tests/cases/top_channels/make_cases.py --floorplan $< --out $(CHANNEL_CASES) \
+		> $(CHANNEL_CASES)/make_cases.log 2>&1 || { tail -n 20 $(CHANNEL_CASES)/make_cases.log; exit 1; }
+	@status=0; \
+	expect() { \
+		name=$$1; code=$$2; line=$$3; database=$$4; \
+		{ $(CHANNELS) $$database; } > $(CHANNEL_CASES)/$$name.txt 2>&1 && result=0 || result=$$?; \
+		if [ $$result = $$code ] && grep -q "$$line" $(CHANNEL_CASES)/$$name.txt; then \
+			echo "pass $$name: exit $$result, $$(grep -m 1 "$$line" $(CHANNEL_CASES)/$$name.txt)"; \
+		else \
+			echo "FAIL $$name: exit $$result, expected $$code and '$$line'"; status=1; \
+		fi; \
+	}; \
+	expect floorplan 0 '^pass quad channels: widest' $<; \
+	expect edge 0 '^pass quad channels: widest 12.000 um' $(CHANNEL_CASES)/edge.odb; \
+	expect wide 1 '^FAIL quad channels: .*u_pipe1 to u_pipe2 is 12.048 um' $(CHANNEL_CASES)/wide.odb; \
+	expect flipped 1 '^FAIL quad channels: .*u_pipe5 is R0 in the south row' $(CHANNEL_CASES)/flipped.odb; \
+	expect bare 1 '^FAIL quad channels: .*rows of 0 and 0' $(CHANNEL_CASES)/bare.odb; \
+	expect truncated 134 'truncated.odb is invalid' $(CHANNEL_CASES)/truncated.odb; \
+	expect missing 1 '^FAIL database: .* is missing' $(CHANNEL_CASES)/absent.odb; \
+	exit $$status

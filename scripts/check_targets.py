@@ -185,11 +185,57 @@ def slvt_share(level, block):
     return slvt, cells
 
 
+def check_channels(block):
+    micron = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    partitions = [inst for inst in block.getInsts() if inst.getMaster().isBlock() and inst.getMaster().getName() == "telemetry_pipe"]
+    report(len(partitions) == PARTITIONS, "quad partitions", f"{len(partitions)} instances of telemetry_pipe")
+
+    # channels between neighbours in each row
+    middle = (die.yMin() + die.yMax()) / 2
+    rows = {"north": [], "south": []}
+    for inst in partitions:
+        box = inst.getBBox()
+        rows["north" if box.yMin() > middle else "south"].append(inst)
+    widest = 0.0
+    problems = []
+    for row, members in rows.items():
+        members.sort(key=lambda inst: inst.getBBox().xMin())
+        orient = "R0" if row == "north" else "MX"
+        problems += [f"{inst.getName()} is {inst.getOrient()} in the {row} row" for inst in members if inst.getOrient() != orient]
+        for west, east in zip(members, members[1:]):
+            gap = (east.getBBox().xMin() - west.getBBox().xMax()) / micron
+            widest = max(widest, gap)
+            print(f"     channel {west.getName()} to {east.getName()}: {gap:.3f} um")
+            if gap > CHANNEL_LIMIT or gap < 0:
+                problems.append(f"{west.getName()} to {east.getName()} is {gap:.3f} um")
+    if len(rows["north"]) != PARTITIONS // 2 or len(rows["south"]) != PARTITIONS // 2:
+        problems.append(f"rows of {len(rows['north'])} and {len(rows['south'])}")
+    report(not problems and partitions != [], "quad channels",
+           f"widest {widest:.3f} um (at most {CHANNEL_LIMIT} um), spine side of every partition inward" +
+           (f"; {some(problems)}" if problems else ""))
+    return partitions
+
+
+def finish():
+    if failures:
+        sys.exit(f"{failures} target checks failed")
+    print("target checks: pass")
+    sys.exit(0)
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--pipe-floorplan", default="build/pipe/2_floorplan.odb")
 parser.add_argument("--pipe", default="build/pipe/6_final.odb")
 parser.add_argument("--quad", default="build/quad/6_final.odb")
+parser.add_argument("--channels", metavar="TOP_ODB", help="check only the channels of this top database")
 arguments = parser.parse_args()
+
+if arguments.channels:
+    top = load(arguments.channels)
+    if top is not None:
+        check_channels(top)
+    finish()
 
 # starting utilization
 floorplan = load(arguments.pipe_floorplan)
@@ -254,32 +300,7 @@ quad_cells = (0, 0)
 if quad is not None:
     micron = quad.getDbUnitsPerMicron()
     die = quad.getDieArea()
-    partitions = [inst for inst in quad.getInsts() if inst.getMaster().isBlock() and inst.getMaster().getName() == "telemetry_pipe"]
-    report(len(partitions) == PARTITIONS, "quad partitions", f"{len(partitions)} instances of telemetry_pipe")
-
-    # channels between neighbours in each row
-    middle = (die.yMin() + die.yMax()) / 2
-    rows = {"north": [], "south": []}
-    for inst in partitions:
-        box = inst.getBBox()
-        rows["north" if box.yMin() > middle else "south"].append(inst)
-    widest = 0.0
-    problems = []
-    for row, members in rows.items():
-        members.sort(key=lambda inst: inst.getBBox().xMin())
-        orient = "R0" if row == "north" else "MX"
-        problems += [f"{inst.getName()} is {inst.getOrient()} in the {row} row" for inst in members if inst.getOrient() != orient]
-        for west, east in zip(members, members[1:]):
-            gap = (east.getBBox().xMin() - west.getBBox().xMax()) / micron
-            widest = max(widest, gap)
-            print(f"     channel {west.getName()} to {east.getName()}: {gap:.3f} um")
-            if gap > CHANNEL_LIMIT or gap < 0:
-                problems.append(f"{west.getName()} to {east.getName()} is {gap:.3f} um")
-    if len(rows["north"]) != PARTITIONS // 2 or len(rows["south"]) != PARTITIONS // 2:
-        problems.append(f"rows of {len(rows['north'])} and {len(rows['south'])}")
-    report(not problems and partitions != [], "quad channels",
-           f"widest {widest:.3f} um (at most {CHANNEL_LIMIT} um), spine side of every partition inward" +
-           (f"; {some(problems)}" if problems else ""))
+    partitions = check_channels(quad)
 
     # the top's bands lie on the lattice through the partitions' centre lines,
     # and every partition's own bands must fall on it too
@@ -305,6 +326,4 @@ if pipe is not None and quad is not None and pipe_cells[1] and quad_cells[1]:
     share = 100.0 * slvt / cells
     report(share <= SLVT_LIMIT, "block slvt", f"{slvt} of {cells} cells, {share:.1f}% (at most {SLVT_LIMIT}%)")
 
-if failures:
-    sys.exit(f"{failures} target checks failed")
-print("target checks: pass")
+finish()

@@ -112,8 +112,11 @@ and the design check of both levels through `signoff run --only
 lock,design,bench,mutants,coverage`; the partition's flow through global placement
 with its constraint, macro and supply checks; the floorplan and scan check
 `scripts/check_floorplan.py`; the test cases of the scan-port proof
-(`make test-scan-static`); and `signoff run --early` on the placed
-partition and on the top's netlist. It ends with a line of the form
+(`make test-scan-static`); the channels between the top's partitions,
+measured on a top floorplan that is built from views of the placed
+partition in `build/ci-top` (`make ci-channels`, with its test cases in
+`make test-channels`); and `signoff run --early` on the placed partition
+and on the top's netlist. It ends with a line of the form
 `N passed, M failed`.
 
 Other targets: `make place-pipe` and `make place-quad` build each level
