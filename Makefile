@@ -219,7 +219,7 @@ layouts: final-pipe final-quad views-quad
 signoff: layouts
 	@rm -f build/signoff-results
 	@for level in telemetry_pipe telemetry_quad; do \
-		if signoff run signoff/$$level.toml; then echo "$$level passed" >> build/signoff-results; \
+		if signoff run signoff/$$level.toml --record; then echo "$$level passed" >> build/signoff-results; \
 		else echo "$$level failed" >> build/signoff-results; fi; \
 	done
 	@for check in $(SIGNOFF_CHECKS); do \

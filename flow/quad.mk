@@ -157,7 +157,7 @@ $(QUAD)/6_1_global_route.odb: $(STAMPS)/quad-global-route
 
 global-route-quad: $(QUAD)/6_1_global_route.odb
 
-# detailed routing, 8 threads
+# detailed routing, 12 threads
 $(STAMPS)/quad-route: $(QUAD)/6_1_global_route.odb $(PIPE_SS) $(QUAD_VIEWS)/telemetry_pipe_FF.lib $(QUAD_SDC) flow/quad/route.tcl FORCE
 	$(content_stamp)
 

@@ -21,11 +21,13 @@ if {$overflow > 0 || $setup_slack < -20.0} {
 # detailed route
 # With every layer derated by 0.25 at global route, the router's passes on
 # 12 threads took 25, 35 and 30 minutes and left 25,621, 9,352 and 8,317
-# markers (run pipe-11, stopped in its fourth pass), and run pipe-10 reached
-# 4,826 after four. A clean route needs more passes than one working session
-# holds beside the top's runs, so the stage makes four; the markers left are
-# counted below and by sign-off.
-detailed_route -verbose 1 -droute_end_iter 3 \
+# markers (run pipe-11, stopped in its fourth pass). On the faster machine
+# of run pipe-15, four passes took 35 minutes in all and left 3,974 markers,
+# which became 4,074 routing violations, 544 DRC markers and 231 LVS shorts
+# at sign-off. The later passes work only around the markers left, so they
+# take less time each; the stage now lets the router go on to its twentieth
+# pass, and it stops earlier when none are left.
+detailed_route -verbose 1 -droute_end_iter 19 \
     -output_drc $reports/6_route_drc.rpt
 set violations 0
 if {[file exists $reports/6_route_drc.rpt]} {

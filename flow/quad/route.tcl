@@ -1,5 +1,6 @@
-# four threads, beside the partition's router on twelve
-set_thread_count 4
+# The top is routed after the partition, so its router takes 12 of the 15
+# cores.
+set_thread_count 12
 set kit $::env(FLOW_HOME)/platforms/asap7
 
 read_db $::env(IN)
@@ -38,9 +39,10 @@ set tech [ord::get_db_tech]
 # detailed route
 # The router's first pass over the top took about 20 minutes on 8 threads
 # and left 21,213 markers (run quad-6), 18,000 of them in the spine channel
-# between the partition rows, on M2, M3 and M4. The stage now makes four
-# passes; the markers left are counted below and by sign-off.
-detailed_route -verbose 1 -droute_end_iter 3 \
+# between the partition rows, on M2, M3 and M4. Four passes on 4 threads
+# took 39 minutes and left 3,777 markers (run quad-12). The stage makes six
+# passes on 12 threads; the markers left are counted below and by sign-off.
+detailed_route -verbose 1 -droute_end_iter 5 \
   -output_drc $reports/6_route_drc.rpt
 set violations 0
 if {[file exists $reports/6_route_drc.rpt]} {
