@@ -306,3 +306,25 @@ and DRC are given where the run reached the stage that measures them.
      - 3,777 router markers after four passes
      - 14,862 at synthesis
      - ``fourth_closure_pass.rst``
+   * - pipe-16
+     - 145371e, from an empty build folder
+     - partition
+     - GDS after twenty routing passes; whole sign-off run (``--record``); ECO tried three times, stopped by DRT-1231
+     - -14.7 (sign-off, SS; 1 endpoint)
+     - -14.7
+     - -7.1 at FF, 9 endpoints (sign-off)
+     - 0
+     - 1,153 router markers after twenty passes; 1,274 routing violations, 25 LVS shorts, 348 DRC violations at sign-off
+     - 30,351 at synthesis
+     - ``fifth_closure_pass.rst``
+   * - quad-13
+     - 145371e, from an empty build folder, on pipe-16's views
+     - top
+     - GDS after an ECO of 19 flavour swaps; sign-off checks (lvs stopped at a 26 GB memory group) and the project's checks
+     - -9.6 (ECO's extraction, 3 endpoints); sign-off outputs -13.4
+     - -19.0 (ECO)
+     - -25.1 after global route repair; -13.3 at FF at sign-off, 117 endpoints
+     - 0
+     - 2,638 router markers after six passes; 2,587 routing violations at sign-off
+     - 14,862 at synthesis
+     - ``fifth_closure_pass.rst``

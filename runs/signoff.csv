@@ -8,10 +8,10 @@ telemetry_pipe,core_area_um2,13127.6
 telemetry_pipe,die_area_um2,13671.9
 telemetry_pipe,excepted_endpoints,0
 telemetry_pipe,exceptions,4
-telemetry_pipe,hold_slack_ns,-0.001827
+telemetry_pipe,hold_slack_ns,-0.007051
 telemetry_pipe,period_ns,0.8888
-telemetry_pipe,power_mw,40.4428
-telemetry_pipe,setup_slack_ns,-0.000896
+telemetry_pipe,power_mw,40.4628
+telemetry_pipe,setup_slack_ns,-0.014675
 telemetry_pipe,synth_cells,30351
 telemetry_pipe,timed_endpoints,37659
-telemetry_pipe,wire_length_um,310738
+telemetry_pipe,wire_length_um,311959

@@ -12,10 +12,10 @@ placed eight times.
 
 ![routed partition](doc/images/telemetry_pipe_route.png)
 
-The routed partition (148.608 by 92 um, run pipe-15):
+The routed partition (148.608 by 92 um, run pipe-16):
 macros in green, flops in dark blue, logic in light blue, buffers in grey,
 the reserved M6 bands in tan and the 50 um packet stub zones in grey on the
-west and east edges. The routed top (run quad-12, 680.256 by 216 um), with
+west and east edges. The routed top (run quad-13, 680.256 by 216 um), with
 the eight partitions in green about the spine, is in
 `doc/images/telemetry_quad_route.png`.
 
@@ -31,34 +31,37 @@ sample and base registers on the free clock with a carry-free far test,
 on every accepted word, for quad-10's sign-off misses of -54.2 ps on
 `u_time.diff_far` and -31.0 ps on `exp_data`).
 
-Both levels were last built from an empty build folder at commit c7d299d
-by `make final-pipe` and `make final-quad` (runs pipe-15 and quad-12,
-`runs/fourth_closure_pass.rst`). The partition's whole sign-off run on
-pipe-15 ends SIGNOFF FAIL with 21 checks passing, among them bench,
+Both levels were last built from an empty build folder on a new machine
+with the flow of commit 145371e (runs pipe-16 and quad-13,
+`runs/fifth_closure_pass.rst`); the partition's router now makes twenty
+passes and the top's six on 12 threads. The partition's whole sign-off run
+on pipe-16 ends SIGNOFF OPEN with 21 checks passing, among them bench,
 coverage, mutants, gate-level simulation, equivalence, power and IR (VDD
-0.77%, VSS 0.77% against 0.8%). Open: setup -0.9 ps at SS on one endpoint
-and hold -1.8 ps at FF on three, slew at FF 9 ps over on 24 pins (the ECO
-stage repairs them, but its router stops with DRT-1231, so it stands
-outside the chain to GDS); the router left 3,974 markers after four passes
-(4,074 routing violations, 231 shorts in LVS, 544 DRC violations in 12
-rules, most of them width multiples on the clock nets' double-width rule);
-16 clock pins of the statistics loop's stage 2 leaf miss the slew limit at
-TT (91.1 ps against 60).
+0.77% against 0.8%). Open: setup -14.7 ps at SS on one endpoint and hold
+-7.1 ps at FF on nine (the longer route's detours; pipe-15 had -0.9 and
+-1.8), slew at FF 3 ps over on 13 pins, 1,274 routing violations (4,074
+on pipe-15), 25 shorts in LVS (231), 348 DRC violations in 6 rules (544 in
+12), most of them width multiples on the clock nets' double-width rule, and
+49 clock pins of the statistics loop's stage 2 leaf over the slew limit at
+TT (107.6 ps against 60). The partition's ECO stage, which repairs the
+timing, stops in its router with DRT-1231 on the partition's own
+`out_data` pins, so it stands outside the chain to GDS.
 
-The top's sign-off checks on quad-12 (on pipe-15's views, run without drc,
-lvs, gatesim and the whole run's own items): register setup passes; output
-setup -10.1 ps on 3 `exp_data` outputs; hold -14.4 ps at FF on 64
-endpoints (partition report data into the spine nodes); slew over the limit
-on 46 pins at SS (worst 416.5 ps) and capacitance on 2; the 8,992 packet-bus
-ports that meet partition pins with no buffer fail `port_buffers`; routing
-open (3,777 router markers). The command's `lvs` check cannot run on the
-top on this machine (its own process grew past 41 GB of the machine's 48 GB
-on quad-6, quad-7 and a retry, and was stopped at 34 GB on quad-10), so
-that row and the record row are `tool:` rows, and the project's
-connectivity check stands in for it (`make top-connectivity`: no open, 94
-short clusters on quad-10; not run on quad-11 or quad-12). The top's drc
-has no result since quad-7. Flat timing across both levels was last run
-on quad-11 with pipe-12: func -18.9 ps setup at SS, -25.1 ps hold at FF.
+The top's sign-off checks on quad-13 (on pipe-16's views, run without lvs;
+drc ran beside them): register setup passes; output setup -13.4 ps on 5
+`exp_data` outputs; hold -13.3 ps at FF on 117 endpoints, the worst the
+traffic manager's inputs into the partitions; slew over the limit on 53
+pins at SS (worst 414.7 ps) and capacitance on 2; the 8,992 packet-bus
+ports that meet partition pins with no buffer fail `port_buffers`; 2,587
+routing violations, all but one in the spine. Gate-level simulation with
+all eight partitions and 32 macros passes. The command's `lvs` check
+cannot run on the top on this machine (its own process outgrew 41 GB on
+quad-6, quad-7 and a retry, and the kernel stopped it at a 26 GB memory
+group on quad-13), so that row and the record row are `tool:` rows, and
+the project's connectivity check stands in for it (`make
+top-connectivity`). Flat timing across both levels on quad-13 with pipe-16:
+func -31.1 ps setup at SS, -44.7 ps hold at SS and -30.0 ps at FF, the
+hold misses on the packet inputs into the partitions' input registers.
 `make signoff` has not been run from start to end in one go. Every open
 item is in `signoff/pending` with its figure.
 
@@ -66,25 +69,25 @@ item is in `signoff/pending` with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 888.8 ps (1.125 GHz) at SS, 0.63 V, 100 C | sign-off: setup -0.9 ps at SS (1 endpoint), hold -1.8 ps at FF (3 endpoints); pipe-12 on the earlier machine met both (+4.8, +2.0) | pipe-15, whole sign-off run; open |
-| clock, top | 888.8 ps at SS | sign-off: register setup met; output setup -10.1 ps (3 `exp_data`); hold -14.4 ps at FF (64 endpoints, partition report data into the spine nodes); views of pipe-15 | quad-12, sign-off checks; open |
+| clock, partition | 888.8 ps (1.125 GHz) at SS, 0.63 V, 100 C | sign-off: setup -14.7 ps at SS (1 endpoint), hold -7.1 ps at FF (9 endpoints), after twenty routing passes; pipe-15 after four: -0.9 and -1.8 ps; pipe-12 on an earlier machine met both (+4.8, +2.0) | pipe-16, whole sign-off run; open |
+| clock, top | 888.8 ps at SS | sign-off: register setup met; output setup -13.4 ps (5 `exp_data`); hold -13.3 ps at FF (117 endpoints, the traffic manager's inputs into the partitions, then partition report data into the spine nodes); views of pipe-16 | quad-13, sign-off checks; open |
 | throughput | 576 Gb/s per pipeline (one beat per cycle) | 576.00 Gb/s | bench run `workload`, commit a5ecb3e; sign-off bench of the pipe-12 whole run |
 | first-beat latency | at most 11 cycles | 9 idle, 10 with every packet overflowing | bench runs `workload`, `insert`, commit a5ecb3e; asserted in every run of CI on fd83020 |
 | partition size | about 26,000 cells | 30,351 at synthesis (`MD_MAX_BYTES` 16) | `runs/pipe_sizing.rst`, commit a5ecb3e |
-| top size | about 14,000 cells | 14,862 at synthesis | quad-12, commit c7d299d |
-| starting utilization | 48% in partitions | 47.91% | pipe-12, `make check-targets` |
+| top size | about 14,000 cells | 14,862 at synthesis | quad-13, commit 145371e |
+| starting utilization | 48% in partitions | 47.91% | pipe-16, `make check-targets` |
 | port register spread | 5% of the period or 30 ps | partition 26.6 ps at SS (sign-off `clocks`); top 46.8 ps at SS on 3 of 1,177 port registers (quad-10; quad-12's clocks check had not ended when this was written) | pipe-15, quad-10, sign-off checks; open at the top |
-| four-state after reset | no control output unknown | partition and top: 0 unknown (39 control outputs of the top over 64 cycles) | pipe-9, quad-10, `make four-state-pipe four-state-quad` |
-| top clock tree | trunk and H-tree to the partitions, registers at the partitions' latency | partition clock pins 404.3 to 434.0 ps at SS; top registers 603.6 to 745.5 ps, mean 685.7 ps; port registers within 44.0 ps of their mean (quad-8: 47.6 ps) | quad-10, `make clock-report-quad` |
-| SLVT share | at most 28% of cells | 3.3% of the routed partition, 12.5% of the routed top after its ECO; one top net leaves a wire and two vias in an M6 band (`make check-targets` fails on it) | pipe-12, quad-10, `make check-targets` |
-| partition power | | 40.44 mW at TT (estimate: the macros have no power model) | pipe-15, whole sign-off run |
-| setup and hold at SS and FF, routed | no violation | partition and top: see clock; flat across both levels: func -54.8 ps setup at SS, -9.0 ps hold at FF; shift passes at SS and misses hold at FF by 15.0 ps (port inputs into the partitions' output skid registers) | pipe-12, quad-10, `make flat-timing`; open |
+| four-state after reset | no control output unknown | partition and top: 0 unknown (6 control outputs of the partition, 39 of the top, over 64 cycles) | pipe-16, quad-13, `make four-state-pipe four-state-quad` |
+| top clock tree | trunk and H-tree to the partitions, registers at the partitions' latency | partition clock pins 415.8 to 432.3 ps at SS (265.2 to 276.5 at FF), partition registers 271.4 ps behind them on average at SS; top registers 614.0 to 771.9 ps, mean 681.7 ps; port registers within 40.0 ps of their mean | quad-13, pipe-16, `make clock-report-quad clock-report-pipe` |
+| SLVT share | at most 28% of cells | 3.5% of the routed partition, 6.2% of the routed top after its ECO, 3.6% of the whole block; every other target of `make check-targets` passes too (channels 11.52 um, no metal in the M6 bands, M8 and M9 power only) | pipe-16, quad-13, `make check-targets` |
+| partition power | | 40.46 mW at TT (estimate: the macros have no power model) | pipe-16, whole sign-off run |
+| setup and hold at SS and FF, routed | no violation | partition and top: see clock; flat across both levels, mode func: -31.1 ps setup at SS (`exp_data[316]`), hold -44.7 ps at SS and -30.0 ps at FF (the traffic manager's inputs into the partitions' input skid registers) | pipe-16, quad-13, `make flat-timing`; open |
 | static IR drop | 3% per rail at 1.25 times peak (1.6% top, 0.8% partition at peak) | top, fed at its bumps only: VDD 0.50%, VSS 0.50%; partition, fed at the top's 390 V6 landings: VDD 0.77%, VSS 0.78%; both pass, and the sums at 1.25 times peak are VDD 1.59%, VSS 1.60%. Estimates: the macros have no power model | quad-10, pipe-12, sign-off ir and `scripts/ir_sum.py` |
 | DRC, LVS | no error beyond a stock block's | partition: 231 shorts in LVS and 544 DRC violations in 12 rules after four routing passes (pipe-15; pipe-12: 274 and 629); top DRC: 6,129 markers in 19 rules (quad-7; not ended on quad-10 or quad-11, not run on quad-12); top LVS: the command's check outgrows the machine's 48 GB (a `tool:` row); the project's connectivity check in its place finds no open and 94 short clusters (quad-10) | pipe-15, quad-7, quad-10; open |
-| gate-level simulation | bench runs on the final netlist, BIST over every macro | partition passes (pipe-15); top passes with all eight partitions, 32 macros (quad-11; not run on quad-12) | pipe-15, quad-11, sign-off runs |
-| scan | every flop in a chain, flushed on the final netlists | partition: 4 chains of 2,220 and 2,221 flops; top: chains 32 to 34 (2,346, 2,347 and 70) with the partitions' 32; every chain flushes with 0 errors | pipe-12, quad-10, `make scan-flush-pipe scan-flush-quad` |
-| coverage | 90% of lines and branches | top 99.7% lines and 99.3% branches; partition 99.5% and 99.6% | CI on fd83020; pipe-15 whole run |
-| mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20 (a9ceaac); partition passes, one survivor in the whole draw | a9ceaac; pipe-15 whole run |
+| gate-level simulation | bench runs on the final netlist, BIST over every macro | partition passes; top passes with all eight partitions, 32 macros | pipe-16, quad-13, sign-off runs |
+| scan | every flop in a chain, flushed on the final netlists | partition: 4 chains of 2,220 and 2,221 flops; top: chains 32 to 34 (2,354, 2,355 and 70) with the partitions' 32; every chain flushes with 0 errors | pipe-16, quad-13, `make scan-flush-pipe scan-flush-quad` |
+| coverage | 90% of lines and branches | top 99.7% lines and 99.3% branches; partition 99.5% and 99.6% | CI on fd83020; pipe-16 whole run, quad-13 sign-off checks |
+| mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20 (a9ceaac); partition passes, one survivor in the whole draw (29 of 30) | a9ceaac; pipe-16 whole run |
 
 Commits behind the runs: pipe-15 and quad-12 were built from an empty build folder at c7d299d, and their sign-off runs read that commit's configuration. pipe-12 was built at 82fb00d from pipe-11's
 global route (the grid of 6a97841), and its whole sign-off run read the
