@@ -214,7 +214,15 @@ drc, lvs and mutants (mutants run in CI), with ``--only drc -j 3`` and
                      capacitance/func/SS: 2 pins over; worst _16176_/Y 24.19 fF (at most 23.04)
                      port_buffers: 8992 ports meet logic with no buffer or pad between
   OPEN  routing      4 of 33 items passed (2,587 violations, 2,586 of them at y 100 to 116 um)
-  PASS  lock, size, structure, design, crossings, equiv, parasitics, corners, grid, placement, rtl, macros, bench, coverage, power, gatesim, ir
+  OPEN  clocks       slew/func/TT: 118.17 ps (at most 60), u_node1.out_data[31]/CLK; 33 of 4779 pins over
+  OPEN  levels       the partition's run does not pass
+  PASS  lock, size, structure, design, crossings, equiv, parasitics, corners, grid, placement, rtl, macros, bench, coverage, power, gatesim, ir, exceptions, constrained, sdc
+  SIGNOFF PARTIAL telemetry_quad (not signed off): 20 passed; open: routing, slack, clocks, electrical, levels
+
+The run took 1,634 s, most of it in the clocks, sdc, constrained and
+exceptions checks. The port registers lie within 27.7 ps of their mean at
+SS (46.8 ps on quad-10), which passes; IR drop is 0.55% per rail, and
+coverage 100.0% of lines and 99.5% of branches.
 
 The worst hold path, from the sign-off report at FF: the traffic manager's
 input reaches ``u_pipe0/in_qdepth[4]`` at 408.7 ps, counted from the top's
@@ -256,6 +264,8 @@ Run by make on pipe-16 and quad-13, each as ``make signoff`` runs it:
      - pass: utilization 47.91%, channels 11.52 um, no metal in the M6 bands, M8 and M9 power only, SLVT 3.5% (partition), 6.2% (top)
    * - ``top-connectivity``
      - fail: 108 short clusters joining 879 nets, no open, 8 drawn shapes inside standard cells (quad-10: 94 clusters)
+   * - ``ir-sum``
+     - pass: VDD 1.65%, VSS 1.66% at 1.25 times peak against 3% (top 0.55%, partition 0.77% at peak; estimates)
    * - ``flat-timing``
      - fail: func at SS -31.1 ps setup, -44.7 ps hold; func at FF -30.0 ps hold; shift at SS passes; shift at FF -6.0 ps hold
 
@@ -263,3 +273,25 @@ The flat hold misses are the same inputs as the top's: ``tm0_ts[15]`` to
 ``u_pipe0/u_input.skid_fields[15]``, whose register sits behind the input
 skid's clock gate and three buffers, 119 ps after the flat mean register
 clock that the top's input budget counts from.
+
+Not run in this pass
+--------------------
+
+- ``make signoff`` from start to end in one command: with twenty routing
+  passes the partition alone takes about three and a half hours to GDS, so
+  the steps were run one by one, each as the target runs it.
+- The top's drc check ran beside the other checks (``--only drc -j 3``);
+  see ``signoff/pending`` for whether it ended.
+- The top's mutants (run in CI).
+
+Next
+----
+
+- Partition constraints: a negative minimum input delay on the packet
+  inputs, covering the top's clock offset at FF, so that the partition pads
+  its own inputs (the top's hold and the flat hold).
+- Partition clock rule to spacing only, alone (the Rect Only markers and
+  the width-multiple DRC), and more room at the memories' pin edges (the
+  shorts), then the number of routing passes again.
+- Partition ECO: read what the ECO places beside the four ``out_data``
+  pin groups at x 123.608 um, or keep its new cells out of the stub zone.

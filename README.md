@@ -76,17 +76,17 @@ item is in `signoff/pending` with its figure.
 | partition size | about 26,000 cells | 30,351 at synthesis (`MD_MAX_BYTES` 16) | `runs/pipe_sizing.rst`, commit a5ecb3e |
 | top size | about 14,000 cells | 14,862 at synthesis | quad-13, commit 145371e |
 | starting utilization | 48% in partitions | 47.91% | pipe-16, `make check-targets` |
-| port register spread | 5% of the period or 30 ps | partition 26.6 ps at SS (sign-off `clocks`); top 46.8 ps at SS on 3 of 1,177 port registers (quad-10; quad-12's clocks check had not ended when this was written) | pipe-15, quad-10, sign-off checks; open at the top |
+| port register spread | 5% of the period or 30 ps | partition 32.1 ps at SS, top 27.7 ps at SS (sign-off `clocks`, both within the limit) | pipe-16, quad-13, sign-off checks |
 | four-state after reset | no control output unknown | partition and top: 0 unknown (6 control outputs of the partition, 39 of the top, over 64 cycles) | pipe-16, quad-13, `make four-state-pipe four-state-quad` |
 | top clock tree | trunk and H-tree to the partitions, registers at the partitions' latency | partition clock pins 415.8 to 432.3 ps at SS (265.2 to 276.5 at FF), partition registers 271.4 ps behind them on average at SS; top registers 614.0 to 771.9 ps, mean 681.7 ps; port registers within 40.0 ps of their mean | quad-13, pipe-16, `make clock-report-quad clock-report-pipe` |
 | SLVT share | at most 28% of cells | 3.5% of the routed partition, 6.2% of the routed top after its ECO, 3.6% of the whole block; every other target of `make check-targets` passes too (channels 11.52 um, no metal in the M6 bands, M8 and M9 power only) | pipe-16, quad-13, `make check-targets` |
 | partition power | | 40.46 mW at TT (estimate: the macros have no power model) | pipe-16, whole sign-off run |
 | setup and hold at SS and FF, routed | no violation | partition and top: see clock; flat across both levels, mode func: -31.1 ps setup at SS (`exp_data[316]`), hold -44.7 ps at SS and -30.0 ps at FF (the traffic manager's inputs into the partitions' input skid registers) | pipe-16, quad-13, `make flat-timing`; open |
-| static IR drop | 3% per rail at 1.25 times peak (1.6% top, 0.8% partition at peak) | top, fed at its bumps only: VDD 0.50%, VSS 0.50%; partition, fed at the top's 390 V6 landings: VDD 0.77%, VSS 0.78%; both pass, and the sums at 1.25 times peak are VDD 1.59%, VSS 1.60%. Estimates: the macros have no power model | quad-10, pipe-12, sign-off ir and `scripts/ir_sum.py` |
-| DRC, LVS | no error beyond a stock block's | partition: 231 shorts in LVS and 544 DRC violations in 12 rules after four routing passes (pipe-15; pipe-12: 274 and 629); top DRC: 6,129 markers in 19 rules (quad-7; not ended on quad-10 or quad-11, not run on quad-12); top LVS: the command's check outgrows the machine's 48 GB (a `tool:` row); the project's connectivity check in its place finds no open and 94 short clusters (quad-10) | pipe-15, quad-7, quad-10; open |
+| static IR drop | 3% per rail at 1.25 times peak (1.6% top, 0.8% partition at peak) | top, fed at its bumps only: VDD 0.55%, VSS 0.55%; partition, fed at the top's V6 landings: VDD 0.77%, VSS 0.77%; both pass, and the sums at 1.25 times peak are VDD 1.65%, VSS 1.66%. Estimates: the macros have no power model | quad-13, pipe-16, sign-off ir and `make ir-sum` |
+| DRC, LVS | no error beyond a stock block's | partition: 25 shorts in LVS and 348 DRC violations in 6 rules after twenty routing passes (pipe-16; pipe-15 after four: 231 and 544); top DRC: 6,129 markers in 19 rules (quad-7; not ended on quad-10, quad-11 or quad-13); top LVS: the command's check outgrows the machine's memory (a `tool:` row, stopped at a 26 GB memory group on quad-13); the project's connectivity check in its place finds no open and 108 short clusters | pipe-16, quad-7, quad-13; open |
 | gate-level simulation | bench runs on the final netlist, BIST over every macro | partition passes; top passes with all eight partitions, 32 macros | pipe-16, quad-13, sign-off runs |
 | scan | every flop in a chain, flushed on the final netlists | partition: 4 chains of 2,220 and 2,221 flops; top: chains 32 to 34 (2,354, 2,355 and 70) with the partitions' 32; every chain flushes with 0 errors | pipe-16, quad-13, `make scan-flush-pipe scan-flush-quad` |
-| coverage | 90% of lines and branches | top 99.7% lines and 99.3% branches; partition 99.5% and 99.6% | CI on fd83020; pipe-16 whole run, quad-13 sign-off checks |
+| coverage | 90% of lines and branches | top 100.0% lines and 99.5% branches; partition 99.5% and 99.6% | quad-13 sign-off checks, pipe-16 whole run |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20 (a9ceaac); partition passes, one survivor in the whole draw (29 of 30) | a9ceaac; pipe-16 whole run |
 
 Commits behind the runs: pipe-15 and quad-12 were built from an empty build folder at c7d299d, and their sign-off runs read that commit's configuration. pipe-12 was built at 82fb00d from pipe-11's
