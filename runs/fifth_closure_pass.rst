@@ -233,8 +233,8 @@ mean register clock (``set_input_delay -min 0`` from ``at_mean_arrival``),
 157 ps after its clock pin at FF, and its hold repair pads its inputs only
 that far; the top delivers them 41 ps earlier. The packet nets at the top
 are drawn wires, so the padding belongs inside the partition: its input
-budget needs a negative minimum that covers the top's offset at FF, which
-the next partition run is to take.
+budget would need a negative minimum that covers the top's offset at FF.
+The trial below (pipe-17) tried it.
 
 The lvs check, tried again as the sign-off command's help on closing asks
 for every ``tool:`` row, was run in a memory group of 26 GB so that the
@@ -274,6 +274,49 @@ The flat hold misses are the same inputs as the top's: ``tm0_ts[15]`` to
 skid's clock gate and three buffers, 119 ps after the flat mean register
 clock that the top's input budget counts from.
 
+Partition input budget trial, pipe-17
+-------------------------------------
+
+To take the top's and the flat hold misses into the partition, a trial in
+a separate work tree and build folder set the partition's minimum input
+delay on the packet inputs to -50 ps and its minimum output delay on the
+spine outputs to -30 ps (``constraints/telemetry_pipe_ports.sdc``; not
+committed), and was judged after the tree stage. Placement was the same as
+pipe-16's (-12.6 ps setup before the tree). After the tree stage's repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree stage
+     - pipe-16
+     - pipe-17 trial
+   * - worst setup slack
+     - +8.3 ps
+     - -86.0 ps
+   * - worst hold slack
+     - +6.1 ps
+     - -48.9 ps
+   * - design area
+     - 7,342 um2
+     - 7,542 um2
+
+The hold repair found 7,566 endpoints within its margin (pipe-16: 7,357,
+all repaired with 5,435 buffers and 10% of area); in the trial it took 13%
+of area, left -51.7 ps on the input skid registers, and setup broke on the
+padded input paths::
+
+  [INFO RSZ-0046] Found 7566 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -75.066 | -90690.883 | u_input.skid_fields[315]$_DFF_P_/D
+      final |       0 |       5 |            0 |   +13.0% | -51.728 | -70.356 | u_input.skid_fields[86]$_DFF_P_/D
+
+The trial was stopped in its global route. A minimum delay in the SDC holds
+at every corner, but the top's miss exists at FF only: at SS the
+partitions' registers are clocked 13 ps after the top's mean register
+clock, at FF 48 ps after it, since the top's tree balances them from the
+SS view. Padding for FF then costs twice as much delay at SS. The fix
+belongs in the top's tree (the partitions' latency at FF as well as SS) or
+in a much smaller budget, and is left for the next pass.
+
 Not run in this pass
 --------------------
 
@@ -287,9 +330,9 @@ Not run in this pass
 Next
 ----
 
-- Partition constraints: a negative minimum input delay on the packet
-  inputs, covering the top's clock offset at FF, so that the partition pads
-  its own inputs (the top's hold and the flat hold).
+- The top's hold on the packet inputs: the top's tree balanced to the
+  partitions' latency at FF as well as at SS (the pipe-17 trial showed that
+  a budget in the partition's SDC costs too much setup at SS).
 - Partition clock rule to spacing only, alone (the Rect Only markers and
   the width-multiple DRC), and more room at the memories' pin edges (the
   shorts), then the number of routing passes again.

@@ -328,3 +328,14 @@ and DRC are given where the run reached the stage that measures them.
      - 2,638 router markers after six passes; 2,587 routing violations at sign-off
      - 14,862 at synthesis
      - ``fifth_closure_pass.rst``
+   * - pipe-17
+     - 4e7bc3c with the packet inputs' minimum delay at -50 ps and the spine outputs' at -30 ps (trial, not committed)
+     - partition
+     - clock tree; stopped in global route
+     - -86.0 (after the tree stage's repair)
+     - -4,336
+     - -48.9 (after the tree stage's repair)
+     - not run
+     - not run
+     - 30,351 at synthesis; 7,542 um2 after the tree stage
+     - ``fifth_closure_pass.rst``
