@@ -309,13 +309,18 @@ padded input paths::
           0 |       0 |       0 |            0 |    +0.0% | -75.066 | -90690.883 | u_input.skid_fields[315]$_DFF_P_/D
       final |       0 |       5 |            0 |   +13.0% | -51.728 | -70.356 | u_input.skid_fields[86]$_DFF_P_/D
 
-The trial was stopped in its global route. A minimum delay in the SDC holds
-at every corner, but the top's miss exists at FF only: at SS the
-partitions' registers are clocked 13 ps after the top's mean register
-clock, at FF 48 ps after it, since the top's tree balances them from the
-SS view. Padding for FF then costs twice as much delay at SS. The fix
-belongs in the top's tree (the partitions' latency at FF as well as SS) or
-in a much smaller budget, and is left for the next pass.
+The trial was stopped in its global route. A minimum delay in the SDC
+holds at every corner, but the top's miss exists at FF only, and padding
+for FF costs about twice as much delay at SS. On average the top's tree
+does balance the partitions' registers to its own at both corners (from
+the clock reports: 695.7 against 681.7 ps at SS, 427.8 against 427.2 ps at
+FF). The 41 ps come from the top's input budget, whose reference register
+(``u_cfg_decoder.wait_count[12]``, 402.0 ps at FF) lies 25 ps before the
+top's mean, and from the late derate on the capture clock, which puts the
+partition's clock pin at 292.5 ps against 265 to 277 ps without it. The
+fix needs either a budget in the partition well below 50 ps with the
+setup of its input paths watched, or a top input reference nearer the
+partitions' registers, and is left for the next pass.
 
 Not run in this pass
 --------------------
@@ -330,9 +335,10 @@ Not run in this pass
 Next
 ----
 
-- The top's hold on the packet inputs: the top's tree balanced to the
-  partitions' latency at FF as well as at SS (the pipe-17 trial showed that
-  a budget in the partition's SDC costs too much setup at SS).
+- The top's hold on the packet inputs: a smaller minimum input budget in
+  the partition, judged at its tree stage (-50 ps cost 86 ps of setup in
+  the pipe-17 trial), or a top input reference nearer the partitions'
+  registers.
 - Partition clock rule to spacing only, alone (the Rect Only markers and
   the width-multiple DRC), and more room at the memories' pin edges (the
   shorts), then the number of routing passes again.
