@@ -236,6 +236,21 @@ are drawn wires, so the padding belongs inside the partition: its input
 budget would need a negative minimum that covers the top's offset at FF.
 The trial below (pipe-17) tried it.
 
+The drc check (``--only drc -j 3``, 4,320 s) ended with its first result
+on the top since quad-7::
+
+  OPEN  drc          3 of 20 items passed, 4320 s
+        fail rule/M4.W.3: 689 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+        fail rule/M4.AUX.3: 675 of 'M4 may not bend' at (92.05, 108.00) in telemetry_quad ...
+        fail rule/M4.S.1: 530 of 'Min. vertical spacing between M4 : 24nm' at (92.10, ...
+        note: the deck ran on 304 of the die's 1518 windows; --seed draws others
+
+2,504 markers in 17 rules (quad-7: 6,129 in 19). The first markers that
+the check lists for the bends and spacings lie in the spine beside column
+0, where the routing violations are, and width multiples lie inside the
+partitions too, whose clock nets keep the double-width rule. The markers
+were not counted by place.
+
 The lvs check, tried again as the sign-off command's help on closing asks
 for every ``tool:`` row, was run in a memory group of 26 GB so that the
 checks beside it could finish. ``/usr/bin/time -v`` gave::
@@ -328,8 +343,6 @@ Not run in this pass
 - ``make signoff`` from start to end in one command: with twenty routing
   passes the partition alone takes about three and a half hours to GDS, so
   the steps were run one by one, each as the target runs it.
-- The top's drc check ran beside the other checks (``--only drc -j 3``);
-  see ``signoff/pending`` for whether it ended.
 - The top's mutants (run in CI).
 
 Next

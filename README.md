@@ -48,7 +48,7 @@ timing, stops in its router with DRT-1231 on the partition's own
 `out_data` pins, so it stands outside the chain to GDS.
 
 The top's sign-off checks on quad-13 (on pipe-16's views, run without lvs;
-drc ran beside them): register setup passes; output setup -13.4 ps on 5
+drc ran beside them and found 2,504 markers in 17 rules): register setup passes; output setup -13.4 ps on 5
 `exp_data` outputs; hold -13.3 ps at FF on 117 endpoints, the worst the
 traffic manager's inputs into the partitions; slew over the limit on 53
 pins at SS (worst 414.7 ps) and capacitance on 2; the 8,992 packet-bus
@@ -83,7 +83,7 @@ item is in `signoff/pending` with its figure.
 | partition power | | 40.46 mW at TT (estimate: the macros have no power model) | pipe-16, whole sign-off run |
 | setup and hold at SS and FF, routed | no violation | partition and top: see clock; flat across both levels, mode func: -31.1 ps setup at SS (`exp_data[316]`), hold -44.7 ps at SS and -30.0 ps at FF (the traffic manager's inputs into the partitions' input skid registers) | pipe-16, quad-13, `make flat-timing`; open |
 | static IR drop | 3% per rail at 1.25 times peak (1.6% top, 0.8% partition at peak) | top, fed at its bumps only: VDD 0.55%, VSS 0.55%; partition, fed at the top's V6 landings: VDD 0.77%, VSS 0.77%; both pass, and the sums at 1.25 times peak are VDD 1.65%, VSS 1.66%. Estimates: the macros have no power model | quad-13, pipe-16, sign-off ir and `make ir-sum` |
-| DRC, LVS | no error beyond a stock block's | partition: 25 shorts in LVS and 348 DRC violations in 6 rules after twenty routing passes (pipe-16; pipe-15 after four: 231 and 544); top DRC: 6,129 markers in 19 rules (quad-7; not ended on quad-10, quad-11 or quad-13); top LVS: the command's check outgrows the machine's memory (a `tool:` row, stopped at a 26 GB memory group on quad-13); the project's connectivity check in its place finds no open and 108 short clusters | pipe-16, quad-7, quad-13; open |
+| DRC, LVS | no error beyond a stock block's | partition: 25 shorts in LVS and 348 DRC violations in 6 rules after twenty routing passes (pipe-16; pipe-15 after four: 231 and 544); top DRC: 2,504 markers in 17 rules on the windows the check draws (quad-13; quad-7: 6,129 in 19); top LVS: the command's check outgrows the machine's memory (a `tool:` row, stopped at a 26 GB memory group on quad-13); the project's connectivity check in its place finds no open and 108 short clusters | pipe-16, quad-13; open |
 | gate-level simulation | bench runs on the final netlist, BIST over every macro | partition passes; top passes with all eight partitions, 32 macros | pipe-16, quad-13, sign-off runs |
 | scan | every flop in a chain, flushed on the final netlists | partition: 4 chains of 2,220 and 2,221 flops; top: chains 32 to 34 (2,354, 2,355 and 70) with the partitions' 32; every chain flushes with 0 errors | pipe-16, quad-13, `make scan-flush-pipe scan-flush-quad` |
 | coverage | 90% of lines and branches | top 100.0% lines and 99.5% branches; partition 99.5% and 99.6% | quad-13 sign-off checks, pipe-16 whole run |
