@@ -89,7 +89,7 @@ item is in `signoff/pending` with its figure.
 | coverage | 90% of lines and branches | top 100.0% lines and 99.5% branches; partition 99.5% and 99.6% | quad-13 sign-off checks, pipe-16 whole run |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20 (a9ceaac); partition passes, one survivor in the whole draw (29 of 30) | a9ceaac; pipe-16 whole run |
 
-Commits behind the runs: pipe-15 and quad-12 were built from an empty build folder at c7d299d, and their sign-off runs read that commit's configuration. pipe-12 was built at 82fb00d from pipe-11's
+Commits behind the runs: pipe-16 and quad-13 were built from an empty build folder at 145371e, and their sign-off runs and the project's checks read that commit's configuration and scripts. pipe-15 and quad-12 were built at c7d299d. pipe-12 was built at 82fb00d from pipe-11's
 global route (the grid of 6a97841), and its whole sign-off run read the
 configuration of a5078ef; quad-10 was built through its route stage with
 the RTL and scripts of fd83020 on pipe-12's views, its ECO and final stage
