@@ -71,7 +71,7 @@ item is in `signoff/pending` with its figure.
 |---|---|---|---|
 | clock, partition | 888.8 ps (1.125 GHz) at SS, 0.63 V, 100 C | sign-off: setup -14.7 ps at SS (1 endpoint), hold -7.1 ps at FF (9 endpoints), after twenty routing passes; pipe-15 after four: -0.9 and -1.8 ps; pipe-12 on an earlier machine met both (+4.8, +2.0) | pipe-16, whole sign-off run; open |
 | clock, top | 888.8 ps at SS | sign-off: register setup met; output setup -13.4 ps (5 `exp_data`); hold -13.3 ps at FF (117 endpoints, the traffic manager's inputs into the partitions, then partition report data into the spine nodes); views of pipe-16 | quad-13, sign-off checks; open |
-| throughput | 576 Gb/s per pipeline (one beat per cycle) | 576.00 Gb/s | bench run `workload`, commit a5ecb3e; sign-off bench of the pipe-12 whole run |
+| throughput | 576 Gb/s per pipeline (one beat per cycle) | 576.00 Gb/s | bench run `workload`; sign-off bench of the pipe-16 whole run and of quad-13's checks, commit 145371e |
 | first-beat latency | at most 11 cycles | 9 idle, 10 with every packet overflowing | bench runs `workload`, `insert`, commit a5ecb3e; asserted in every run of CI on fd83020 |
 | partition size | about 26,000 cells | 30,351 at synthesis (`MD_MAX_BYTES` 16) | `runs/pipe_sizing.rst`, commit a5ecb3e |
 | top size | about 14,000 cells | 14,862 at synthesis | quad-13, commit 145371e |
