@@ -124,14 +124,17 @@ $(PIPE)/6_route.odb: $(STAMPS)/pipe-route
 route-pipe: $(PIPE)/6_route.odb
 
 # ECO on the routed database: extraction in a session of its own, then
-# repair, placement of the new cells and routing of the changed nets
-$(STAMPS)/pipe-eco: $(PIPE)/6_route.odb flow/pipe/extract.tcl flow/pipe/eco.tcl $(PIPE_CORNERS) FORCE
+# faster or slower flavours on the failing paths, applied to the routed
+# database with no new wire
+$(STAMPS)/pipe-eco: $(PIPE)/6_route.odb flow/pipe/extract.tcl flow/pipe/eco.tcl scripts/apply_swaps.py $(PIPE_CORNERS) FORCE
 	$(content_stamp)
 
 $(PIPE)/6_eco.odb: $(STAMPS)/pipe-eco
 	$(call run_openroad,6_eco_extract,flow/pipe/extract.tcl)
-	$(call run_openroad,6_eco,flow/pipe/eco.tcl)
-	-@grep -E "^(before ECO|after ECO|ECO:|router)" $(PIPE_LOGS)/6_eco.log
+	$(call run_openroad,6_eco,flow/pipe/eco.tcl,SWAPS=$(PIPE)/reports/6_eco_swaps.txt REPORT=$(PIPE)/reports/6_eco.txt)
+	$(OPENROAD) -no_init -exit -python scripts/apply_swaps.py --db $(PIPE)/6_route.odb \
+		--swaps $(PIPE)/reports/6_eco_swaps.txt --out $@ | grep '^swaps applied' | tee -a $(PIPE)/reports/6_eco.txt
+	@cat $(PIPE)/reports/6_eco.txt
 
 eco-pipe: $(PIPE)/6_eco.odb
 
@@ -141,7 +144,7 @@ eco-pipe: $(PIPE)/6_eco.odb
 # GDS_ALLOW_EMPTY.
 PIPE_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(STAMPS)/pipe-final: $(PIPE)/6_route.odb flow/pipe/finish.tcl $(PIPE_CORNERS) FORCE
+$(STAMPS)/pipe-final: $(PIPE)/6_eco.odb flow/pipe/finish.tcl $(PIPE_CORNERS) FORCE
 	$(content_stamp)
 
 $(PIPE)/6_final.gds: $(STAMPS)/pipe-final

@@ -1,6 +1,5 @@
 source flow/pipe/corners.tcl
-# the router's threads, as in the route stage
-set_thread_count 12
+set_thread_count 8
 
 read_db $build/6_route.odb
 load_settings
@@ -10,198 +9,175 @@ set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
-# ECO on the routed database
-# Timing is read from the routed wires, the misses are repaired, only new
-# and resized cells are placed, and only the nets whose pins changed or
-# moved are routed again. With nothing to repair, the database passes
-# through unchanged, and the router does not run.
+# metal-free ECO on the routed database
+# The misses left after the router are mended by changing the flavour of
+# cells on their paths. The kit's R, L and SL cells share their layout but
+# for the implant, so the wires stay as routed and only the GDS changes.
+#
+# An ECO that adds and moves cells needs the router again, and on this
+# partition the router cannot mend a few nets without taking up many: every
+# packet pin is an M6 stub 50 um long with one access point, at its middle,
+# and a worker that holds part of a stub and not its middle stops the router
+# with DRT-1231 (run pipe-16: PIN/out_data[476], [379], [346] and [102]).
+# With every port net taken up as well, two passes over 4,212 nets left
+# 4,932 markers against the route stage's 1,153 and setup at -58.4 ps
+# (a trial on run pipe-16's routed database, run pipe-18), so cells are not
+# added here.
 
-# parasitics from the routed wires, the same extraction under each corner
-define_process_corner -ext_model_index 0 X
-proc extract_routed {file} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $file
-    foreach corner {ss ff} {
-        read_spef -corner $corner $file
-    }
-}
-# The routed wires are extracted in a session of their own (extract.tcl):
-# extracted in this one, ahead of the router, they left it with 545,110
-# markers at 30% of its first pass (run pipe-13).
+# parasitics from the routed wires, extracted in a session of their own
+# (extract.tcl), the same extraction under each corner
 foreach corner {ss ff} {
     read_spef -corner $corner $build/6_eco_before.spef
 }
-set before_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set before_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "before ECO: worst setup slack %.1f ps, hold %.1f ps" $before_setup $before_hold]
-
-# what each cell and net looks like before the edits
-proc cell_state {inst} {
-    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+proc slacks {} {
+    return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min] \
+        [sta::max_slew_violation_count]]
 }
-proc net_state {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [cell_state $inst]]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-set cells_before [dict create]
+set before [slacks]
+set masters [dict create]
 foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [cell_state $inst]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set nets_before [$net getName] [net_state $net]
+    dict set masters [$inst getName] [$inst getMaster]
 }
 
-# repair
-# The margins are those of the global route stage, so that the ECO does
-# not spend cells on slack that the router's noise would take back.
+# the kit's flavours of one cell, slowest first
+set flavours {R L SL}
+proc flavour_of {master} {
+    if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour]} {
+        return [list $stem $flavour]
+    }
+    return {}
+}
+# cells that drive the clock tree keep their flavour
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+proc swap_to {inst flavour} {
+    if {[drives_clock $inst]} {
+        return 0
+    }
+    lassign [flavour_of [$inst getMaster]] stem
+    set master [[ord::get_db] findMaster $stem$flavour]
+    if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
+        return 0
+    }
+    $inst swapMaster $master
+    return 1
+}
+
+# Each swap marks its nets for the global router, which crashes in
+# swapMaster unless its incremental mode is open. The mode is never closed,
+# since no net is routed again, and this session's database is not written.
 global_route -start_incremental
-# Routed, 29 clock pins saw 210 ps of slew at TT against 60, on leaves of
-# the statistics loop's stage 2 clock whose sinks spread over 100 um (run
-# pipe-12). Clock wires longer than 60 um get a buffer.
-repair_clock_nets -max_wire_length 60
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
-# new and resized cells are placed; the rest stay where the router left them
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+# setup: faster flavours on the failing paths
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_buffer_removal -skip_last_gasp \
+    -setup_margin 5 -repair_tns 100
+
+# slew: each driver of a pin over its limit moves to the next faster
+# flavour, a stronger drive, unless that costs setup; two rounds
+set slew_swaps 0
+for {set round 0} {$round < 2} {incr round} {
+    set drivers [dict create]
+    tee -variable text -quiet {report_check_types -max_slew -violators}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $text] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+        }
+    }
+    foreach inst [dict keys $drivers] {
+        set name [$inst getName]
+        lassign [flavour_of [$inst getMaster]] stem flavour
+        set next [lindex $flavours [expr {[lsearch $flavours $flavour] + 1}]]
+        if {$flavour eq "" || $next eq ""} continue
+        set old [[$inst getMaster] getName]
+        set setup [sta::worst_slack_cmd max]
+        if {![swap_to $inst $next]} continue
+        if {[sta::worst_slack_cmd max] < min($setup, 0.0)} {
+            $inst swapMaster [[ord::get_db] findMaster $old]
+        } else {
+            incr slew_swaps
+        }
     }
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement
 
-# neighbours of the edited cells
-# A new, resized or moved cell changes the pin access of the cells beside
-# it, and the router stops with DRT-1231 on such a pin when its net keeps
-# its old wires (run pipe-13: u_stage1.beat[160]/SE). Every cell within a
-# micron of an edited one, in its row or the rows above and below, has its
-# nets routed again too.
-set dbu [$block getDbUnitsPerMicron]
-set row_height [[lindex [$block getRows] 0] getBBox]
-set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-set bin [expr {5 * $dbu}]
-set cells_by_bin [dict create]
-set edited {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock]} continue
-    dict lappend cells_by_bin [list [expr {[$box yMin] / $row_height}] [expr {[$box xMin] / $bin}]] $inst
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-        lappend edited $inst
-    }
-}
-set neighbour_nets [dict create]
-foreach inst $edited {
-    set box [$inst getBBox]
-    set low [expr {[$box xMin] - $dbu}]
-    set high [expr {[$box xMax] + $dbu}]
-    set row [expr {[$box yMin] / $row_height}]
-    for {set r [expr {$row - 1}]} {$r <= $row + 1} {incr r} {
-        for {set b [expr {$low / $bin - 1}]} {$b <= $high / $bin} {incr b} {
-            if {![dict exists $cells_by_bin [list $r $b]]} continue
-            foreach other [dict get $cells_by_bin [list $r $b]] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $low || [$other_box xMin] > $high} continue
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net isSpecial]} continue
-                    dict set neighbour_nets [$net getName] 1
-                }
+# hold: cells on the failing paths at FF, the launching register first,
+# move to the next slower flavour while setup through them keeps 20 ps
+set hold_swaps 0
+# the cells are listed before any swap, since a swap leaves the paths found
+# before it stale
+set candidates {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0.0 -sort_by_slack] {
+    foreach point [lrange [get_property $path points] 0 end-1] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output"} {
+            set candidate [list [sta::sta_to_db_inst [get_cells -of_objects $pin]] $pin]
+            if {[lsearch -exact $candidates $candidate] < 0} {
+                lappend candidates $candidate
             }
         }
     }
 }
-puts "ECO: [llength $edited] cells edited, [dict size $neighbour_nets] nets on them and beside them"
-
-# wires of the nets whose pins changed or moved and of their neighbours are taken up
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_state $net]
-        && ![dict exists $neighbour_nets $name]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+foreach candidate $candidates {
+    lassign $candidate inst pin
+    set name [$inst getName]
+    lassign [flavour_of [$inst getMaster]] stem flavour
+    set index [lsearch $flavours $flavour]
+    if {$index <= 0} continue
+    set old [[$inst getMaster] getName]
+    set hold [sta::worst_slack_cmd min]
+    set setup [sta::worst_slack_cmd max]
+    if {![swap_to $inst [lindex $flavours [expr {$index - 1}]]]} continue
+    # the pin's setup slack, in the SDC's unit (ps)
+    set setup_here [get_property $pin slack_max]
+    if {$setup_here < 20.0 || [sta::worst_slack_cmd max] < min($setup, 0.0)
+        || [sta::worst_slack_cmd min] < $hold} {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+    } else {
+        incr hold_swaps
     }
-    lappend rerouted $net
 }
-set new_cells [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-puts "ECO: $new_cells cells added, [llength $rerouted] nets to route again"
-global_route -end_incremental -verbose
 
-# guides of the changed nets only
-# The route stage leaves a guide for every net, and the router takes up
-# every net that has one. Every other net keeps its wires and loses its
-# guides.
-foreach net $rerouted {
-    $net setMark 1
+puts "ECO: $slew_swaps swaps for slew, $hold_swaps for hold"
+
+# the swaps, for the database step (scripts/apply_swaps.py)
+set block [ord::get_db_block]
+if {[llength [$block getInsts]] != [dict size $masters]} {
+    error "the ECO added or removed cells"
 }
-# The nets in the route stage's markers keep theirs too, with their wires,
-# since the router takes them up again.
-set marked {}
-set handle [open $reports/6_route_drc.rpt]
-foreach {all name} [regexp -all -inline -line {net:(\S+)} [read $handle]] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && ![$net isMarked]} {
-        $net setMark 1
-        lappend marked $net
+set swapped 0
+set left_out 0
+set handle [open $::env(SWAPS) w]
+foreach inst [$block getInsts] {
+    set old [dict get $masters [$inst getName]]
+    set new [$inst getMaster]
+    if {$old eq $new} continue
+    set flavour {_ASAP7_75t_(R|L|SL)$}
+    if {[regsub $flavour [$old getName] {}] eq [regsub $flavour [$new getName] {}]
+        && [$old getWidth] == [$new getWidth]} {
+        puts $handle "[$inst getName] [$old getName] [$new getName]"
+        incr swapped
+    } else {
+        $inst swapMaster $old
+        incr left_out
     }
 }
 close $handle
-set kept 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net isMarked]} continue
-    $net clearGuides
-    incr kept
-}
-foreach net [concat $rerouted $marked] {
-    $net setMark 0
-}
-puts "ECO: guides kept on [llength $rerouted] changed nets and [llength $marked] in markers, cleared on $kept"
-set rerouted [llength $rerouted]
+set after [slacks]
 
-# detailed route of the changed nets and the markers left
-# The router's passes are bounded as in the route stage.
-if {$new_cells != 0 || $rerouted != 0} {
-    # Where a pin's access points are gone, the router stops with DRT-1231
-    # and ends the session: on the partition's routed database, whose route
-    # left 4,565 markers, it did so on u_insert.data[241]/SE, a scan-enable
-    # pin in one of them (run pipe-13).
-    detailed_route -verbose 1 -droute_end_iter 1 \
-        -output_drc $reports/6_eco_drc.rpt
-    set violations 0
-    if {[file exists $reports/6_eco_drc.rpt]} {
-        set handle [open $reports/6_eco_drc.rpt]
-        set violations [regexp -all -line {^\s*violation type} [read $handle]]
-        close $handle
-    }
-    puts "router violations $violations"
-} else {
-    puts "router not run: nothing changed"
-}
-check_antennas -report_file $reports/6_eco_antenna.rpt
-write_db $build/6_eco.odb
-
-extract_routed $build/6_eco_after.spef
-puts [format "after ECO: worst setup slack %.1f ps, hold %.1f ps" \
-          [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set report [open $::env(REPORT) w]
+puts $report [format "before ECO: worst setup slack %.1f ps, %d endpoints; worst hold slack %.1f ps, %d endpoints; %d slew violations" {*}$before]
+puts $report "ECO: $swapped cells change flavour ($slew_swaps for slew, $hold_swaps for hold, the rest for setup), $left_out other changes left out"
+puts $report [format "after ECO: worst setup slack %.1f ps, %d endpoints; worst hold slack %.1f ps, %d endpoints; %d slew violations" {*}$after]
+close $report
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/6_eco_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/6_eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_electrical.rpt

@@ -1,6 +1,6 @@
 source flow/pipe/corners.tcl
 
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 load_settings
 reload_constraints
 set_propagated_clock [all_clocks]
