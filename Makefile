@@ -219,10 +219,21 @@ SIGNOFF_CHECKS := scan-flush-pipe scan-flush-quad four-state-pipe four-state-qua
 # the partition's TT view is read by the top's sign-off, though no stage needs it
 layouts: final-pipe final-quad views-quad
 
+# Each level's run takes 8 cores. The sign-off command's lvs check grows
+# past the machine's 48 GB on the top and the kernel then stops the whole
+# run, so the top's run has an address-space limit of 24 GB per process:
+# the check then fails in place with a MemoryError, which the command lists
+# as a failed check, and the rest of the run ends and writes its record.
+SIGNOFF_MEMORY_telemetry_pipe := unlimited
+SIGNOFF_MEMORY_telemetry_quad := 25165824
+
 signoff: layouts
 	@rm -f build/signoff-results
 	@for level in telemetry_pipe telemetry_quad; do \
-		if signoff run signoff/$$level.toml --record; then echo "$$level passed" >> build/signoff-results; \
+		limit=$(SIGNOFF_MEMORY_telemetry_pipe); \
+		if [ $$level = telemetry_quad ]; then limit=$(SIGNOFF_MEMORY_telemetry_quad); fi; \
+		if (ulimit -v $$limit && signoff run signoff/$$level.toml -j 8 --record); then \
+			echo "$$level passed" >> build/signoff-results; \
 		else echo "$$level failed" >> build/signoff-results; fi; \
 	done
 	@for check in $(SIGNOFF_CHECKS); do \
