@@ -339,3 +339,58 @@ and DRC are given where the run reached the stage that measures them.
      - not run
      - 30,351 at synthesis; 7,542 um2 after the tree stage
      - ``fifth_closure_pass.rst``
+   * - pipe-18
+     - pipe-16's routed database; ECO and finish stages of 93a7872, built by ``make signoff`` at fc97ff8
+     - partition
+     - GDS after a metal-free ECO of 18 flavour swaps; whole sign-off run (``--record``)
+     - +6.1 (ECO); setup met at sign-off
+     - 0 (ECO)
+     - -7.1 at FF, 5 endpoints (sign-off)
+     - 0
+     - as pipe-16: 1,274 routing violations, 25 LVS shorts, 348 DRC violations at sign-off
+     - 30,351 at synthesis
+     - ``sixth_closure_pass.rst``
+   * - pipe-19
+     - 89a3fba with the packet inputs' minimum delay at -20 ps (trial, not committed)
+     - partition
+     - clock tree
+     - +1.6 (after the tree stage's repair)
+     - 0
+     - +6.0 (after the tree stage's repair)
+     - not run
+     - not run
+     - 7,418 um2 after the tree stage
+     - ``sixth_closure_pass.rst``
+   * - pipe-20
+     - fc97ff8 as pipe-19, the memory cluster at 0.49 of the width, clock rule at the default width with double spacing, 6 threads (trial, not committed)
+     - partition
+     - clock tree, then global and detailed route (see the record)
+     - -15.5 (after the tree stage's repair)
+     - -37.7
+     - -13.4 (after the tree stage's repair)
+     - see the record
+     - see the record
+     - 7,528 um2 after the tree stage
+     - ``sixth_closure_pass.rst``
+   * - pipe-21
+     - fc97ff8 as pipe-20 with the clock rule unchanged, 3 threads (trial, not committed)
+     - partition
+     - clock tree
+     - -15.5 (after the tree stage's repair)
+     - -37.7
+     - -13.4 (after the tree stage's repair)
+     - not run
+     - not run
+     - 7,528 um2 after the tree stage
+     - ``sixth_closure_pass.rst``
+   * - quad-14
+     - 89a3fba's tree stage with clusters of at most 10 sinks within 20 um, on quad-13's placement (trial, not committed)
+     - top
+     - clock tree
+     - +1.8 (after the tree stage's repair)
+     - 0
+     - -18.2 (after the tree stage's repair)
+     - not run
+     - not run
+     - 14,862 at synthesis (as quad-13)
+     - ``sixth_closure_pass.rst``

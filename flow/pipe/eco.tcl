@@ -16,9 +16,11 @@ set block [ord::get_db_block]
 #
 # An ECO that adds and moves cells needs the router again, and on this
 # partition the router cannot mend a few nets without taking up many: every
-# packet pin is an M6 stub 50 um long with one access point, at its middle,
-# and a worker that holds part of a stub and not its middle stops the router
-# with DRT-1231 (run pipe-16: PIN/out_data[476], [379], [346] and [102]).
+# packet pin is an M6 stub 50 um long, and a worker whose box holds part of
+# a stub that keeps its wires, but none of the stub's access points, stops
+# the router with DRT-1231 (run pipe-16: PIN/out_data[476], [379], [346] and
+# [102]; with those four taken up, their neighbours [478], [380], [348] and
+# [105]).
 # With every port net taken up as well, two passes over 4,212 nets left
 # 4,932 markers against the route stage's 1,153 and setup at -58.4 ps
 # (a trial on run pipe-16's routed database, run pipe-18), so cells are not

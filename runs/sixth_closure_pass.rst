@@ -1,0 +1,160 @@
+Sixth closure pass
+==================
+
+The build folder of the fifth pass was still on the machine, so the
+partition's routed database of run pipe-16 was kept. This pass took up the
+partition's ECO, which had stood outside the chain to GDS since its router
+stopped with DRT-1231, ran ``make signoff`` end to end in one command from a
+clean clone, and tried the next partition floorplan and constraint changes
+up to the tree stage. Threads: 8 for the partition's stages and ECO, 4 for
+the top's stages and 12 for its router, 8 for each sign-off run, 3 for the
+trials beside them.
+
+Partition ECO, run pipe-18
+--------------------------
+
+On pipe-16's routed database the ECO's router stopped with::
+
+  [ERROR DRT-1231] Pin PIN/out_data[476] does not have access point
+  [ERROR DRT-1231] Pin PIN/out_data[379] does not have access point
+
+in its first pass, at 20%. In the router's source (``FlexDRWorker``, the
+step that sets up a net's pins in a worker) a pin's access points are kept
+only where they fall inside the worker's route box, and the error is raised
+when none is left. The packet pins are M6 stubs 50 um long (x 98.6 to
+148.6 um for ``out_data``), so a worker can hold part of a stub and none of
+its access points. Two trials on the same database (``openroad`` on a copy
+of the stage, 12 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - nets routed again
+     - result
+   * - guides kept on every port net, wires kept
+     - 2,827 changed and neighbouring nets, guides on 1,507 more
+     - DRT-1231 on the same four pins
+   * - every port net taken up and routed from its guides
+     - 4,212 (1,385 port nets among them)
+     - no DRT-1231; 16,643 markers after the first pass, 4,932 after the
+       second (the route stage had left 1,153); setup -58.4 ps, hold
+       -15.7 ps on the new wires (before: -14.7 and -8.8)
+
+An ECO that adds or moves cells thus takes up most of the partition's
+packet nets and needs as many passes as the route stage to come back to
+its markers. The ECO stage (``flow/pipe/eco.tcl``) now changes only cell
+flavours, as the top's has since quad-10: the kit's R, L and SL cells share
+their layout but for the implant, so no wire moves, and
+``scripts/apply_swaps.py`` applies the swaps to the routed database and
+checks that no routed net changed. The stage runs three repairs in turn on
+the route stage's extraction at SS and FF: the resizer's flavour moves for
+setup, a faster flavour for each driver of a pin over its slew limit, and a
+slower flavour for each cell on the 200 worst hold paths whose setup slack
+stays over 20 ps. From its report (``6_eco.txt``)::
+
+  before ECO: worst setup slack -14.7 ps, 1 endpoints; worst hold slack -8.8 ps, 20 endpoints; 13 slew violations
+  ECO: 18 cells change flavour (1 for slew, 15 for hold, the rest for setup), 0 other changes left out
+  after ECO: worst setup slack 6.1 ps, 0 endpoints; worst hold slack -7.1 ps, 10 endpoints; 7 slew violations
+  swaps applied: 18, routed nets 47048 unchanged
+
+The finish stage now reads the ECO's database, so the ECO is in the chain
+to GDS. The worst hold path (``u_input.skid_fields[211]`` to
+``u_stats.stage1_version[3]/SI``) runs through two R hold buffers from an L
+register whose setup slack is under 20 ps, so no swap is left for it; its
+capture clock pin sees 68.9 ps of slew at FF on the statistics loop's
+stage 1 leaf. The stage was run twice on the same inputs and wrote the same
+database byte for byte.
+
+Where the partition's shorts lie
+--------------------------------
+
+The fifth pass placed 258 of the router's 361 shorts at the statistics
+depth memory's pin edge. Read again against the macro's LEF, that is its
+back: ``fakeregfile_128x64`` has its M4 pins on its west side (x 0), and
+``u_stats.u_stat_depth`` is placed MY at x 29.214 um, so its pins face east
+at x 37.574 um, and the shorts at x 29.314 um are wires against the M4
+obstruction on its west side, which starts 0.1 um inside the outline. Of
+the 361 shorts (``6_route_drc.rpt``), 152 are between signal nets on M6,
+80 against a memory's M4 obstruction, 91 against the supply nets (76 on
+M4) and 38 between signal nets on M4 and M5; 115 of the M6 shorts lie at
+x 20 to 40 um, y 60 to 80 um.
+
+That region lies under the packet-input stubs, which take every free M6
+track from x 0 to 50 um. The routes of all 601 input nets drop from their
+stubs between x 0 and 30 um (V5 cuts read from ``6_final.def``: 251 at x 0
+to 5 um, 155, 190, 360, 348 in the next 5 um steps, 40 at 25 to 30 um, 1
+beyond), and the memory's west edge stands at 29.2 um. The memory's read and
+write nets cross it westward on M6 (``u_stats.depth_read_data[33]`` is
+short to three nets at x 29.3 to 31.0 um, y 63.0 um), where the input
+stubs leave no M6 track free, and meet the input nets' drops at its west
+edge. The east side is the same at the count
+memory (x 96.1 to 104.5 um), under the output stubs from x 98.6 um, whose
+drops fall between x 120 and 148.6 um.
+
+Top clock tree trial, run quad-14
+---------------------------------
+
+33 clock pins of the top saw more than 60 ps of slew at TT on quad-13, 28
+of them the registers of ``u_node1.out_data`` behind the clock gate
+``u_node1.u_out_gate``. On the tree stage's database, with placement
+parasitics (TT, the partition's TT view), 23 pins were over, worst
+87.7 ps at ``u_node1.out_data[60]``. The leaves of that gated clock are
+long: ``clknet_4_6__leaf_clk_gated_23`` has 9 sinks from x 120.9 to
+203.1 um with its driver at x 121.7 um, and
+``clknet_4_7__leaf_clk_gated_23`` 10 sinks from x 121.7 to 199.7 um. The
+node's 128 output registers follow their data along the spine.
+
+The tree stage was run again on quad-13's placement with clusters of at
+most 10 sinks within 20 um (20 within 40 in the stage). It gave the same
+figures: 23 pins over 60 ps, worst 87.7 ps, setup +1.8 ps and hold
+-18.2 ps (stage: +0.5 and -18.4 ps), so the clustering options do not
+reach the leaves below the clock gates. Not kept.
+
+Partition trials at the tree stage, runs pipe-19 to pipe-21
+-----------------------------------------------------------
+
+Three changes for the partition's next route were tried from synthesis to
+the tree stage, each in a clone of its own with a build folder of its own
+(trials, not committed). Figures from the tree stage's log
+(``5_cts.log``), at SS for setup and at both corners for hold, against
+pipe-16's tree stage (+8.3 ps, +6.1 ps, 7,342 um2, port registers within
+31.7 ps of their mean at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup, hold (ps)
+     - cell area (um2)
+     - port register spread at SS (ps)
+   * - pipe-19
+     - packet inputs' minimum delay -20 ps (0 in the SDC)
+     - +1.6, +6.0
+     - 7,418
+     - 28.8
+   * - pipe-20
+     - as pipe-19, the memory cluster at 0.49 of the width (0.45) and the
+       clock rule at the default width with double spacing
+     - -15.5, -13.4
+     - 7,528
+     - 42.1
+   * - pipe-21
+     - as pipe-20 with the clock rule unchanged
+     - -15.5, -13.4
+     - 7,528
+     - 42.1
+
+pipe-19 answers the top's hold miss on the packet inputs (-13.3 ps at FF on
+quad-13): a -20 ps budget asks the partition to hold its inputs 20 ps
+longer than its mean register clock, and the tree stage pads them for
+6.7 ps of setup and 76 um2 (pipe-17's -50 ps, with -30 ps on the spine
+outputs, cost 94 ps). The clock rule does not enter the tree stage's
+estimates, so pipe-20 and pipe-21 give the same figures; the cluster's move
+of 6 um east is what costs setup there. Its worst path
+(``in_data[508]`` to ``u_input.stage_fields[595]``) runs through five hold
+buffers into an input register 35 ps ahead of the mean, and the port
+registers spread to 42.1 ps at SS. A cluster that leaves the input stubs'
+drops more room needs the tree rebalanced too; the plan keeps the cluster
+west of centre.
