@@ -394,3 +394,14 @@ and DRC are given where the run reached the stage that measures them.
      - not run
      - 14,862 at synthesis (as quad-13)
      - ``sixth_closure_pass.rst``
+   * - quad-15
+     - fc97ff8 on pipe-18's views, by ``make signoff`` on a clean clone (placement and tree stage run at 93a7872 with the same files)
+     - top
+     - GDS after an ECO of 19 flavour swaps; whole sign-off run (``--record``), lvs failed in place with a MemoryError under a 24 GB limit
+     - -9.6 (ECO's extraction, 3 endpoints); sign-off outputs -13.4, registers met
+     - -19.0 (ECO)
+     - -23.8 after global route repair; -12.4 at FF at sign-off, 109 endpoints
+     - 0
+     - 2,638 router markers after six passes; 2,587 routing violations, 2,504 DRC markers in 17 rules at sign-off
+     - 14,862 at synthesis
+     - ``sixth_closure_pass.rst``

@@ -158,3 +158,99 @@ buffers into an input register 35 ps ahead of the mean, and the port
 registers spread to 42.1 ps at SS. A cluster that leaves the input stubs'
 drops more room needs the tree rebalanced too; the plan keeps the cluster
 west of centre.
+
+The whole chain in one command, runs pipe-18 and quad-15
+--------------------------------------------------------
+
+``make signoff`` ran on a clean clone of fc97ff8 whose ``build`` folder was
+the one of this pass (partition stages current for that commit up to its
+route). It ran the partition's ECO and finish stages (pipe-18), the top's
+views, global route, route, ECO and finish stages on pipe-18's views
+(quad-15; the top's placement and tree stage had been run at 93a7872 with
+the same files), the whole sign-off run of each level with ``--record`` on
+8 cores, and the project's checks. It took 111.7 minutes (from its
+``time`` line) and ended with ``make: *** [Makefile:235: signoff] Error 1``
+since two of the project's checks fail::
+
+  telemetry_pipe passed
+  telemetry_quad passed
+  scan-flush-pipe passed
+  scan-flush-quad passed
+  four-state-pipe passed
+  four-state-quad passed
+  check-targets passed
+  clock-report-pipe passed
+  clock-report-quad passed
+  flat-timing failed
+  ir-sum passed
+  test-top-connectivity passed
+  top-connectivity failed
+  test-scan-static passed
+  scan-static passed
+
+("passed" for a level means that its run ended without a failure outside
+the pending list.) The top's run is held to 24 GB of address space per
+process (``ulimit -v``). Its ``lvs`` check failed in place after 607 s::
+
+  OPEN  lvs          5 of 6 items passed, 607 s
+          error run: signoff itself failed (MemoryError((101039920,), dtype('int64')))
+
+and the run went on to its end::
+
+  SIGNOFF OPEN telemetry_quad (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical, levels
+
+It wrote its figures to ``runs/signoff.csv`` for the first time (17
+figures), and the record row of the pending list was taken out, as the
+command asked (``nothing fails under the pending row telemetry_quad:record``).
+The same limit had been tried first on the lvs check alone at 16 GB
+(``signoff run --only lvs -j 1``): the check failed with the same
+MemoryError after 408 s at 15.0 GB resident.
+
+The partition's run::
+
+  SIGNOFF OPEN telemetry_pipe (not signed off): 21 passed; open: routing, drc, lvs, slack, clocks, electrical
+
+Sign-off figures against the fifth pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - pipe-16 / quad-13
+     - pipe-18 / quad-15
+   * - partition setup at SS
+     - -14.7 ps, 1 endpoint
+     - met
+   * - partition hold at FF
+     - -7.1 ps, 9 endpoints
+     - -7.1 ps, 5 endpoints
+   * - partition slew at FF
+     - 13 pins, 323.4 ps
+     - 7 pins, 321.2 ps
+   * - partition routing, LVS, DRC, clock slew
+     - 1,274; 25 shorts; 348 in 6 rules; 107.6 ps on 49 pins
+     - the same (no wire moved)
+   * - top output setup at SS
+     - -13.4 ps, 5 endpoints
+     - -13.4 ps, 5 endpoints
+   * - top hold at FF
+     - -13.3 ps, 117 endpoints
+     - -12.4 ps, 109 endpoints (packet inputs -11.1 ps)
+   * - top electrical, routing, DRC, clock slew
+     - 53 slew pins, 2 capacitance; 2,587; 2,504 in 17 rules; 118.2 ps on 33 pins
+     - the same
+   * - top lvs
+     - stopped by the kernel at a 26 GB memory group
+     - MemoryError under the 24 GB limit; run ended
+   * - flat timing, func
+     - -31.1 setup (SS), -44.7 hold (SS), -30.0 hold (FF)
+     - -31.1, -44.7, -27.9
+   * - top connectivity
+     - 108 short clusters, no open
+     - 108 short clusters, no open
+
+The top's router gave the same 2,638 markers and the same setup before its
+ECO (-49.6 ps) as quad-13: the partition's views changed only by the ECO's
+18 swaps. The worst flat hold at FF is now
+``u_pipe0/u_stats.stage1_depth[4]`` (-27.9 ps), reached from
+``tm0_qdepth[4]``.
