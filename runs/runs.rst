@@ -364,12 +364,12 @@ and DRC are given where the run reached the stage that measures them.
    * - pipe-20
      - fc97ff8 as pipe-19, the memory cluster at 0.49 of the width, clock rule at the default width with double spacing, 6 threads (trial, not committed)
      - partition
-     - clock tree, then global and detailed route (see the record)
-     - -15.5 (after the tree stage's repair)
+     - six routing passes (``-droute_end_iter 5``)
+     - -15.5 (after the tree stage's repair); -18.9 after global route repair
      - -37.7
-     - -13.4 (after the tree stage's repair)
-     - see the record
-     - see the record
+     - -13.4 (after the tree stage's repair); +10.1 after global route repair
+     - 0
+     - 2,503 router markers after six passes, no Rect Only (pipe-16: 2,935 after six)
      - 7,528 um2 after the tree stage
      - ``sixth_closure_pass.rst``
    * - pipe-21

@@ -254,3 +254,51 @@ ECO (-49.6 ps) as quad-13: the partition's views changed only by the ECO's
 18 swaps. The worst flat hold at FF is now
 ``u_pipe0/u_stats.stage1_depth[4]`` (-27.9 ps), reached from
 ``tm0_qdepth[4]``.
+
+Route of trial pipe-20
+----------------------
+
+pipe-20 went on through global route (no overflow, setup -18.9 ps, hold
++10.1 ps after its repair) and a route of six passes on 6 threads
+(``-droute_end_iter 5``), beside ``make signoff``, to judge its two layout
+changes by the router's markers at the same pass against pipe-16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - pipe-16 (12 threads)
+     - 25,088
+     - 8,391
+     - 7,589
+     - 3,974
+     - 3,404
+     - 2,935
+   * - pipe-20 (6 threads)
+     - 22,432
+     - 7,004
+     - 6,726
+     - 3,335
+     - 2,739
+     - 2,503
+
+Of pipe-20's 2,503 markers (``6_route_drc.rpt``): 977 end-of-line
+keep-outs, 672 shorts, 368 metal spacing, 286 cut spacing, 167 end-of-line
+spacing, and no Rect Only marker at all; pipe-16 ended its twenty passes
+with 348 Rect Only markers, every one on a clock net. The clock rule at the
+default width with double spacing thus removes that class. The shorts
+did not leave the input stubs' zone: 523 of the 672 lie west of x 50 um,
+most of them at x 30 to 50 um, y 60 to 90 um, around the depth memory at
+its new place (x 35.2 to 43.5 um), and another group at x 10 to 30 um, y 0
+to 20 um. Moving the cluster by 6 um only moved the crowding with it. A
+memory under the input stubs keeps it; moving the memory out of them (east
+of x 50 um) runs against the plan's cluster west of centre with a cluster
+75.3 um wide, and the stubs' length is set by the top's landing of 601
+packet nets on its own M7 tracks. This is left for the next pass, together
+with the -20 ps input budget of pipe-19 and the clock rule of pipe-20.
