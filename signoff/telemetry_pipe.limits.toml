@@ -20,3 +20,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                  # 100 MHz scan shift
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"           # cell and macro area at the starting utilization of 48%, with the core margins
+max = 13700

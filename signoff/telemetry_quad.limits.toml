@@ -54,3 +54,7 @@ output_ns = [0.0, 0.445]
 [[goal]]
 figure = "bench_throughput_gbps"  # FIGURE throughput_gbps of the workload run
 min = 576
+
+[[goal]]
+figure = "die_area_um2"           # eight partitions at 48%, channels of 12 um, west column, spine and port-buffer rows
+max = 160000
