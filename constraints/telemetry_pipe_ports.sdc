@@ -30,8 +30,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # packet in, from the traffic manager
+# The top's port buffer and M7 wire bring the data in up to about 15 ps
+# ahead of the mean register clock at FF, so the minimum budget is -15.
 set_input_delay {*}$outside -max 520 $packet_in
-set_input_delay {*}$outside -min 0 $packet_in
+set_input_delay {*}$outside -min -15 $packet_in
 set_output_delay {*}$outside -max 520 $packet_in_ready
 set_output_delay {*}$outside -min 0 $packet_in_ready
 

@@ -115,7 +115,25 @@ for name, (edge, layer, position, length) in edges.items():
     expected = next((side for side, pattern in groups.items() if re.match(pattern, name)), None)
     check(edge == expected, f"{name} is on the {edge} edge, not the {expected}")
     if edge in ("west", "east"):
-        check(layer == "M6" and length >= 10.0, f"{name} is not an M6 stub")
+        check(layer == "M6", f"{name} is not an M6 stub")
+# stub lengths against the top's landings: the northmost stub of a bus takes
+# the free M7 track nearest its edge, and each stub must reach past its
+# landing by the via's enclosure and end within a micron of it
+columns = sorted({float(x) for x in re.findall(r'\["M6", ([0-9.]+), [0-9.]+\]', Path("flow/pipe/landings.toml").read_text())})
+check(len(columns) > 1, "no M7 strap columns in flow/pipe/landings.toml")
+tracks = [0.016 + 0.064 * k for k in range(int(width / 0.064) + 1)]
+tracks = [x for x in tracks if x < width and all(abs(x - c) >= 0.272 + 0.1 + 0.016 for c in columns)]
+for edge, reach in (("west", lambda x: x), ("east", lambda x: width - x)):
+    landings = sorted(reach(x) for x in tracks if 0.2 <= reach(x))
+    stubs = sorted(((position, length, name) for name, (side, _, position, length) in edges.items() if side == edge),
+                   reverse=True)
+    check(len(stubs) <= len(landings), f"{len(stubs)} stubs on the {edge} edge but {len(landings)} M7 landings")
+    for (position, length, name), landing in zip(stubs, landings):
+        check(landing + 0.027 <= length <= landing + 1.0,
+              f"{name} is {length:.3f} um long for its landing at {landing:.3f} um from the {edge} edge")
+    if stubs:
+        print(f"{edge} stubs {min(s[1] for s in stubs):.3f} to {max(s[1] for s in stubs):.3f} um")
+
 buses = {}
 for name, (edge, layer, position, length) in edges.items():
     match = re.match(r"(.+)\[(\d+)\]$", name)

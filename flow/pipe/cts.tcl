@@ -28,6 +28,9 @@ set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
     -repair_clock_nets -apply_ndr none
+source flow/clock_leaves.tcl
+move_leaf_buffers 5.0
+detailed_placement
 
 # macro clock pins onto the register tree
 # Each macro gets a buffer of its own beside its clock pins, driven from the
@@ -119,18 +122,20 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# clock wires at double width and spacing
+# clock wires at double spacing
+# The clock nets keep the default width. At double width the kit's M4 rule
+# against even multiples of the minimum width (M4.W.3) left 235 DRC markers on
+# the clock wires (run pipe-18), and the router's Rect Only markers on them
+# went away at the default width (trial pipe-20).
 set tech [ord::get_db_tech]
 set micron [$tech getDbUnitsPerMicron]
-set widths {}
 set spacings {}
 foreach name {M4 M5 M6} {
     set layer [$tech findLayer $name]
-    lappend widths $name [expr {2.0 * [$layer getWidth] / $micron}]
     lappend spacings $name [expr {2.0 * [$layer getSpacing] / $micron}]
 }
-create_ndr -name clock_2w2s -width $widths -spacing $spacings
-assign_ndr -ndr clock_2w2s -all_clocks
+create_ndr -name clock_2s -spacing $spacings
+assign_ndr -ndr clock_2s -all_clocks
 
 # propagated clocks and port budgets from the built tree
 reload_constraints

@@ -120,10 +120,7 @@ foreach centre [band_centres $height] {
 # Packet pins are M6 stubs that run in from the west and east edges, so that
 # the top can land M7 on them over the partition. Tracks in bands or beside
 # the M6 straps are skipped, and each bus keeps its bit order from north to
-# south. The top lands every packet net on its stub from its own M7 track,
-# and its M7 straps leave about 13 free tracks per um, so 50 um holds the
-# 601 pins of the input bus with some to spare.
-set stub_length 50.0
+# south.
 set straps [m6_straps $height $margin $core_top]
 set free_tracks {}
 set top_track [expr {0.016 + 0.064 * floor(($height - 0.05 - 0.016) / 0.064)}]
@@ -146,6 +143,48 @@ for {set y $top_track} {$y > 0.05} {set y [expr {$y - 0.064}]} {
     }
 }
 
+# stub lengths
+# The top lands each packet net from its own M7 track, the northmost stub of
+# a bus on the track nearest the partition's edge. A stub runs only as far as
+# its landing, so the stubs over the macro rows at the outer edge end west of
+# the depth memory and east of the count memory, and M6 beyond them is left
+# to the partition. The landings follow the top's M7 straps over the
+# partition, which repeat once per partition pitch, and its vertical tracks
+# (0.016 um plus a multiple of 0.064 um, since a partition stands on a
+# 0.576 um grid): free_landings gives them in the partition's coordinates.
+set landing_edge 0.2
+set landing_reach 0.3
+set strap_columns {}
+set handle [open flow/pipe/landings.toml]
+foreach {match x} [regexp -all -inline {\["M6", ([0-9.]+), [0-9.]+\]} [read $handle]] {
+    lappend strap_columns $x
+}
+close $handle
+set strap_columns [lsort -real -unique $strap_columns]
+if {[llength $strap_columns] < 2} {
+    error "no M7 strap columns in flow/pipe/landings.toml"
+}
+proc free_landings {columns width} {
+    set half_strap [expr {0.544 / 2 + 0.1}]
+    set landings {}
+    for {set x 0.016} {$x < $width} {set x [expr {$x + 0.064}]} {
+        set clear 1
+        foreach column $columns {
+            if {$x + 0.016 > $column - $half_strap && $x - 0.016 < $column + $half_strap} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            lappend landings $x
+        }
+    }
+    return $landings
+}
+set landings [free_landings $strap_columns $width]
+set west_landings [lmap x $landings {expr {$x >= $landing_edge ? $x : [continue]}}]
+set east_landings [lreverse [lmap x $landings {expr {$x <= $width - $landing_edge ? $width - $x : [continue]}}]]
+
 puts "free M6 tracks on each packet edge: [llength $free_tracks]"
 
 proc bus_bits {block names} {
@@ -165,7 +204,9 @@ proc bus_bits {block names} {
     return $bits
 }
 
-proc draw_pins {block layer pins spots side length} {
+# A pin's length is its own: a list gives one length per pin in order, a
+# single number serves every pin.
+proc draw_pins {block layer pins spots side lengths} {
     set micron [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
     set width [$layer getWidth]
@@ -176,6 +217,7 @@ proc draw_pins {block layer pins spots side length} {
     for {set index 0} {$index < $count} {incr index} {
         set spot [lindex $spots [expr {$count == 1 ? 0 : round($index * ([llength $spots] - 1.0) / ($count - 1))}]]
         set centre [expr {round($spot * $micron)}]
+        set length [lindex $lengths [expr {[llength $lengths] == 1 ? 0 : $index}]]
         set reach [expr {round($length * $micron)}]
         switch $side {
             west {set box [list 0 [expr {$centre - $width / 2}] $reach [expr {$centre + $width / 2}]]}
@@ -188,10 +230,26 @@ proc draw_pins {block layer pins spots side length} {
     }
 }
 
+# stub length of each pin of a bus, from its landing
+proc stub_lengths {count landings reach side} {
+    if {$count > [llength $landings]} {
+        error "$count stubs on the $side edge but only [llength $landings] M7 landings"
+    }
+    set lengths {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend lengths [expr {0.054 * ceil(([lindex $landings $index] + $reach) / 0.054)}]
+    }
+    return $lengths
+}
+
 set packet_in [bus_bits $block {in_valid in_ready in_sop in_eop in_queue in_qdepth in_len in_port in_ts in_data}]
 set packet_out [bus_bits $block {out_valid out_ready out_sop out_eop out_bytes out_data}]
-draw_pins $block $m6 $packet_in $free_tracks west $stub_length
-draw_pins $block $m6 $packet_out $free_tracks east $stub_length
+set west_lengths [stub_lengths [llength $packet_in] $west_landings $landing_reach west]
+set east_lengths [stub_lengths [llength $packet_out] $east_landings $landing_reach east]
+draw_pins $block $m6 $packet_in $free_tracks west $west_lengths
+draw_pins $block $m6 $packet_out $free_tracks east $east_lengths
+puts [format "packet stubs: west %.3f to %.3f um, east %.3f to %.3f um" [lindex $west_lengths 0] \
+          [lindex $west_lengths end] [lindex $east_lengths 0] [lindex $east_lengths end]]
 
 # spine pins
 # Report, configuration, time, reset, identity and scan pins are M5 pins on

@@ -101,28 +101,33 @@ foreach {layer expected} [list M6 [m6_straps $height $core_bottom $core_top] M5 
 }
 
 # stub zones
-# No partition wire may use M6 beside the packet stubs, so that the top's
-# abstract can leave M6 open there and its V6 landings see only the stubs and
-# the straps. Every M6 gap between stubs, straps and bands is blocked, one
-# spacing clear of each. The blockages follow the grid, since pdngen would
-# leave out the macro grid's vias near them.
+# No partition wire may use M6 beside a packet stub, so that the top's V6
+# landings see only the stubs and the straps. Every M6 gap between stubs,
+# straps and bands is blocked, one spacing clear of each, from the edge as
+# far as the longer of its two neighbouring stubs reaches plus one spacing.
+# Beyond that M6 is the partition's, and the abstract obstructs it. The
+# blockages follow the grid, since pdngen would leave out the macro grid's
+# vias near them.
 set m6 [[ord::get_db_tech] findLayer M6]
 set clearance [expr {round(0.032 * $micron)}]
+set right_edge [[$block getDieArea] xMax]
+
+# {low high west_reach east_start} for every stub, strap and band
 set kept {}
-set west 0
-set east [[$block getDieArea] xMax]
 foreach bterm [$block getBTerms] {
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
             if {[$box getTechLayer] ne $m6} {
                 continue
             }
-            lappend kept [list [$box yMin] [$box yMax]]
+            set west_reach 0
+            set east_start $right_edge
             if {[string match in_* [$bterm getName]]} {
-                set west [expr {max($west, [$box xMax])}]
+                set west_reach [$box xMax]
             } elseif {[string match out_* [$bterm getName]]} {
-                set east [expr {min($east, [$box xMin])}]
+                set east_start [$box xMin]
             }
+            lappend kept [list [$box yMin] [$box yMax] $west_reach $east_start]
         }
     }
 }
@@ -130,7 +135,7 @@ foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia] && [$box getTechLayer] eq $m6} {
-                lappend kept [list [$box yMin] [$box yMax]]
+                lappend kept [list [$box yMin] [$box yMax] 0 $right_edge]
             }
         }
     }
@@ -138,26 +143,40 @@ foreach net {VDD VSS} {
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box getTechLayer] eq $m6} {
-        lappend kept [list [$box yMin] [$box yMax]]
+        lappend kept [list [$box yMin] [$box yMax] 0 $right_edge]
     }
 }
+
 set top [[$block getDieArea] yMax]
-set reach [[$block getDieArea] xMax]
 set low 0
+set below [list 0 $right_edge]
 set blocked 0
-foreach interval [concat [lsort -integer -index 0 $kept] [list [list $top $top]]] {
-    lassign $interval next_low next_high
+set longest_west 0
+set longest_east $right_edge
+foreach item [concat [lsort -integer -index 0 $kept] [list [list $top $top 0 $right_edge]]] {
+    lassign $item next_low next_high west_reach east_start
     set gap_low [expr {$low + ($low > 0 ? $clearance : 0)}]
     set gap_high [expr {$next_low - ($next_low < $top ? $clearance : 0)}]
     if {$gap_high - $gap_low >= $clearance} {
-        foreach {left right} [list 0 $west $east $reach] {
-            odb::dbObstruction_create $block $m6 $left $gap_low $right $gap_high
+        set west [expr {max([lindex $below 0], $west_reach)}]
+        set east [expr {min([lindex $below 1], $east_start)}]
+        if {$west > 0} {
+            odb::dbObstruction_create $block $m6 0 $gap_low [expr {$west + $clearance}] $gap_high
+            incr blocked
         }
-        incr blocked
+        if {$east < $right_edge} {
+            odb::dbObstruction_create $block $m6 [expr {$east - $clearance}] $gap_low $right_edge $gap_high
+            incr blocked
+        }
+        set longest_west [expr {max($longest_west, $west)}]
+        set longest_east [expr {min($longest_east, $east)}]
     }
-    set low [expr {max($low, $next_high)}]
+    if {$next_high > $low} {
+        set low $next_high
+        set below [list $west_reach $east_start]
+    }
 }
-puts [format "M6 gaps blocked in each stub zone: %d, zones %.3f and %.3f um wide" $blocked \
-          [expr {double($west) / $micron}] [expr {double($reach - $east) / $micron}]]
+puts [format "M6 gaps blocked beside the stubs: %d, reaching %.3f um from the west edge and %.3f um from the east" \
+          $blocked [expr {double($longest_west) / $micron}] [expr {double($right_edge - $longest_east) / $micron}]]
 
 write_db $build/3_pdn.odb

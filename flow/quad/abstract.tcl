@@ -31,41 +31,81 @@ if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT)
 
   # M6 over the stub zones
-  # The partition blocks its own M6 beside the packet stubs, so the top may land
-  # V6 anywhere along them. M6 is left out of the obstruction there, apart from
-  # the bands.
+  # The partition blocks its own M6 beside each packet stub, as far as the
+  # longer of its neighbours reaches, so the top may land V6 anywhere along a
+  # stub. M6 is left out of the obstruction there: each slice of the height
+  # is obstructed from the end of what reaches in from the west edge to the
+  # start of what reaches in from the east, and the bands over the whole
+  # width. A stub or blockage within one spacing of a slice counts for it, so
+  # that the spacing beside a stub stays open too.
   set micron [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set west [$die xMin]
-  set east [$die xMax]
+  set spacing [expr {round(0.032 * $micron) + 1}]
+  set reaches {}
+  set bands {}
   foreach port [$block getBTerms] {
-    set name [$port getName]
     foreach pin [$port getBPins] {
       foreach box [$pin getBoxes] {
-        if {[[$box getTechLayer] getName] ne "M6"} continue
-        if {[string match in_* $name]} {
-          set west [expr {max($west, [$box xMax])}]
-        } elseif {[string match out_* $name]} {
-          set east [expr {min($east, [$box xMin])}]
-        }
+        if {[[$box getTechLayer] getName] ne "M6" || [$port getSigType] in {POWER GROUND}} continue
+        lappend reaches [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
       }
     }
   }
-  if {$west <= [$die xMin] || $east >= [$die xMax]} {
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} continue
+    if {[$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+      lappend bands [list [$box yMin] [$box yMax]]
+    } else {
+      lappend reaches [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+    }
+  }
+  if {[llength $reaches] == 0} {
     error "no packet stubs found on M6"
   }
+  set cuts [list [$die yMin] [$die yMax]]
+  foreach item [concat $reaches $bands] {
+    lappend cuts [lindex $item 0] [lindex $item 1]
+  }
+  set cuts [lsort -integer -unique $cuts]
   proc lef_rect {left low right high} {
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
     return [format "     RECT  %.4f %.4f %.4f %.4f ;\n" [expr {double($left) / $micron}] [expr {double($low) / $micron}] \
               [expr {double($right) / $micron}] [expr {double($high) / $micron}]]
   }
-  set rects [lef_rect $west [$die yMin] $east [$die yMax]]
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] ne "M6"} continue
-    if {[$box xMax] - [$box xMin] < [$die dx]} continue
-    foreach {left right} [list [$die xMin] $west $east [$die xMax]] {
-      append rects [lef_rect $left [$box yMin] $right [$box yMax]]
+  set slices {}
+  foreach low [lrange $cuts 0 end-1] high [lrange $cuts 1 end] {
+    set west [$die xMin]
+    set east [$die xMax]
+    set band 0
+    foreach item $bands {
+      if {[lindex $item 0] <= $low && [lindex $item 1] >= $high} {
+        set band 1
+      }
+    }
+    if {!$band} {
+      foreach item $reaches {
+        lassign $item item_low item_high left right
+        if {$item_low >= $high + $spacing || $item_high <= $low - $spacing} continue
+        if {$left <= [$die xMin]} {
+          set west [expr {max($west, $right)}]
+        } elseif {$right >= [$die xMax]} {
+          set east [expr {min($east, $left)}]
+        }
+      }
+    }
+    # neighbouring slices with the same reach share one rectangle
+    if {[llength $slices] > 0 && [lrange [lindex $slices end] 2 3] eq [list $west $east]} {
+      lset slices end 1 $high
+    } else {
+      lappend slices [list $low $high $west $east]
+    }
+  }
+  set rects ""
+  foreach slice $slices {
+    lassign $slice low high west east
+    if {$east > $west} {
+      append rects [lef_rect $west $low $east $high]
     }
   }
   set handle [open $::env(OUT)]

@@ -55,7 +55,8 @@ proc free_tracks {left right} {
 }
 
 # one bus: stubs ordered from the die edge inward take tracks from the
-# partition edge inward, so the ports keep the bus's bit order
+# partition edge inward, so the ports keep the bus's bit order. The stubs are
+# graded to their landings, so the tracks are counted over the longest.
 set margin [expr {round(0.2 * $dbu)}]
 set port_depth [expr {round(0.2 * $dbu)}]
 set drawn 0
@@ -76,8 +77,8 @@ proc draw_bus {instance pattern side} {
     lappend stubs [list $depth $y [$stub xMin] [$stub xMax] $net]
   }
   set stubs [lsort -integer -index 0 $stubs]
-  set left [lindex $stubs 0 2]
-  set right [lindex $stubs 0 3]
+  set left [tcl::mathfunc::min {*}[lmap stub $stubs {lindex $stub 2}]]
+  set right [tcl::mathfunc::max {*}[lmap stub $stubs {lindex $stub 3}]]
   set tracks [free_tracks [expr {$left + $margin}] [expr {$right - $margin}]]
   if {$side eq "east"} {
     set tracks [lreverse $tracks]
