@@ -138,21 +138,47 @@ Pins
      - M5
      - west to east, bit 0 first
 
-The packet pins are M6 stubs 50 um long (``stub_length`` in
-``flow/pipe/floorplan.tcl``) that run in from the edge, so that the top can
-land M7 on them anywhere over the partition's outer 50 um. The top draws each
-packet net down its own M7 track (see Top, Packet buses), and its M7 straps
-leave about 13 free tracks per um, so the 601 input pins need 45 um of stub.
-Stubs use only M6 tracks outside the bands and clear of the M6 straps, 816
-tracks on each edge at a height of 92 um, and are spread evenly over them.
+The packet pins are M6 stubs that run in from the edge, so that the top can
+land M7 on them over the partition. The top draws each packet net down its
+own M7 track (see Top, Packet buses). The northmost stub of a bus takes the
+free M7 track nearest the partition's edge, the next stub the next track,
+and so on inward. Each stub therefore runs only as far as its own landing
+plus 0.3 um for the via's enclosure, rounded up to the 54 nm grid. The
+landings follow from the top's grid, which the partition reads from the
+committed list of the top's M7 strap columns over it (the partition's IR
+feed points, ``flow/pipe/landings.toml``). The top's vertical tracks lie at
+0.016 um plus a multiple of 0.064 um in the partition's coordinates, since
+every partition stands on the top's 0.576 um grid, and a track is free when
+it clears each 0.544 um M7 strap by 0.1 um. About 13.5 tracks per um are
+free, so the input stubs run from 0.54 um at the north end to 45.1 um at the
+south end, and the output stubs from 0.59 to 40.2 um. Stubs use only M6
+tracks outside the bands and clear of the M6 straps, 816 tracks on each edge
+at a height of 92 um, and are spread evenly over them.
+
+The grading keeps M6 over the macros free of stubs. The macros stand in the
+north third of the height, where the stubs are shortest: the input stubs
+beside them end by 16.6 um, west of ``u_stat_depth`` at 29.2 um, and the
+output stubs begin east of 133.9 um, east of ``u_stat_count`` at 104.5 um. With
+stubs of one length (50 um, runs up to pipe-18), M6 from x 0 to 50 um and
+from 98.6 um to the east edge held only stubs and blockages, over
+``u_stat_depth`` and beside ``u_stat_count``, and the input nets dropped from
+their stubs onto the depth memory's west side, where most of the routing
+shorts of runs pipe-16 and pipe-18 lay.
+
 The spine pins sit on M5 tracks between the M5 straps and are spread evenly
 over each half of the south edge. The sideband of the packet buses is at the
 north end, near the statistics macros.
 
-No partition wire may use M6 in the two stub zones except the stubs
-themselves. After the grid is built, ``flow/pipe/pdn.tcl`` blocks every M6
-gap between stubs, straps and bands in both zones, one spacing clear of each
-(102 gaps on each edge), so the top's abstract can leave M6 open there.
+No partition wire may use M6 beside a stub. After the grid is built,
+``flow/pipe/pdn.tcl`` blocks every M6 gap between stubs, straps and bands,
+one spacing clear of each, from the edge as far as the longer of the gap's
+two neighbouring stubs reaches, plus one spacing. Beyond that M6 is the
+partition's. The top's abstract of the partition (``flow/quad/abstract.tcl``)
+obstructs M6 slice by slice over the height, from the end of what reaches in
+from the west edge to the start of what reaches in from the east, so the top
+sees M6 open only beside the stubs. ``scripts/check_floorplan.py`` computes
+each stub's landing from the same strap list and fails when a stub stops
+short of its landing plus the via's enclosure or runs more than 1 um past it.
 
 Layers and bands
 ~~~~~~~~~~~~~~~~
@@ -286,8 +312,22 @@ because the tree builder would give them a tree of their own, clocked well
 apart from the registers. The tree is built with BUFx4 to BUFx12 (LVT),
 clusters of at most 20 sinks within 40 um, and the clock estimated on M5.
 Each macro then gets a BUFx12 beside its clock pins, driven from the parent
-of the nearest register leaf, so the macro sees about a leaf's latency. The
-clock nets get a rule of double width and spacing. The constraints are read
+of the nearest register leaf, so the macro sees about a leaf's latency.
+
+The tree builder places each leaf buffer by the tree's topology, and a gated
+branch whose registers are spread over the partition (the statistics loop's
+stage 2) left leaf buffers 20 to 43 um from their registers' middle. Their
+long leaf wires set the clock-pin slew at TT (107.6 ps against 60 in run
+pipe-18). Right after the tree is built, every leaf buffer that is more than
+5 um from the median of its sinks is moved there, and detailed placement
+finds it a site (``flow/clock_leaves.tcl``).
+
+The clock nets get a rule of double spacing at the default width. The plan
+gave them double width as well, but at double width the kit's M4 rule
+against even multiples of the minimum width (M4.W.3) left 235 DRC markers on
+the clock wires in run pipe-18, which a stock block does not have, and the
+router's Rect Only markers on them went away at the default width (trial
+pipe-20). The constraints are read
 again with the clock propagated, because the port budgets count from the
 mean clock arrival, and setup and then hold are repaired at both corners
 with 10 ps of margin each. The stage reports the port registers' spread
