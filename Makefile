@@ -183,7 +183,7 @@ ci-early: $(PIPE)/4_1_global_place.odb $(QUAD)/1_synth.v
 	signoff run signoff/telemetry_pipe.toml --early $(PIPE)/4_1_global_place.odb
 	signoff run signoff/telemetry_quad.toml --early $(QUAD)/1_synth.v
 
-ci-layout: ci-flow check-floorplan ci-early test-scan-static ci-channels test-channels
+ci-layout: ci-flow check-floorplan test-floorplan ci-early test-scan-static ci-channels test-channels
 
 # The layout checks take most of the eight threads, and each sign-off group
 # runs its bench on one, so the three go side by side.

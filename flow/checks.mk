@@ -204,3 +204,28 @@ test-channels: $(CI_TOP)/2_floorplan.odb
 	expect truncated 134 'truncated.odb is invalid' $(CHANNEL_CASES)/truncated.odb; \
 	expect missing 1 '^FAIL database: .* is missing' $(CHANNEL_CASES)/absent.odb; \
 	exit $$status
+
+# the placed partition must pass, a stub cut short of its landing and one
+# that runs on past it must fail
+FLOORPLAN_CASES := build/checks/floorplan_cases
+FLOORPLAN_CHECK := $(OPENROAD) -no_init -exit -python scripts/check_floorplan.py
+.PHONY: test-floorplan
+
+test-floorplan: $(PIPE)/4_1_global_place.odb
+	@mkdir -p $(FLOORPLAN_CASES)
+	$(OPENROAD) -no_init -exit -python tests/cases/floorplan/make_cases.py --placed $< --out $(FLOORPLAN_CASES) \
+		> $(FLOORPLAN_CASES)/make_cases.log 2>&1 || { tail -n 20 $(FLOORPLAN_CASES)/make_cases.log; exit 1; }
+	@status=0; \
+	expect() { \
+		name=$$1; code=$$2; line=$$3; database=$$4; \
+		{ $(FLOORPLAN_CHECK) $$database; } > $(FLOORPLAN_CASES)/$$name.txt 2>&1 && result=0 || result=$$?; \
+		if [ $$result = $$code ] && grep -q "$$line" $(FLOORPLAN_CASES)/$$name.txt; then \
+			echo "pass $$name: exit $$result, $$(grep -m 1 "$$line" $(FLOORPLAN_CASES)/$$name.txt)"; \
+		else \
+			echo "FAIL $$name: exit $$result, expected $$code and '$$line'"; status=1; \
+		fi; \
+	}; \
+	expect placed 0 '^floorplan and scan checks: pass' $<; \
+	expect short 1 '^FAIL in_data\[300\] is .* um long for its landing' $(FLOORPLAN_CASES)/short.odb; \
+	expect long 1 '^FAIL out_data\[100\] is .* um long for its landing' $(FLOORPLAN_CASES)/long.odb; \
+	exit $$status
