@@ -189,3 +189,66 @@ Second review
        core time less the sign-extended 32-bit difference.
      - ``insert``: ``tod_ns`` preset just below a 32-bit wrap, and
        ``ts`` behind and ahead of core time by offsets of every magnitude.
+
+Review of the closure plan
+--------------------------
+
+The plan for closing both levels (graded packet stubs, a wider spine, port
+buffers at the top) was read with the requirements and the landed design by
+a reviewer who had no part in it, who worked its cases through the kit's
+track pitches and Liberty tables. The "covered by" column names the run
+that settles each finding, or says that it is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - Port buffers at the top. The neighbouring partition's BUFx4 then
+       drives only the port buffer's pin, a new stage of 35 to 41 ps at SS.
+       A hold cell sized at FF for the -11.1 ps of run quad-15 (or the flat
+       -27.9 ps) adds about 25 to 62 ps at SS and brings the traffic
+       manager's inputs to the partition after the 520 ps it is closed to.
+     - high
+     - No hold cell in the port-buffer band. The port buffer's own early
+       delay (about 19 ps at FF) and a partition minimum input budget of
+       -15 ps close hold. The top's 120 ps share of the ``in_*`` and
+       ``out_*`` budgets is restated for two stages.
+     - Top slack and flat timing in both modes at SS and FF with the
+       buffers in (see the run table).
+   * - K2
+     - Graded stubs free nothing while the grid script blocks every M6 gap
+       from the edge to the end of the longest stub (about 44.6 um), which
+       keeps about 80 of the 300 M6 tracks over the depth memory blocked,
+       and while the floorplan check rejects every stub under 10 um (about
+       130 on each edge).
+     - high
+     - Each gap is blocked only as far as its longer neighbouring stub
+       reaches, plus one spacing. The floorplan check compares each stub
+       with its own landing.
+     - ``make test-floorplan``: a stub 0.5 um short of its landing and one
+       1.5 um past it fail. The partition's global route congestion and
+       detailed route (run pipe-22).
+   * - K3
+     - A wider outer margin for the port buffers. With a 28 um spine the
+       die is 228 um high, and the next band period, 240 um, gives
+       163,261 um2, past the die-area goal of 160,000 um2. A margin between
+       the two leaves the bands at less than a third of M6.
+     - medium
+     - The margins stay at 8 um, and the buffers go in the outer 4 um of
+       each margin, outside its band.
+     - The top's floorplan check and ``make check-targets`` on the new top.
+   * - K4
+     - The clock fix's closing test held the port registers to 30 ps of
+       their mean, while the sign-off limit is 5% of the period (44.4 ps),
+       and the partition passed at 32.1 ps.
+     - low
+     - The test names the sign-off limit, and the tree stage reports the
+       spread.
+     - The sign-off clocks check at both levels, and the tree stage's
+       report of the port registers' spread.
