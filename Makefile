@@ -53,7 +53,7 @@ $(PIPE)/1_synth.v: $(STAMPS)/pipe-synth
 synth-pipe: $(PIPE)/1_synth.v
 
 # floorplan, scan swap, macros, taps, pins and bands
-$(STAMPS)/pipe-floorplan: $(PIPE)/1_synth.v flow/pipe/floorplan.tcl flow/pipe/grid.tcl flow/scan.tcl $(PIPE_SETUP) FORCE
+$(STAMPS)/pipe-floorplan: $(PIPE)/1_synth.v flow/pipe/floorplan.tcl flow/pipe/grid.tcl flow/pipe/landings.toml flow/scan.tcl $(PIPE_SETUP) FORCE
 	$(content_stamp)
 
 $(PIPE)/2_floorplan.odb: $(STAMPS)/pipe-floorplan

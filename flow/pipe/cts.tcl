@@ -148,29 +148,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# timing repair
-# Hold is repaired at both corners with a margin, since the fakeram inputs
-# need about 50 ps of hold and extraction moves slack by a few ps.
-detailed_placement
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# clock tree at each corner
-estimate_parasitics -placement
-foreach corner {ss ff} {
-    report_clock_skew -setup -scenes $corner -digits 1
-    report_clock_skew -hold -scenes $corner -digits 1
-    report_clock_latency -scenes $corner -digits 1
-}
-
-# spread of the port registers about their mean latency
-# The late arrival is taken at SS and the early one at FF. Clock gates end
-# paths from the ports too, and are left out.
+# port registers about their mean latency
+# The tree builder balances the ungated registers to the deepest gated
+# branch with a chain of delay buffers, and with the graded stubs (run
+# pipe-22) that left the ungated port registers (in_ready, out_valid and
+# the configuration handshake) 45.4 ps after the mean at SS, past the
+# sign-off limit of 5% of the period (44.4 ps). While the latest port
+# register is more than 35 ps late and a delay buffer lies on its clock
+# path, the delay buffer nearest it is taken out.
 proc port_clock_pins {} {
     set cells {}
     foreach {side ports} [list -from [all_inputs -no_clocks] -to [all_outputs]] {
@@ -194,7 +179,84 @@ proc port_clock_pins {} {
     }
     return $clock_pins
 }
+proc port_spread {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals {lindex $arrival 0}]] / [llength $arrivals]}]
+    set latest [lindex [lsort -real -index 0 $arrivals] end]
+    set earliest [lindex [lsort -real -index 0 $arrivals] 0]
+    return [list $mean [expr {[lindex $latest 0] - $mean}] [lindex $latest 1] [expr {$mean - [lindex $earliest 0]}]]
+}
+proc delay_buffer_above {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match delaybuf_* [$driver getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm [expr {[string match *ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    }
+    return ""
+}
 set port_pins [port_clock_pins]
+set removed 0
+while 1 {
+    lassign [port_spread $port_pins] mean late pin early
+    puts [format "port registers at SS: mean %.1f ps, latest +%.1f ps (%s), earliest -%.1f ps" \
+              $mean $late [get_full_name $pin] $early]
+    if {$late <= 35.0 || $early + 10.0 > $late} break
+    set buffer [delay_buffer_above $pin]
+    if {$buffer eq ""} break
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    puts "delay buffer taken out: [$buffer getName]"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+    estimate_parasitics -placement
+}
+puts "delay buffers taken out: $removed"
+
+# timing repair
+# Hold is repaired at both corners with a margin, since the fakeram inputs
+# need about 50 ps of hold and extraction moves slack by a few ps.
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# clock tree at each corner
+estimate_parasitics -placement
+foreach corner {ss ff} {
+    report_clock_skew -setup -scenes $corner -digits 1
+    report_clock_skew -hold -scenes $corner -digits 1
+    report_clock_latency -scenes $corner -digits 1
+}
+
+# spread of the port registers about their mean latency
+# The late arrival is taken at SS and the early one at FF. Clock gates end
+# paths from the ports too, and are left out.
 foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
     set arrivals {}
     foreach pin $port_pins {

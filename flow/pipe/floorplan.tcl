@@ -120,7 +120,10 @@ foreach centre [band_centres $height] {
 # Packet pins are M6 stubs that run in from the west and east edges, so that
 # the top can land M7 on them over the partition. Tracks in bands or beside
 # the M6 straps are skipped, and each bus keeps its bit order from north to
-# south.
+# south. A stub 0.084 um from an M6 strap made pdngen cut the strap short
+# where the stub runs (run pipe-22's floorplan), so stubs keep 0.1 um from
+# the straps.
+set stub_strap_clearance 0.1
 set straps [m6_straps $height $margin $core_top]
 set free_tracks {}
 set top_track [expr {0.016 + 0.064 * floor(($height - 0.05 - 0.016) / 0.064)}]
@@ -134,7 +137,7 @@ for {set y $top_track} {$y > 0.05} {set y [expr {$y - 0.064}]} {
         }
     }
     foreach strap $straps {
-        if {$high > [lindex $strap 1] - $m6_strap_spacing && $low < [lindex $strap 2] + $m6_strap_spacing} {
+        if {$high > [lindex $strap 1] - $stub_strap_clearance && $low < [lindex $strap 2] + $stub_strap_clearance} {
             set clear 0
         }
     }

@@ -100,83 +100,124 @@ foreach {layer expected} [list M6 [m6_straps $height $core_bottom $core_top] M5 
     }
 }
 
-# stub zones
-# No partition wire may use M6 beside a packet stub, so that the top's V6
-# landings see only the stubs and the straps. Every M6 gap between stubs,
-# straps and bands is blocked, one spacing clear of each, from the edge as
-# far as the longer of its two neighbouring stubs reaches plus one spacing.
-# Beyond that M6 is the partition's, and the abstract obstructs it. The
-# blockages follow the grid, since pdngen would leave out the macro grid's
-# vias near them.
-set m6 [[ord::get_db_tech] findLayer M6]
-set clearance [expr {round(0.032 * $micron)}]
-set right_edge [[$block getDieArea] xMax]
-
-# {low high west_reach east_start} for every stub, strap and band
-set kept {}
-foreach bterm [$block getBTerms] {
-    foreach pin [$bterm getBPins] {
-        foreach box [$pin getBoxes] {
-            if {[$box getTechLayer] ne $m6} {
-                continue
-            }
-            set west_reach 0
-            set east_start $right_edge
-            if {[string match in_* [$bterm getName]]} {
-                set west_reach [$box xMax]
-            } elseif {[string match out_* [$bterm getName]]} {
-                set east_start [$box xMin]
-            }
-            lappend kept [list [$box yMin] [$box yMax] $west_reach $east_start]
-        }
-    }
-}
+# M6 straps across the whole core
+# pdngen cuts a strap short where a pin runs too close beside it, which
+# would leave holes in the grid and in the stub zones' blockages below.
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $m6} {
-                lappend kept [list [$box yMin] [$box yMax] 0 $right_edge]
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"
+                && ([$box xMin] > [$core xMin] || [$box xMax] < [$core xMax])} {
+                error [format "$net M6 strap at %.3f um runs only from %.3f to %.3f um" \
+                           [expr {[$box yMin] / double($micron)}] [expr {[$box xMin] / double($micron)}] \
+                           [expr {[$box xMax] / double($micron)}]]
             }
         }
     }
 }
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] eq $m6} {
-        lappend kept [list [$box yMin] [$box yMax] 0 $right_edge]
+
+# stub zones
+# No partition wire may use M6 beside a packet stub, so that the top's V6
+# landings see only the stubs and the straps. Each edge is swept on its own:
+# every M6 gap between that edge's stubs, the straps and the bands is
+# blocked, one spacing clear of each, from the edge as far as the longer of
+# its two neighbouring stubs reaches, plus one spacing. A stub shorter than
+# a neighbour gets its own track blocked past its end as far as the
+# neighbour. Beyond that M6 is the partition's, and the abstract obstructs
+# it. The blockages follow the grid, since pdngen would leave out the macro
+# grid's vias near them.
+set m6 [[ord::get_db_tech] findLayer M6]
+set clearance [expr {round(0.032 * $micron)}]
+set right_edge [[$block getDieArea] xMax]
+set top [[$block getDieArea] yMax]
+
+# {low high reach} of what lies across an edge's zone: its stubs, reaching
+# in from the edge, and the straps and bands, which reach nothing
+proc zone_items {block layer pattern right_edge} {
+    set items {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} {
+            continue
+        }
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[$box getTechLayer] ne $layer} {
+                    continue
+                }
+                set reach [expr {$pattern eq "in_*" ? [$box xMax] : $right_edge - [$box xMin]}]
+                lappend items [list [$box yMin] [$box yMax] $reach]
+            }
+        }
+    }
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [$box getTechLayer] eq $layer} {
+                    lappend items [list [$box yMin] [$box yMax] 0]
+                }
+            }
+        }
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq $layer && [$box xMin] == 0 && [$box xMax] == $right_edge} {
+            lappend items [list [$box yMin] [$box yMax] 0]
+        }
+    }
+    return [lsort -integer -index 0 $items]
+}
+
+# one blockage reaching in from an edge
+proc block_from_edge {block layer pattern right_edge low high reach} {
+    if {$pattern eq "in_*"} {
+        odb::dbObstruction_create $block $layer 0 $low $reach $high
+    } else {
+        odb::dbObstruction_create $block $layer [expr {$right_edge - $reach}] $low $right_edge $high
     }
 }
 
-set top [[$block getDieArea] yMax]
-set low 0
-set below [list 0 $right_edge]
-set blocked 0
-set longest_west 0
-set longest_east $right_edge
-foreach item [concat [lsort -integer -index 0 $kept] [list [list $top $top 0 $right_edge]]] {
-    lassign $item next_low next_high west_reach east_start
-    set gap_low [expr {$low + ($low > 0 ? $clearance : 0)}]
-    set gap_high [expr {$next_low - ($next_low < $top ? $clearance : 0)}]
-    if {$gap_high - $gap_low >= $clearance} {
-        set west [expr {max([lindex $below 0], $west_reach)}]
-        set east [expr {min([lindex $below 1], $east_start)}]
-        if {$west > 0} {
-            odb::dbObstruction_create $block $m6 0 $gap_low [expr {$west + $clearance}] $gap_high
+foreach pattern {in_* out_*} {
+    set items [zone_items $block $m6 $pattern $right_edge]
+    set blocked 0
+    set longest 0
+    set count [llength $items]
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $items $index] low high reach
+        set above_reach [expr {$index + 1 < $count ? [lindex $items [expr {$index + 1}] 2] : 0}]
+        set below_reach [expr {$index > 0 ? [lindex $items [expr {$index - 1}] 2] : 0}]
+
+        # the stub's own track past its end
+        set neighbour [expr {max($above_reach, $below_reach)}]
+        if {$reach > 0 && $neighbour > $reach} {
+            if {$pattern eq "in_*"} {
+                odb::dbObstruction_create $block $m6 [expr {$reach + $clearance}] $low [expr {$neighbour + $clearance}] $high
+            } else {
+                odb::dbObstruction_create $block $m6 [expr {$right_edge - $neighbour - $clearance}] $low \
+                    [expr {$right_edge - $reach - $clearance}] $high
+            }
             incr blocked
         }
-        if {$east < $right_edge} {
-            odb::dbObstruction_create $block $m6 [expr {$east - $clearance}] $gap_low $right_edge $gap_high
+
+        # the gap above it
+        set next_low [expr {$index + 1 < $count ? [lindex $items [expr {$index + 1}] 0] : $top}]
+        set gap_low [expr {$high + $clearance}]
+        set gap_high [expr {$next_low - ($next_low < $top ? $clearance : 0)}]
+        set gap_reach [expr {max($reach, $above_reach)}]
+        if {$gap_high - $gap_low >= $clearance && $gap_reach > 0} {
+            block_from_edge $block $m6 $pattern $right_edge $gap_low $gap_high [expr {$gap_reach + $clearance}]
             incr blocked
         }
-        set longest_west [expr {max($longest_west, $west)}]
-        set longest_east [expr {min($longest_east, $east)}]
+        set longest [expr {max($longest, $reach)}]
     }
-    if {$next_high > $low} {
-        set low $next_high
-        set below [list $west_reach $east_start]
+
+    # the gap below the first item
+    lassign [lindex $items 0] first_low first_high first_reach
+    if {$first_low - $clearance >= $clearance && $first_reach > 0} {
+        block_from_edge $block $m6 $pattern $right_edge 0 [expr {$first_low - $clearance}] [expr {$first_reach + $clearance}]
+        incr blocked
     }
+    puts [format "M6 blockages beside the %s stubs: %d, the longest stub %.3f um" $pattern $blocked \
+              [expr {double($longest) / $micron}]]
 }
-puts [format "M6 gaps blocked beside the stubs: %d, reaching %.3f um from the west edge and %.3f um from the east" \
-          $blocked [expr {double($longest_west) / $micron}] [expr {double($right_edge - $longest_east) / $micron}]]
 
 write_db $build/3_pdn.odb

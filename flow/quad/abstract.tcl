@@ -35,9 +35,10 @@ if {$::env(VIEW) eq "lef"} {
   # longer of its neighbours reaches, so the top may land V6 anywhere along a
   # stub. M6 is left out of the obstruction there: each slice of the height
   # is obstructed from the end of what reaches in from the west edge to the
-  # start of what reaches in from the east, and the bands over the whole
-  # width. A stub or blockage within one spacing of a slice counts for it, so
-  # that the spacing beside a stub stays open too.
+  # start of what reaches in from the east, and the bands and the supply
+  # straps over the whole width (the top's V6 lands on a strap through the
+  # obstruction). A stub or blockage within one spacing of a slice counts for
+  # it, so that the spacing beside a stub stays open too.
   set micron [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set spacing [expr {round(0.032 * $micron) + 1}]
@@ -46,8 +47,12 @@ if {$::env(VIEW) eq "lef"} {
   foreach port [$block getBTerms] {
     foreach pin [$port getBPins] {
       foreach box [$pin getBoxes] {
-        if {[[$box getTechLayer] getName] ne "M6" || [$port getSigType] in {POWER GROUND}} continue
-        lappend reaches [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+        if {[[$box getTechLayer] getName] ne "M6"} continue
+        if {[$port getSigType] in {POWER GROUND}} {
+          lappend bands [list [$box yMin] [$box yMax]]
+        } else {
+          lappend reaches [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+        }
       }
     }
   }

@@ -88,7 +88,9 @@ proc draw_bus {instance pattern side} {
   }
   foreach stub $stubs x [lrange $tracks 0 [expr {[llength $stubs] - 1}]] {
     lassign $stub depth y stub_left stub_right net
-    if {$x < $stub_left || $x > $stub_right} {
+    # the via's M6 enclosure must lie on the stub
+    set enclosure [expr {round(0.027 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    if {$x - $enclosure < $stub_left || $x + $enclosure > $stub_right} {
       error "track at $x misses the stub of [$net getName]"
     }
     set ports [$net getBTerms]

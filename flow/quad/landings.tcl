@@ -11,7 +11,29 @@ set m7 [[ord::get_db_tech] findLayer M7]
 # The partition's own sign-off is fed where the top's M7 straps cross its M6
 # supply pins, at the centre of each crossing, in the partition's coordinates.
 # The M7 pairs repeat once per partition pitch, so every copy is fed alike and
-# the first one stands for all.
+# the first one stands for all. The partition's packet stubs are graded to the
+# same columns, so the columns over every copy must be the same.
+proc strap_columns {block layer instance} {
+  set outline [$instance getBBox]
+  set columns {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        if {[$box xMax] <= [$outline xMin] || [$box xMin] >= [$outline xMax]} continue
+        lappend columns [list $net [expr {[$box xMin] - [$outline xMin]}] [expr {[$box xMax] - [$outline xMin]}]]
+      }
+    }
+  }
+  return [lsort -unique $columns]
+}
+set reference [strap_columns $block $m7 [$block findInst u_pipe0]]
+for {set n 1} {$n < 8} {incr n} {
+  if {[strap_columns $block $m7 [$block findInst u_pipe$n]] ne $reference} {
+    error "the M7 straps over u_pipe$n lie elsewhere than over u_pipe0"
+  }
+}
+puts "M7 straps alike over all eight partitions: [llength $reference]"
 set instance [$block findInst u_pipe0]
 set outline [$instance getBBox]
 set transform [$instance getTransform]

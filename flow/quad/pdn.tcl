@@ -63,10 +63,20 @@ set centre_line [expr {([lindex $south 0 2] + [lindex $south 0 3]) / 2.0 / $dbu}
 set m6_offset [expr {fmod($centre_line + 4.0, 12.0)}]
 
 # M7 pairs repeat exactly once per partition pitch, one pair astride each partition's
-# vertical centre line, so every partition gets its V6 landings at the same places
-set pipe_pitch [expr {double([lindex $north 1 0] - [lindex $north 0 0]) / $dbu}]
+# vertical centre line, so every partition gets its V6 landings and its packet-net
+# tracks at the same places. The pitch must divide the partition pitch in whole
+# database units: 17 pairs at 9.419 um fell 5 nm short of 160.128 um, and the
+# landings of u_pipe1 to u_pipe3 moved by 5 to 15 nm, enough to put a packet net
+# beyond its stub (review of the graded stubs).
+set pipe_pitch_dbu [expr {[lindex $north 1 0] - [lindex $north 0 0]}]
+set pipe_pitch [expr {double($pipe_pitch_dbu) / $dbu}]
 set pipe_centre [expr {([lindex $north 0 0] + [lindex $north 0 1]) / 2.0 / $dbu}]
-set m7_pitch [expr {$pipe_pitch / ceil($pipe_pitch / 10.0)}]
+set pairs [expr {int(ceil($pipe_pitch / 10.0))}]
+while {$pipe_pitch_dbu % $pairs != 0} {
+  incr pairs
+}
+set m7_pitch [expr {double($pipe_pitch_dbu / $pairs) / $dbu}]
+puts [format "M7 pairs: %d per partition pitch of %.3f um, pitch %.3f um" $pairs $pipe_pitch $m7_pitch]
 set m7_offset [expr {fmod($pipe_centre - 0.6, $m7_pitch)}]
 
 # grid up to M8
