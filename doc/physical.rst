@@ -146,19 +146,25 @@ and so on inward. Each stub therefore runs only as far as its own landing
 plus 0.3 um for the via's enclosure, rounded up to the 54 nm grid. The
 landings follow from the top's grid, which the partition reads from the
 committed list of the top's M7 strap columns over it (the partition's IR
-feed points, ``flow/pipe/landings.toml``). The top's vertical tracks lie at
-0.016 um plus a multiple of 0.064 um in the partition's coordinates, since
-every partition stands on the top's 0.576 um grid, and a track is free when
-it clears each 0.544 um M7 strap by 0.1 um. About 13.5 tracks per um are
-free, so the input stubs run from 0.54 um at the north end to 45.1 um at the
-south end, and the output stubs from 0.59 to 40.2 um. Stubs use only M6
-tracks outside the bands and clear of the M6 straps, 816 tracks on each edge
-at a height of 92 um, and are spread evenly over them.
+feed points, ``flow/pipe/landings.toml``), so the floorplan is redone when
+that list changes. The top's M7 pairs repeat exactly once per partition
+pitch (18 pairs at 8.896 um in a pitch of 160.128 um), and its vertical
+tracks lie at 0.016 um plus a multiple of 0.064 um in every partition's
+coordinates, since every partition stands on the top's 0.576 um grid. A
+track is free when it clears each 0.544 um M7 strap by 0.1 um, which leaves
+about 13 free tracks per um. The input stubs run from 0.54 um at the north
+end to 46.6 um at the south end, and the output stubs from 0.59 to 41.6 um.
+
+Stubs use only M6 tracks outside the bands and at least 0.1 um from the M6
+straps, 810 tracks on each edge at a height of 92 um, and are spread evenly
+over them. At 0.084 um from a strap, pdngen cut the strap short where the
+stub ran beside it, and the grid stage now fails on a strap that does not
+span the core.
 
 The grading keeps M6 over the macros free of stubs. The macros stand in the
 north third of the height, where the stubs are shortest: the input stubs
-beside them end by 16.6 um, west of ``u_stat_depth`` at 29.2 um, and the
-output stubs begin east of 133.9 um, east of ``u_stat_count`` at 104.5 um. With
+beside them end by 18.1 um, west of ``u_stat_depth`` at 29.2 um, and the
+output stubs begin at 132.4 um, east of ``u_stat_count`` at 104.5 um. With
 stubs of one length (50 um, runs up to pipe-18), M6 from x 0 to 50 um and
 from 98.6 um to the east edge held only stubs and blockages, over
 ``u_stat_depth`` and beside ``u_stat_count``, and the input nets dropped from
@@ -170,15 +176,21 @@ over each half of the south edge. The sideband of the packet buses is at the
 north end, near the statistics macros.
 
 No partition wire may use M6 beside a stub. After the grid is built,
-``flow/pipe/pdn.tcl`` blocks every M6 gap between stubs, straps and bands,
-one spacing clear of each, from the edge as far as the longer of the gap's
-two neighbouring stubs reaches, plus one spacing. Beyond that M6 is the
+``flow/pipe/pdn.tcl`` sweeps each edge's stubs, the straps and the bands from
+south to north and blocks every M6 gap between them, one spacing clear of
+each, from the edge as far as the longer of the gap's two neighbours
+reaches, plus one spacing. A stub shorter than a neighbour also gets its own
+track blocked past its end as far as that neighbour. Beyond that, M6 is the
 partition's. The top's abstract of the partition (``flow/quad/abstract.tcl``)
 obstructs M6 slice by slice over the height, from the end of what reaches in
-from the west edge to the start of what reaches in from the east, so the top
-sees M6 open only beside the stubs. ``scripts/check_floorplan.py`` computes
-each stub's landing from the same strap list and fails when a stub stops
-short of its landing plus the via's enclosure or runs more than 1 um past it.
+from the west edge to the start of what reaches in from the east, and over
+the bands and straps across the whole width, so the top sees M6 open only
+beside the stubs, and nowhere that the partition may route.
+``scripts/check_floorplan.py`` computes each stub's landing from the same
+strap list and fails when a stub stops short of its landing plus the via's
+enclosure or runs more than 1 um past it (``make test-floorplan`` shows both
+failing). The top's bus stage fails when a landing's enclosure misses its
+stub on any of the eight copies.
 
 Layers and bands
 ~~~~~~~~~~~~~~~~
