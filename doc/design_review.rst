@@ -252,3 +252,85 @@ that settles each finding, or says that it is still open.
        spread.
      - The sign-off clocks check at both levels, and the tree stage's
        report of the port registers' spread.
+
+Review of the graded stubs
+--------------------------
+
+The partition's new floorplan (stubs graded to their landings, blockages
+beside them, the abstract's obstruction, leaf buffers moved to their
+registers, the clock rule) was reviewed before its route by a reviewer who
+had no part in it, working from the requirements and the specification's
+partition floorplan, with scripts on the floorplan database and the routed
+top of run quad-15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The top's M7 straps did not repeat exactly once per partition pitch:
+       17 pairs at 9.419 um make 160.123 um against 160.128 um, so the
+       straps over ``u_pipe1`` to ``u_pipe3`` (and ``u_pipe5`` to
+       ``u_pipe7``) lay 5 to 15 nm west. Tracks at the edge of a strap's
+       clearance changed from free to blocked, and on ``u_pipe1`` 8 input
+       and 4 output nets (``in_data[152]``, ``out_data[353]``) got a track
+       past their stub's end. The landing list and the floorplan check read
+       ``u_pipe0`` only.
+     - high
+     - The M7 pitch divides the partition pitch in whole database units
+       (18 pairs at 8.896 um). ``landings.tcl`` fails unless the straps lie
+       alike over all eight copies, and ``buses.tcl`` wants the via's
+       enclosure on the stub.
+     - ``make buses-quad`` on the graded stubs: all 8,992 packet nets land
+       on all eight copies.
+   * - G2
+     - The stub-zone blockages came from one sweep in y over both edges, so
+       a free west track at the height of an east stub was never blocked
+       (at y 0.208 um M6 was open from x 0 to 45.1 um), 284 tracks on the
+       west edge and 362 on the east, and the abstract left them open to
+       both routers.
+     - high
+     - One sweep per edge, over that edge's stubs, the straps and the
+       bands.
+     - A scan of every M6 track that the abstract leaves open against the
+       partition's blockages: 0 left open (floorplan of run pipe-22).
+   * - G3
+     - pdngen cut three VSS straps short where a stub ran 0.084 um beside
+       them (y 19.252, 43.252 and 72.46 um), which left pockets neither
+       blocked nor obstructed and made the IR feed points stale.
+     - medium
+     - Stubs keep 0.1 um from the straps, the grid stage fails on a strap
+       that does not span the core, and the landing list is regenerated.
+     - The grid stage of run pipe-22 (every strap spans the core), and
+       ``make check-landings``.
+   * - G4
+     - With the leaf buffers moved, the port registers' spread at SS was
+       45.4 ps against the limit of 44.4 ps. The ungated registers
+       (``in_ready``, ``out_valid``) sat behind a chain of delay buffers
+       that balanced them to the deepest gated branch.
+     - medium
+     - The tree stage takes delay buffers off the latest port register's
+       clock path while it is more than 35 ps late.
+     - The tree stage of run pipe-22 and the sign-off clocks check.
+   * - G5
+     - A leaf buffer's median can fall in a macro's keep-out
+       (``clkbuf_leaf_2_u_stats.stage3_clk`` at 32.389, 56.84 um, under
+       ``u_stat_depth``). Detailed placement found a site within 5 um, but
+       nothing guards the case.
+     - low
+     - None: detailed placement legalizes every moved buffer, and the
+       clocks check judges the result. The weakness stays listed.
+     - The sign-off clocks check of run pipe-22.
+   * - G6
+     - The abstract left M6 open on a stub's own track past its end, out
+       to its neighbours' reach, where the partition could route
+       (130 places of 0.08 to 0.11 um).
+     - low
+     - A shorter stub's own track is blocked past its end as far as its
+       neighbours reach.
+     - The same scan as G2.
