@@ -24,7 +24,7 @@ quad_openroad = start=$$SECONDS; \
 	$(3) $(OPENROAD) -no_init -exit -log $(QUAD_LOGS)/$(1).log $(2) > /dev/null || { tail -n 20 $(QUAD_LOGS)/$(1).log; exit 1; }; \
 	echo "$(1): $$((SECONDS - start)) s"
 
-.PHONY: synth-quad views-quad floorplan-quad bumps-quad pdn-quad landings-quad check-landings buses-quad ir-quad place-quad cts-quad global-route-quad route-quad eco-quad final-quad route-study-quad clean-quad
+.PHONY: synth-quad views-quad floorplan-quad bumps-quad bump-map pdn-quad landings-quad check-landings buses-quad ir-quad place-quad cts-quad global-route-quad route-quad eco-quad final-quad route-study-quad clean-quad
 
 # synthesis, the partitions as black boxes
 # The black-box instances come out of Yosys with the partition's internal parameters,
@@ -82,6 +82,15 @@ quad_die = $$(sed -n 's/^die \([0-9.]*\) x \([0-9.]*\) um$$/\1 \2/p' $(QUAD_REPO
 
 bumps-quad: $(QUAD)/2_floorplan.odb
 	$(PYTHON) flow/quad/bumps.py --die $(quad_die) --map $(BUMP_MAP) --sources $(BUMP_SOURCES)
+
+# picture of the bumps over the floorplan and the M8 and M9 grid, from a built top;
+# QUAD_RUN names the run that built it, for the picture's title
+QUAD_BUMP_DB ?= $(QUAD)/6_final.odb
+
+bump-map:
+	@test -n "$(QUAD_RUN)" || { echo "bump-map: name the top's run, as in make bump-map QUAD_RUN=quad-15"; exit 1; }
+	$(OPENROAD) -no_init -exit -python scripts/bump_map.py --db $(QUAD_BUMP_DB) --map $(BUMP_MAP) \
+		--run $(QUAD_RUN) --out doc/images/telemetry_quad_bumps.png 2>&1 | grep -v '^swig/python'
 
 # power grid
 $(STAMPS)/quad-pdn: $(QUAD)/2_floorplan.odb flow/quad/pdn.tcl flow/quad/bumps.py $(BUMP_MAP) $(BUMP_SOURCES) FORCE
