@@ -2,7 +2,7 @@ CHECKS := build/checks
 STA ?= sta
 SIGNOFF_OUT := build/signoff
 
-.PHONY: check-targets ir-sum clock-report-pipe clock-report-quad flat-timing
+.PHONY: check-targets ir-sum ir-maps clock-report-pipe clock-report-quad flat-timing
 
 # targets that the sign-off command does not measure
 check-targets:
@@ -15,6 +15,19 @@ ir-sum:
 	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/ir_sum.py --top $(SIGNOFF_OUT)/telemetry_quad/report.json \
 		--partition $(SIGNOFF_OUT)/telemetry_pipe/report.json 2>&1 | tee $(CHECKS)/ir_sum.txt
+
+# pictures and figures of the static drop at peak from both levels' sign-off
+# results, written into the physical design document; PIPE_RUN and QUAD_RUN
+# name the runs that built the databases
+IR_PIPE ?= $(SIGNOFF_OUT)/telemetry_pipe
+IR_QUAD ?= $(SIGNOFF_OUT)/telemetry_quad
+
+ir-maps:
+	@test -n "$(PIPE_RUN)" -a -n "$(QUAD_RUN)" \
+		|| { echo "ir-maps: name both runs, as in make ir-maps PIPE_RUN=pipe-18 QUAD_RUN=quad-15"; exit 1; }
+	$(OPENROAD) -no_init -exit -python scripts/ir_maps.py --pipe $(IR_PIPE) --quad $(IR_QUAD) \
+		--pipe-run $(PIPE_RUN) --quad-run $(QUAD_RUN) --landings flow/pipe/landings.toml \
+		--images doc/images --table doc/ir_figures.inc 2>&1 | grep -v '^swig/python'
 
 # clock latency and skew, one session per corner
 # $(1) level, $(2) its build folder, $(3) design, $(4) extra environment

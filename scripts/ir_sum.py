@@ -43,28 +43,33 @@ def drops(level, path):
     return rails
 
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--top", default="build/signoff/telemetry_quad/report.json")
-parser.add_argument("--partition", default="build/signoff/telemetry_pipe/report.json")
-arguments = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="build/signoff/telemetry_quad/report.json")
+    parser.add_argument("--partition", default="build/signoff/telemetry_pipe/report.json")
+    arguments = parser.parse_args()
 
-levels = {"top": drops("top", arguments.top), "partition": drops("partition", arguments.partition)}
-failed = False
+    levels = {"top": drops("top", arguments.top), "partition": drops("partition", arguments.partition)}
+    failed = False
 
-print(f"{'level':<10} {'rail':<5} {'at peak':>8} {'share':>6}")
-for level, rails in levels.items():
+    print(f"{'level':<10} {'rail':<5} {'at peak':>8} {'share':>6}")
+    for level, rails in levels.items():
+        for rail in RAILS:
+            passed = rails[rail] <= SHARES[level]
+            failed |= not passed
+            print(f"{level:<10} {rail:<5} {rails[rail]:7.3f}% {SHARES[level]:5.1f}%  {'pass' if passed else 'FAIL'}")
+
+    print(f"\n{'rail':<5} {'sum at peak':>12} {'at 1.25 peak':>13} {'limit':>6}")
     for rail in RAILS:
-        passed = rails[rail] <= SHARES[level]
+        total = sum(rails[rail] for rails in levels.values())
+        passed = SCALE * total <= LIMIT
         failed |= not passed
-        print(f"{level:<10} {rail:<5} {rails[rail]:7.3f}% {SHARES[level]:5.1f}%  {'pass' if passed else 'FAIL'}")
+        print(f"{rail:<5} {total:11.3f}% {SCALE * total:12.3f}% {LIMIT:5.1f}%  {'pass' if passed else 'FAIL'}")
 
-print(f"\n{'rail':<5} {'sum at peak':>12} {'at 1.25 peak':>13} {'limit':>6}")
-for rail in RAILS:
-    total = sum(rails[rail] for rails in levels.values())
-    passed = SCALE * total <= LIMIT
-    failed |= not passed
-    print(f"{rail:<5} {total:11.3f}% {SCALE * total:12.3f}% {LIMIT:5.1f}%  {'pass' if passed else 'FAIL'}")
+    if failed:
+        sys.exit("static drop over the limit or a level's share")
+    print("static drop at 1.25 times peak: pass")
 
-if failed:
-    sys.exit("static drop over the limit or a level's share")
-print("static drop at 1.25 times peak: pass")
+
+if __name__ == "__main__":
+    main()
