@@ -246,7 +246,8 @@ still cross the last rail beside the macro. With the grid at 1.08 um the
 VSS rail along the foot of the profile memory was fed from its ends only and
 dropped 1.50% (run pipe-9). These figures rest on
 typical-only macro views and are estimates. The IR check at sign-off, fed
-at the landing points, replaces them.
+at the landing points, replaces them, and its figures are under Static drop
+at peak.
 
 Scan
 ~~~~
@@ -475,16 +476,60 @@ The packet ports are placed by the bus stage (see Packet buses) at the x of
 the M7 track that each net runs down, so each bus keeps its bit order along
 the edge over its partition's stubs.
 
-Power grid and bumps
-~~~~~~~~~~~~~~~~~~~~
+Bump map
+~~~~~~~~
 
-The bump map (``flow/quad/bumps.csv``) and the sign-off feed points
-(``flow/quad/bump_sources.toml``) are written by ``flow/quad/bumps.py`` from
-the die size, and the grid stage fails when they do not match the die. The
-array holds as many 45 um steps as leave every landing inside the die, 14 by
-5, centred, with the first bump at (29.196, 30.000) um. VDD is at the bumps
-whose row and column add up to an even number, 35 of each supply. The drop
-analysis feeds each supply at five points along each strip of its landings.
+VDD and VSS enter the block only at bumps, which stand on a 45 um array over
+the whole die in a checkerboard. Each bump lands on M9 as a 20 um square of
+seven 1.8 um strips, which are the block's only supply pins. The array holds
+as many 45 um steps in each direction as keep every landing inside the die,
+and it is centred on the die. Bump ``B<row>_<column>`` counts rows from the
+south and columns from the west, and VDD is at the bumps whose row and
+column add up to an even number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - pitch
+     - 45 um in x and y
+   * - array
+     - 15 columns by 5 rows
+   * - bumps
+     - 75, of which 38 are VDD and 37 VSS
+   * - landing
+     - 20 by 20 um on M9, seven strips of 1.8 um
+   * - first bump, ``B0_00`` (VDD)
+     - (25.128, 18.000) um on a die 216 um high, (25.128, 24.000) um on
+       one 228 um high
+   * - sign-off feed points
+     - 35 on each landing, five along each strip: 1,330 on VDD and 1,295
+       on VSS
+
+.. figure:: images/telemetry_quad_bumps.png
+
+   Bumps over the top's floorplan, with the M9 straps between the landing
+   columns and the M8 straps across the die, drawn from the final database of
+   run quad-15 (680.256 by 216 um).
+
+The map is generated, never edited. ``flow/quad/bumps.py`` writes the bump
+table ``flow/quad/bumps.csv`` (name, net and the centre of each bump in um)
+and the sign-off feed points ``flow/quad/bump_sources.toml``, which the top's
+sign-off configuration includes, and the first line of each says that it is
+generated. ``make bumps-quad`` runs it on the die that the floorplan stage
+reports (the ``die`` line of ``build/quad/reports/2_floorplan.txt``). The
+grid stage runs the same script in its checking mode first and fails when
+either file does not match the floorplan's die, so both are written again
+and committed with any change of the outline. ``make bump-map
+QUAD_RUN=<run>`` then draws the picture from ``build/quad/6_final.odb``
+(``QUAD_BUMP_DB`` names another database). It takes the die, the
+partitions, the straps and the landings from the database, and fails when a
+bump of the table is not a landing of its own net there. On a die 228 um
+high the array keeps its 15 by 5 bumps and moves 6 um north.
+
+Power grid
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +555,7 @@ analysis feeds each supply at five points along each strip of its landings.
      - VDD and VSS pairs over the whole die, one pair astride each
        partition's centre line
      - 0.544 um, 0.656 um apart
-     - 9.432 um (16 in a partition pitch)
+     - 9.419 um (17 in a partition pitch)
    * - M6
      - a VDD and VSS pair in the middle of each gap between bands, spine and
        column only
@@ -577,8 +622,9 @@ That is less than the derivation because the analysis joins all pin pieces of
 one partition through the instance, so it reports the drop to the landings
 as a whole and not to the worst one. The derivation above is the figure to
 hold the grid to. Both rest on the plan's peak power and on typical-only
-macro views, and are estimates until the sign-off's IR check runs on the
-routed top.
+macro views, and are estimates. The sign-off's check of the routed top
+lumps the partitions in the same way, and its figures are under Static drop
+at peak.
 
 Placement
 ~~~~~~~~~
@@ -730,3 +776,60 @@ has finished, so that neither router moves them or counts them as its own,
 and the route stage then rewrites each as an ordinary routed wire of one M7
 segment and one V6. No cell of the top sits on them, so the partition's
 port buffers drive and receive them directly.
+
+Static drop at peak
+-------------------
+
+Each level's drop is the sign-off's ir check on its final database, at the
+power that the sign-off's power check finds on the bench run ``workload``.
+In that run every pipeline takes back-to-back 64-byte ECN-capable packets on
+two queues with the MAC always ready, and every packet is marked, so every
+macro is read and written in every cycle. This is the peak load of the
+specification. The power check counts activity over the run's 1,600-cycle
+throughput window, whose ends the bench prints as ``window_start_ns`` and
+``window_end_ns`` and the ``[power]`` table of each level's sign-off
+configuration names. The top's run counts each partition with the power of
+the partition's own run.
+
+The top is fed at its bump landings only (``flow/quad/bump_sources.toml``)
+and the partition at the top's V6 landings on its M6 pins
+(``flow/pipe/landings.toml``), so the two drops add. The limits at peak are
+1.6% for the top and 0.8% for the partition, and ``make ir-sum`` holds their
+sum at 1.25 times peak to 3%. The macros' power comes from the kit's
+typical-only views (1.345 pJ on each clock edge, 21.7 mW of the partition's
+40.5 mW), so every figure in this section is an estimate.
+
+.. include:: ir_figures.inc
+
+In runs pipe-18 and quad-15 the peak is below the plan's, 40.5 against 46 mW
+in each partition and 326.7 against 380 mW in all, and both levels meet
+their shares.
+
+The partition's worst pins are BUFx12 clock buffers next to the macros.
+``clkbuf_macro_1`` and ``clkbuf_macro_3`` drive the macros' clock pins from
+the top rows beside ``u_stat_bytes`` and ``u_stat_depth``, above the last M6
+pair (y 84.75 to 90.72 um). Their rails end at the macro's keep-out, and M5
+feeds those rows from below only, so each buffer's current runs east along
+its rail to the next M5 strap and down that strap to the M6 pair. They leave
+0.2 mV of the partition's 5.6 mV. The next is a leaf buffer of the
+statistics stage just below ``u_profile`` (4.31 mV on VDD). Fewer than 1% of
+the partition's cells see more than 2 mV.
+
+The top's worst pins are clock buffers of the register trees at the spine's
+west end over column 0, its fullest part. Both the top's check and the
+flow's own analysis join all M6 pin pieces of a partition through its
+instance, so the top's figure for a partition is the drop to its landings as
+a whole and not to its worst landing. The derivation under Top, Power grid
+gives 4.7 mV (0.67%) to the worst landing. With that figure in place of the
+top's, the sum at 1.25 times peak would be 1.80% on VSS, still within 3%.
+
+``make ir-maps PIPE_RUN=<run> QUAD_RUN=<run>`` writes both pictures and
+``doc/ir_figures.inc`` again from the results of each level's sign-off run
+in ``build/signoff/telemetry_pipe`` and ``build/signoff/telemetry_quad``
+(``IR_PIPE`` and ``IR_QUAD`` name other folders), and puts the run names into
+the tables and captions. It reads each report's ir and power items, the ir
+check's voltage files and the database that the check read. It fails when a
+report has no ir check or when a voltage file's worst pin is not the
+report's. It judges nothing, which is left to the sign-off and to ``make
+ir-sum``. After the sign-off runs of the final databases it is run again and
+its outputs are committed.
