@@ -28,6 +28,10 @@ arguments = parser.parse_args()
 PALETTE = [0x313695, 0x4575b4, 0x74add1, 0xabd9e9, 0xe0f3f8, 0xfee090, 0xfdae61, 0xf46d43, 0xd73027, 0xa50026]
 WORST_PLACES = 3
 
+# map bin and the distance that keeps the worst places apart, in um
+BIN = {"partition": 0.5, "top": 2.0}
+APART = {"partition": 5.0, "top": 10.0}
+
 
 def fail(message):
     sys.exit(f"FAIL ir maps: {message}")
@@ -120,9 +124,9 @@ def level_map(level, design_name, run, folder, block, items, sources, out):
     width, height = x1 - x0, y1 - y0
     volts = round(items["VDD"]["mv"] / items["VDD"]["percent"] / 10, 2)
 
-    # bins of whole row pairs, about 0.5 um in the partition and 2 um in the top
+    # bins of whole row pairs
     pair = 2 * block.getRows()[0].getSite().getHeight() / dbu
-    bin_size = pair * max(round((0.5 if width < 300 else 2.0) / pair), 1)
+    bin_size = pair * max(round(BIN[level] / pair), 1)
 
     # panels side by side for the partition, one above the other for the top
     across = width < 2 * height
@@ -195,7 +199,7 @@ def level_map(level, design_name, run, folder, block, items, sources, out):
         picture.box(edges, x0 + dx, y0 + dy, x1 + dx, y1 + dy)
         picture.text(labels, f"{rail}: worst {item['mv']:.2f} mV ({item['percent']:.3f}%) at {item['where']} "
                      f"({item['x']:g}, {item['y']:g})", x0 + dx, y1 + dy + 0.04 * height)
-        rails[rail] = {"places": worst_places(names, xs, ys, drop, block, 5.0 if across else 10.0), "nodes": nodes}
+        rails[rail] = {"places": worst_places(names, xs, ys, drop, block, APART[level]), "nodes": nodes}
 
     # title and legend
     bottom = y0 + min(offset[1] for offset in offsets.values())
