@@ -784,7 +784,7 @@ Each level's drop is the sign-off's ir check on its final database, at the
 power that the sign-off's power check finds on the bench run ``workload``.
 In that run every pipeline takes back-to-back 64-byte ECN-capable packets on
 two queues with the MAC always ready, and every packet is marked, so every
-macro is read and written in every cycle. This is the peak load of the
+macro is accessed in every cycle. This is the peak load of the
 specification. The power check counts activity over the run's 1,600-cycle
 throughput window, whose ends the bench prints as ``window_start_ns`` and
 ``window_end_ns`` and the ``[power]`` table of each level's sign-off
