@@ -17,8 +17,8 @@ ir-sum:
 		--partition $(SIGNOFF_OUT)/telemetry_pipe/report.json 2>&1 | tee $(CHECKS)/ir_sum.txt
 
 # pictures and figures of the static drop at peak from both levels' sign-off
-# results, written into the physical design document; PIPE_RUN and QUAD_RUN
-# name the runs that built the databases
+# results, for the physical design document. PIPE_RUN and QUAD_RUN name the
+# runs that built the databases.
 IR_PIPE ?= $(SIGNOFF_OUT)/telemetry_pipe
 IR_QUAD ?= $(SIGNOFF_OUT)/telemetry_quad
 

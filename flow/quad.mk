@@ -83,8 +83,8 @@ quad_die = $$(sed -n 's/^die \([0-9.]*\) x \([0-9.]*\) um$$/\1 \2/p' $(QUAD_REPO
 bumps-quad: $(QUAD)/2_floorplan.odb
 	$(PYTHON) flow/quad/bumps.py --die $(quad_die) --map $(BUMP_MAP) --sources $(BUMP_SOURCES)
 
-# picture of the bumps over the floorplan and the M8 and M9 grid, from a built top;
-# QUAD_RUN names the run that built it, for the picture's title
+# picture of the bumps over the floorplan and the M8 and M9 grid, from a built top.
+# QUAD_RUN names the run that built it, for the picture's title.
 QUAD_BUMP_DB ?= $(QUAD)/6_final.odb
 
 bump-map:
