@@ -531,6 +531,9 @@ high the array keeps its 15 by 5 bumps and moves 6 um north.
 Power grid
 ~~~~~~~~~~
 
+The top's grid carries the supply from the bump landings down to the
+partitions' M6 pins and to the rows of the spine and the column.
+
 .. list-table::
    :header-rows: 1
 
