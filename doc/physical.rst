@@ -610,7 +610,7 @@ partitions' M6 pins and to the rows of the spine and the column.
      - VDD and VSS pairs over the whole die, one pair astride each
        partition's centre line
      - 0.544 um, 0.656 um apart
-     - 9.419 um (17 in a partition pitch)
+     - 8.896 um (18 in a partition pitch of 160.128 um)
    * - M6
      - a VDD and VSS pair in the middle of each gap between bands, spine and
        column only
