@@ -849,6 +849,14 @@ initialization as a reset, with ``in_ready`` still low, and then sets
 ``done``. A start while the test runs is ignored. Packets already accepted
 leave normally during the test.
 
+The elements make ten accesses per address. ``u_profile`` is single-port,
+so each access takes its own cycle in every memory, and the elements take
+1,280 cycles. At the top's ports, ``tm<n>_ready`` of a partition in column
+``c`` falls ``8 + c`` cycles after the start request's last word is
+accepted. In a partition with no packet in flight it then stays low for
+1,410 cycles: two cycles of the drain check, the 1,280 of the elements and
+the 128 of the initialization. Packets in flight lengthen the drain.
+
 The ``STATUS`` initialization bit is also set during the initialization
 that ends a BIST, and a start during initialization is ignored. While
 ``test_mode`` is 1 the memories are not enabled.

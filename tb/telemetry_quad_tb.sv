@@ -400,6 +400,12 @@ module telemetry_quad_tb;
   bit  cfg_waiting;
   logic [65:0] cfg_last;
   bit  cfg_busy;
+  logic [63:0] cfg_request;
+
+  // memory test, as seen at the ports
+  bit  test_requested [PIPES];
+  int  test_request_cycle [PIPES];
+  int  test_low_cycle [PIPES];
 
   // throughput window
   bit  window_active;
@@ -1151,6 +1157,7 @@ module telemetry_quad_tb;
 
     for (int p = 0; p < PIPES; p++) begin
       if (stall_window && rst_n && !tm_ready[p]) stall_cycles[p]++;
+      if (started) monitor_memory_test(p);
       drive_pipe(p);
     end
     find_splits();
@@ -1228,6 +1235,28 @@ module telemetry_quad_tb;
   end
 
   // configuration agent
+  // a write of 1 to bit 0 of BIST in a partition's register space
+  function automatic bit is_test_start(logic [63:0] request, logic [63:0] data);
+    return request[63:60] == 4'd2 && request[59:56] < 4'(PIPES) && request[55:52] == 4'd0
+        && request[15:0] == 16'h0005 && data[0];
+  endfunction
+
+  // tm<n>_ready is held low from the start request to the end of the test
+  function automatic void monitor_memory_test(int p);
+    if (!rst_n) test_requested[p] = 0;
+    if (!test_requested[p]) return;
+    if (!tm_ready[p] && test_low_cycle[p] < 0) begin
+      test_low_cycle[p] = cycle;
+    end else if (tm_ready[p] && test_low_cycle[p] >= 0) begin
+      if (cycle - test_low_cycle[p] >= INIT_CYCLES) begin
+        $display("memory test pipe %0d: tm%0d_ready low for %0d cycles from cycle %0d, %0d cycles after the start request",
+                 p, p, cycle - test_low_cycle[p], test_low_cycle[p], test_low_cycle[p] - test_request_cycle[p]);
+        test_requested[p] = 0;
+      end
+      test_low_cycle[p] = -1;
+    end
+  endfunction
+
   task automatic cfg_send(cfg_rec_t r);
     @(negedge clk);
     cfg_in_valid = 1;
@@ -1235,6 +1264,12 @@ module telemetry_quad_tb;
     cfg_in_sop = r.sop;
     cfg_in_eop = r.eop;
     do @(posedge clk); while (!cfg_in_ready);
+    if (r.sop) cfg_request = r.word;
+    else if (is_test_start(cfg_request, r.word)) begin
+      test_requested[cfg_request[58:56]] = 1;
+      test_request_cycle[cfg_request[58:56]] = cycle;
+      test_low_cycle[cfg_request[58:56]] = -1;
+    end
     if (r.split != 0) begin
       split_armed[r.split] = 1;
       split_forced[r.split] = r.forced;
@@ -1365,6 +1400,9 @@ module telemetry_quad_tb;
         return;
       end
       if ((word1 & r.mask) != 0) begin
+        if (request.word[59:56] < 4'(PIPES) && request.word[55:52] == 4'd0 && request.word[15:0] == 16'h0005)
+          $display("memory test pipe %0d: done, read at cycle %0d, pass u_stat_depth %0d u_stat_bytes %0d u_stat_count %0d u_profile %0d",
+                   request.word[58:56], at, word1[4], word1[5], word1[6], word1[7]);
         if (word1 != r.data) fail(section, $sformatf("%s: read %016h at the end, expected %016h", status_text(word0), word1, r.data));
         return;
       end
@@ -1725,6 +1763,7 @@ module telemetry_quad_tb;
     cfg_out_random = 32'h8765_4321;
     cfg_waiting = 0;
     cfg_busy = 0;
+    cfg_request = '0;
     cfg_in_valid = 0;
     cfg_in_data = '0;
     cfg_in_sop = 0;
@@ -1801,6 +1840,8 @@ module telemetry_quad_tb;
       lfsr_state[p] = '0;
       lfsr_known[p] = 0;
       tm_ready_seen[p] = 0;
+      test_requested[p] = 0;
+      test_low_cycle[p] = -1;
       mon_beat[p] = 0;
       rep_rd[p] = 0;
       rep_wr[p] = 0;
