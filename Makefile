@@ -213,7 +213,8 @@ clean-pipe:
 # when any did.
 SIGNOFF_CHECKS := scan-flush-pipe scan-flush-quad four-state-pipe four-state-quad \
 	check-targets clock-report-pipe clock-report-quad flat-timing ir-sum \
-	test-top-connectivity top-connectivity test-scan-static scan-static
+	test-top-connectivity top-connectivity test-scan-static scan-static \
+	bist-gls bist-fault-rtl bist-fault-gls test-bist-check
 
 .PHONY: signoff layouts
 # the partition's TT view is read by the top's sign-off, though no stage needs it

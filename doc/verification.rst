@@ -391,6 +391,42 @@ unknown fails the run. The check was seen to fail with ``rst_n`` held high
 throughout. It cannot see the time-sync reset, because no control output
 depends on the ``tod_clk`` domain.
 
+Memory test on the netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bist-gls`` runs the ``bist`` run of the bench three times in
+Verilator, built as for the bench (``scripts/bist_sim.py``): on the RTL, on
+the partition's final netlist in all eight places of the top's RTL
+(``bist-gls-pipe``), and on the top's final netlist with the partition's
+netlist in every place (``bist-gls-quad``), so that all 32 macros are tested
+through gates. The kit's combinational cells are read from its Verilog
+models. Verilator has no UDPs, so the script writes the scan flops and the
+clock gates again with the same function, the gate's latch open while
+``CLK`` is low. The netlists default to ``build/pipe/6_final.v`` and
+``build/quad/6_final.v`` and are set by ``PIPE_NETLIST`` and
+``QUAD_NETLIST``.
+
+The bench prints two lines for each test: how long ``tm<n>_ready`` was held
+low and how many cycles after the start request it fell, and the pass bits
+of the four memories when ``done`` is read. A run passes when the bench
+passes, every partition reports every pass bit set, every hold starts at
+the specification's delay for its column, the tests in idle partitions
+last the specification's 1,410 cycles, and a netlist run repeats the RTL
+run's holds and read cycles exactly.
+
+The macro models of ``tb/models`` take a fault by plusarg: ``+fault`` names
+one macro by partition and memory (``u_pipe3.u_stat_bytes``), and
+``+stuck_word`` with ``+stuck_bit`` hold one bit at 0, or ``+alias_word``
+with ``+alias_to`` send every access of one word to another.
+``make bist-fault-rtl`` and ``make bist-fault-gls`` (the top's netlist) run
+a stuck bit in ``u_pipe3.u_stat_bytes`` (word 42, bit 17) and an aliased
+word in ``u_pipe6.u_profile`` (word 100 to 37). Both words are outside the
+queues that the run's traffic uses, so the bench fails on the faulted
+partition's ``BIST`` read only. A fault run passes when exactly the faulted
+memory's pass bit is clear. ``make test-bist-check`` holds a clean run to a
+fault's result, a faulted run to a clean result, and a fault to the wrong
+memory, and each must fail.
+
 Choices where the specification is silent
 -----------------------------------------
 
