@@ -84,7 +84,9 @@ First review
        initialization.
      - ``bist``: BIST under back-to-back minimum packets, all pass bits
        set, every packet against the model. The same run on the final
-       netlist (gate simulation, not yet run).
+       netlists of both levels (``make bist-gls``, runs pipe-18 and
+       quad-15), with a stuck bit and an aliased word clearing only their
+       macro's pass bit (``make bist-fault-rtl``, ``make bist-fault-gls``).
    * - R7
      - After a core reset, or after a seed of zero, the LFSR is zero and
        stays zero, so every packet between the thresholds is marked.

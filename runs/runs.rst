@@ -349,7 +349,7 @@ and DRC are given where the run reached the stage that measures them.
      - 0
      - as pipe-16: 1,274 routing violations, 25 LVS shorts, 348 DRC violations at sign-off
      - 30,351 at synthesis
-     - ``sixth_closure_pass.rst``
+     - ``sixth_closure_pass.rst``, ``bist_gate_level.rst``
    * - pipe-19
      - 89a3fba with the packet inputs' minimum delay at -20 ps (trial, not committed)
      - partition
@@ -404,4 +404,4 @@ and DRC are given where the run reached the stage that measures them.
      - 0
      - 2,638 router markers after six passes; 2,587 routing violations, 2,504 DRC markers in 17 rules at sign-off
      - 14,862 at synthesis
-     - ``sixth_closure_pass.rst``
+     - ``sixth_closure_pass.rst``, ``bist_gate_level.rst``

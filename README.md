@@ -97,7 +97,7 @@ Every open item is in `signoff/pending` with its figure.
 | setup and hold at SS and FF, routed | no violation | partition and top: see clock; flat across both levels, mode func: -31.1 ps setup at SS (`exp_data[316]`), hold -44.7 ps at SS and -27.9 ps at FF (the traffic manager's inputs into the partitions' first registers, worst `u_pipe0/u_stats.stage1_depth[4]`) | pipe-18, quad-15, `make signoff` (flat timing); open |
 | static IR drop | 3% per rail at 1.25 times peak (1.6% top, 0.8% partition at peak) | top, fed at its bumps only: VDD 0.55%, VSS 0.55%; partition, fed at the top's V6 landings: VDD 0.77%, VSS 0.77%; both pass, and the sums at 1.25 times peak are VDD 1.65%, VSS 1.66%. Estimates: the macros have no power model | quad-15, pipe-18, sign-off ir and `make ir-sum` in `make signoff` |
 | DRC, LVS | no error beyond a stock block's | partition: 25 shorts in LVS and 348 DRC violations in 6 rules after twenty routing passes (pipe-16 and pipe-18; pipe-15 after four: 231 and 544); top DRC: 2,504 markers in 17 rules on the windows the check draws (quad-13 and quad-15; quad-7: 6,129 in 19); top LVS: the command's check outgrows the machine's memory (a `tool:` row: under the 24 GB limit that `make signoff` sets it fails in place with a MemoryError, quad-15); the project's connectivity check in its place finds no open and 108 short clusters | pipe-18, quad-15, whole runs in `make signoff`; open |
-| gate-level simulation | bench runs on the final netlist, BIST over every macro | partition passes; top passes with all eight partitions, 32 macros | pipe-18, quad-15, whole runs in `make signoff` |
+| gate-level simulation | bench runs on the final netlist, BIST over every macro | sign-off: every run passes on the partition's netlist in the top's RTL and on the top's netlist with the partitions' RTL; `make bist-gls`: the `bist` run passes on the top's netlist with the partition's netlist in all eight places, 10 tests over the 32 macros with every pass bit set, each test in an idle partition 1,410 cycles as specified, and a stuck bit and an aliased word clear exactly their macro's pass bit in RTL and on the netlists | sign-off: pipe-18, quad-15, whole runs in `make signoff`; memory test: the final netlists of pipe-18 and quad-15, by the memory test targets alone (`runs/bist_gate_level.rst`) |
 | scan | every flop in a chain, flushed on the final netlists | partition: 4 chains of 2,220 and 2,221 flops; top: chains 32 to 34 (2,354, 2,355 and 70) with the partitions' 32; every chain flushes with 0 errors | pipe-18, quad-15, `make signoff` (scan-flush-pipe, scan-flush-quad) |
 | coverage | 90% of lines and branches | top 100.0% lines and 99.5% branches; partition 99.5% and 99.6% | pipe-18, quad-15, whole runs in `make signoff` |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20 (a9ceaac); partition passes, one survivor in the whole draw (29 of 30) | a9ceaac; pipe-18 and quad-15 whole runs in `make signoff` |
@@ -139,7 +139,8 @@ Other targets: `make place-pipe` and `make place-quad` build each level
 through placement, `make final-pipe` and `make final-quad` to GDS. `make
 signoff` builds both levels to GDS and then runs `signoff run` on each and
 the project's own checks: the scan flush and four-state simulations of both
-final netlists (`flow/sim.mk`), and the target, clock, flat-timing and IR
+final netlists and the memory test on RTL and on both levels' netlists with
+its fault runs (`flow/sim.mk`), and the target, clock, flat-timing and IR
 sum scripts, the top's connectivity check and the proof of the scan ports'
 timing exception, each with its own test cases (`flow/checks.mk`). The top's
 chain to GDS includes its ECO stage, which moves cells on failing setup
