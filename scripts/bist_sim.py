@@ -71,7 +71,7 @@ def kit_modules(flow_home):
 
 # The kit has Verilog for its R flavour only; an L or SL cell gets the R
 # cell's text under its own name.
-def write_cells(cells, flow_home, path):
+def cell_models(cells, flow_home):
     kit = kit_modules(flow_home)
     text = []
     for cell in sorted(cells):
@@ -92,7 +92,7 @@ def write_cells(cells, flow_home, path):
             if kit_name not in kit:
                 raise SystemExit(f"no model for cell {cell}")
             text.append(re.sub(rf"^module\s+{kit_name}\b", f"module {cell}", kit[kit_name]) + "\n")
-    path.write_text("`timescale 1ns/1ps\n\n" + "\n".join(text))
+    return "`timescale 1ns/1ps\n\n" + "\n".join(text)
 
 
 def sources(level, netlists):
@@ -105,34 +105,15 @@ def sources(level, netlists):
     return netlists
 
 
-def inputs_hash(level, netlists):
-    digest = hashlib.sha256(level.encode())
-    for name in sources(level, netlists) + MACRO_MODELS + BENCH + ["scripts/bist_sim.py"]:
-        digest.update((ROOT / name).read_bytes())
-    return digest.hexdigest()
-
-
-def build(level, netlists, folder, flow_home, jobs):
-    for tool in ("verilator", "make"):
-        if shutil.which(tool) is None:
-            raise SystemExit(f"missing tool {tool}")
-    for netlist in netlists:
-        if not Path(netlist).is_file():
-            raise SystemExit(f"missing netlist {netlist}")
+# The bench is built again only when a source, a cell model or the command
+# changes.
+def prepare(level, netlists, folder, flow_home, jobs):
     folder.mkdir(parents=True, exist_ok=True)
-    (folder / "inputs.sha256").unlink(missing_ok=True)
-    digest = inputs_hash(level, netlists)
-
-    # cell models
     files = sources(level, netlists)
     cells = set()
     for name in files:
         cells.update(INSTANCE.findall((ROOT / name).read_text()))
-    write_cells(cells, flow_home, folder / "cells.sv")
-    print(f"{level}: {len(files)} design files, {len(cells)} cell types")
-
-    # bench
-    start = time.time()
+    models = cell_models(cells, flow_home)
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "--x-assign", "unique", "--x-initial", "unique", "--top-module", "telemetry_quad_tb",
@@ -140,14 +121,30 @@ def build(level, netlists, folder, flow_home, jobs):
                "--output-split", "20000", "--output-split-cfuncs", "1000",
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0",
                str(folder / "cells.sv")] + [str(ROOT / name) for name in files + MACRO_MODELS + BENCH]
+    digest = hashlib.sha256(models.encode())
+    digest.update(" ".join(command).encode())
+    for name in files + MACRO_MODELS + BENCH:
+        digest.update((ROOT / name).read_bytes())
+    print(f"{level}: {len(files)} design files, {len(cells)} cell types")
+    return models, command, digest.hexdigest()
+
+
+def build(folder, models, command, digest):
+    for tool in ("verilator", "make"):
+        if shutil.which(tool) is None:
+            raise SystemExit(f"missing tool {tool}")
+    stamp = folder / "inputs.sha256"
+    stamp.unlink(missing_ok=True)
+    (folder / "cells.sv").write_text(models)
     (folder / "build.cmd").write_text(" ".join(command) + "\n")
+    start = time.time()
     with open(folder / "build.log", "w") as log:
         built = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     if built.returncode != 0:
         print((folder / "build.log").read_text()[-3000:])
         raise SystemExit(f"verilator failed, see {folder / 'build.log'}")
-    (folder / "inputs.sha256").write_text(digest + "\n")
-    print(f"{level}: bench built in {time.time() - start:.0f} s")
+    stamp.write_text(digest + "\n")
+    print(f"bench built in {time.time() - start:.0f} s")
 
 
 def simulate(folder, name, plusargs):
@@ -260,6 +257,9 @@ def main():
         raise SystemExit("netlists go with levels pipe and quad only")
     if fault and not (options.stuck or options.alias):
         raise SystemExit("a fault needs --stuck or --alias")
+    for netlist in options.netlist:
+        if not Path(netlist).is_file():
+            raise SystemExit(f"missing netlist {netlist}")
 
     # bench and run
     plusargs = []
@@ -276,9 +276,10 @@ def main():
         if not log.is_file():
             raise SystemExit(f"missing log {log}")
     else:
+        models, command, digest = prepare(options.level, options.netlist, folder, flow_home, options.jobs)
         stamp = folder / "inputs.sha256"
-        if not stamp.is_file() or stamp.read_text().strip() != inputs_hash(options.level, options.netlist):
-            build(options.level, options.netlist, folder, flow_home, options.jobs)
+        if not stamp.is_file() or stamp.read_text().strip() != digest:
+            build(folder, models, command, digest)
         log = simulate(folder, options.name, plusargs)
 
     # results
