@@ -366,9 +366,9 @@ designs, and the bench does not model that.
 Netlist checks of the project
 -----------------------------
 
-Two simulations of the project's own run on the final netlists, in Icarus
-with the kit's cell models read in place and the macro models of
-``tb/models``. The kit's flop models race behind a clock tree at zero delay,
+The project's scan flush and four-state simulations run on the final
+netlists in Icarus, with the kit's cell models read in place and the macro
+models of ``tb/models``. The kit's flop models race behind a clock tree at zero delay,
 so the scripts write flop and clock-gate models from the kit's primitives
 with 1 ps on each flop output.
 

@@ -38,12 +38,6 @@ FLOP_MODEL = """module {name} (QN, D, SE, SI, CLK);
   always @(posedge CLK) QN <= ~(SE ? SI : D);
 endmodule
 """
-PLAIN_FLOP_MODEL = """module {name} (QN, D, CLK);
-  output reg QN;
-  input D, CLK;
-  always @(posedge CLK) QN <= ~D;
-endmodule
-"""
 CLOCK_GATE_MODEL = """module {name} (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
@@ -83,8 +77,6 @@ def cell_models(cells, flow_home):
             text.append(CLOCK_GATE_MODEL.format(name=cell))
         elif re.fullmatch(r"SDFHx\d", base):
             text.append(FLOP_MODEL.format(name=cell))
-        elif re.fullmatch(r"DFFHQNx\d", base):
-            text.append(PLAIN_FLOP_MODEL.format(name=cell))
         elif re.match(r"(DFF|SDF|DHL|DLL|ICG)", base):
             raise SystemExit(f"no model for sequential cell {cell}")
         else:
@@ -203,7 +195,7 @@ def check(log, fault, reference):
             continue
         if len(low.get(pipe, [])) != len(tests[pipe]):
             problems.append(f"pipe {pipe}: {len(tests[pipe])} results but {len(low.get(pipe, []))} holds of tm{pipe}_ready")
-        for cycles, start, delay in low.get(pipe, []):
+        for _, _, delay in low.get(pipe, []):
             if delay != HOLD_DELAY + pipe % 4:
                 problems.append(f"pipe {pipe}: tm{pipe}_ready fell {delay} cycles after the start request, "
                                 f"expected {HOLD_DELAY + pipe % 4}")
