@@ -3,8 +3,11 @@ Memory test on the final netlists (pipe-18, quad-15)
 
 The March C- test of all 32 macros was run through gates on the final
 netlists of runs pipe-18 (the partition after its ECO) and quad-15 (the top,
-with the partitions as instances of ``telemetry_pipe``), at commit f5b48e4.
-The netlists were read from copies of those runs' ``6_final.v`` through
+with the partitions as instances of ``telemetry_pipe``). The targets were
+run at commit f5b48e4, again from an empty simulation folder while the
+script took its form of commit 82df2ee (the cell models and the build
+command stayed the same), and a last time at 82df2ee on those builds, each
+time with the same lines and results. The netlists were read from copies of those runs' ``6_final.v`` through
 ``PIPE_NETLIST`` and ``QUAD_NETLIST``, because this build folder holds no
 layout. The targets were run on their own, outside ``make signoff``:
 
@@ -90,23 +93,26 @@ RTL itself print the same lines, cycle for cycle.
      - none
      - 10 of 10
      - 1,410
-     - 45
+     - 48
      - 0.9
    * - partition netlist in the top's RTL (``bist-gls-pipe``)
      - 8 partitions, 32 macros
      - 10 of 10
      - 1,410
-     - 177
+     - 192
      - 1.9
    * - top netlist with the partition netlists (``bist-gls-quad``)
      - top and 8 partitions, 32 macros
      - 10 of 10
      - 1,410
-     - 219
+     - 216
      - 1.5
 
-The four targets took 7.5 minutes together, most of it in the three
-Verilator builds on two cores, so all four are in ``SIGNOFF_CHECKS``.
+The four targets took 7.8 minutes together from an empty folder, most of
+it in the three Verilator builds on two cores, and 11 s when the builds are
+current, so all four are in ``SIGNOFF_CHECKS``. Build and run times are
+those of the run from the empty folder. The bench is built again only when a source, the
+cell models or the command change.
 
 Faults
 ------
