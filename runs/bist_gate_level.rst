@@ -190,4 +190,5 @@ not on the partition netlist in the top's RTL. The make targets' default
 netlists, ``build/pipe/6_final.v`` and ``build/quad/6_final.v``, did not
 exist in this build folder and were not run. The changed bench and macro
 models passed ``signoff run --only design,bench`` on the top (16 of 16
-items) and ``make four-state-pipe`` in Icarus on pipe-18.
+items) and on the partition (15 of 15), and ``make four-state-pipe`` in
+Icarus on pipe-18.
