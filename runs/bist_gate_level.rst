@@ -30,7 +30,7 @@ macros behind the gates of both levels at once.
 The project's own netlist checks (scan flush, four-state) run in Icarus with
 the kit's Verilog models. The four-state check of pipe-18 took 5 s in vvp
 for about 250 cycles of one partition. Scaled to the 20,227 cycles of the
-``bist`` run on nine netlists, that would be about an hour (an estimate,
+``bist`` run on the top and eight partitions, that would be about an hour (an estimate,
 not run), so the memory test is built with Verilator like the bench. It
 reads the kit's combinational cells from the same Verilog models as the
 Icarus checks. Verilator has no UDPs, so ``scripts/bist_sim.py`` writes the
