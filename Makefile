@@ -207,6 +207,7 @@ clean-pipe:
 -include flow/quad.mk
 -include flow/sim.mk
 -include flow/checks.mk
+-include flow/views.mk
 
 # Both levels to GDS, then the sign-off command on each and the project's own
 # checks. Every step runs even when an earlier one fails, and the target fails
@@ -227,7 +228,7 @@ layouts: final-pipe final-quad views-quad
 SIGNOFF_MEMORY_telemetry_pipe := unlimited
 SIGNOFF_MEMORY_telemetry_quad := 25165824
 
-signoff: layouts
+signoff: layouts views
 	@rm -f build/signoff-results
 	@for level in telemetry_pipe telemetry_quad; do \
 		limit=$(SIGNOFF_MEMORY_telemetry_pipe); \
