@@ -106,32 +106,43 @@ $(QUAD_HANDOFF)/telemetry_quad_%.lib: $(STAMPS)/views-quad $(PIPE_HANDOFF)/telem
 views-quad-handoff: $(QUAD_VIEWS_OUT)
 
 # read-back of every view
-# The ports come from each level's netlist view in mode func, with the value
-# that a tie cell or case analysis holds them at, since such a port has no arc
-# in a timing model.
+# The netlist views are read with the constraints of each mode. The ports
+# come from the netlist without supplies in mode func, with the value that
+# a tie cell or case analysis holds them at, since such a port has no arc in
+# a timing model.
 KNOWN_EMPTY := fakeregfile_128x64 fakeram7_128x64
 VIEW_STA = $(STA) -threads 2 -no_splash -exit
 
-# $(1) check, $(2) command; the last line of the log is the check's result
+# $(1) check, $(2) command; the last line of the log is the check's result,
+# kept in $(VIEWS_REPORTS)/$(1).txt
 define view_check
 	@mkdir -p $(VIEWS_LOGS) $(VIEWS_REPORTS)
 	@$(2) > $(VIEWS_LOGS)/$(1).log 2>&1 || { grep -v 'STA-1212\|Warning 1212' $(VIEWS_LOGS)/$(1).log | tail -n 12; exit 1; }
-	@tail -n 1 $(VIEWS_LOGS)/$(1).log | grep '^pass ' | tee $@
+	@tail -n 1 $(VIEWS_LOGS)/$(1).log | grep '^pass ' | tee $(VIEWS_REPORTS)/$(1).txt
 endef
 
 $(VIEWS_REPORTS)/telemetry_pipe_ports.txt: $(PIPE_HANDOFF)/telemetry_pipe.v $(PIPE_HANDOFF)/telemetry_pipe.sdc \
-		$(PIPE_HANDOFF)/telemetry_pipe_ports.sdc scripts/view_ports.tcl
-	@mkdir -p $(VIEWS_LOGS) $(VIEWS_REPORTS)
-	CELL=telemetry_pipe NETLIST=$< SDC=$(PIPE_HANDOFF)/telemetry_pipe.sdc OUT=$@ \
-		$(VIEW_STA) scripts/view_ports.tcl > $(VIEWS_LOGS)/pipe_ports.log 2>&1 || { tail -n 5 $(VIEWS_LOGS)/pipe_ports.log; exit 1; }
-	@tail -n 1 $(VIEWS_LOGS)/pipe_ports.log
+		$(PIPE_HANDOFF)/telemetry_pipe_ports.sdc scripts/check_netlist.tcl
+	$(call view_check,netlist_pipe,CELL=telemetry_pipe NETLIST=$< SDC=$(PIPE_HANDOFF)/telemetry_pipe.sdc OUT=$@ \
+		$(VIEW_STA) scripts/check_netlist.tcl)
 
 $(VIEWS_REPORTS)/telemetry_quad_ports.txt: $(QUAD_HANDOFF)/telemetry_quad.v $(QUAD_HANDOFF)/telemetry_quad.sdc \
-		$(QUAD_HANDOFF)/telemetry_quad_ports.sdc $(PIPE_HANDOFF)/telemetry_pipe_SS.lib scripts/view_ports.tcl
-	@mkdir -p $(VIEWS_LOGS) $(VIEWS_REPORTS)
-	CELL=telemetry_quad NETLIST=$< SDC=$(QUAD_HANDOFF)/telemetry_quad.sdc PIPE_LIB=$(PIPE_HANDOFF)/telemetry_pipe_SS.lib OUT=$@ \
-		$(VIEW_STA) scripts/view_ports.tcl > $(VIEWS_LOGS)/quad_ports.log 2>&1 || { tail -n 5 $(VIEWS_LOGS)/quad_ports.log; exit 1; }
-	@tail -n 1 $(VIEWS_LOGS)/quad_ports.log
+		$(QUAD_HANDOFF)/telemetry_quad_ports.sdc $(PIPE_HANDOFF)/telemetry_pipe_SS.lib scripts/check_netlist.tcl
+	$(call view_check,netlist_quad,CELL=telemetry_quad NETLIST=$< SDC=$(QUAD_HANDOFF)/telemetry_quad.sdc \
+		PIPE_LIB=$(PIPE_HANDOFF)/telemetry_pipe_SS.lib OUT=$@ $(VIEW_STA) scripts/check_netlist.tcl)
+
+# the netlists with supplies, under the constraints of mode shift
+$(VIEWS_REPORTS)/netlist_pipe_pg.txt: $(PIPE_HANDOFF)/telemetry_pipe_pg.v $(PIPE_HANDOFF)/telemetry_pipe_shift.sdc \
+		$(PIPE_HANDOFF)/telemetry_pipe_ports.sdc $(VIEWS_REPORTS)/telemetry_pipe_ports.txt scripts/check_netlist.tcl
+	$(call view_check,netlist_pipe_pg,CELL=telemetry_pipe NETLIST=$< SDC=$(PIPE_HANDOFF)/telemetry_pipe_shift.sdc \
+		PORTS=$(VIEWS_REPORTS)/telemetry_pipe_ports.txt $(VIEW_STA) scripts/check_netlist.tcl)
+
+$(VIEWS_REPORTS)/netlist_quad_pg.txt: $(QUAD_HANDOFF)/telemetry_quad_pg.v $(QUAD_HANDOFF)/telemetry_quad_shift.sdc \
+		$(QUAD_HANDOFF)/telemetry_quad_ports.sdc $(VIEWS_REPORTS)/telemetry_quad_ports.txt $(PIPE_HANDOFF)/telemetry_pipe_SS.lib \
+		scripts/check_netlist.tcl
+	$(call view_check,netlist_quad_pg,CELL=telemetry_quad NETLIST=$< SDC=$(QUAD_HANDOFF)/telemetry_quad_shift.sdc \
+		PORTS=$(VIEWS_REPORTS)/telemetry_quad_ports.txt PIPE_LIB=$(PIPE_HANDOFF)/telemetry_pipe_SS.lib \
+		$(VIEW_STA) scripts/check_netlist.tcl)
 
 # the partition's abstract and model under the top's final netlist, constraints and parasitics
 $(VIEWS_REPORTS)/views_pipe_%.txt: $(PIPE_HANDOFF)/telemetry_pipe.lef $(PIPE_HANDOFF)/telemetry_pipe_%.lib \
@@ -150,10 +161,10 @@ $(VIEWS_REPORTS)/views_quad_%.txt: $(QUAD_HANDOFF)/telemetry_quad.lef $(QUAD_HAN
 		PORTS=$(VIEWS_REPORTS)/telemetry_quad_ports.txt SDC=$(QUAD_HANDOFF)/telemetry_quad.sdc CORNER=$* \
 		WRAPPER=$(VIEWS_REPORTS)/telemetry_quad_wrapper.v $(OPENROAD) -no_init -exit scripts/check_views.tcl)
 
-$(VIEWS_REPORTS)/gds_telemetry_pipe.txt: $(PIPE_HANDOFF)/telemetry_pipe.gds scripts/check_gds.py
+$(VIEWS_REPORTS)/gds_pipe.txt: $(PIPE_HANDOFF)/telemetry_pipe.gds scripts/check_gds.py
 	$(call view_check,gds_pipe,$(PYTHON) scripts/check_gds.py --gds $< --top telemetry_pipe --empty $(KNOWN_EMPTY))
 
-$(VIEWS_REPORTS)/gds_telemetry_quad.txt: $(QUAD_HANDOFF)/telemetry_quad.gds scripts/check_gds.py
+$(VIEWS_REPORTS)/gds_quad.txt: $(QUAD_HANDOFF)/telemetry_quad.gds scripts/check_gds.py
 	$(call view_check,gds_quad,$(PYTHON) scripts/check_gds.py --gds $< --top telemetry_quad --empty $(KNOWN_EMPTY))
 
 # every net of each netlist view under its SPEF of each corner
@@ -166,19 +177,22 @@ $(VIEWS_REPORTS)/spef_quad_%.txt: $(QUAD_HANDOFF)/telemetry_quad.v $(QUAD_HANDOF
 	$(call view_check,spef_quad_$*,CELL=telemetry_quad NETLIST=$< SPEF=$(QUAD_HANDOFF)/telemetry_quad_$*.spef \
 		PIPE_LIB=$(PIPE_HANDOFF)/telemetry_pipe_SS.lib $(VIEW_STA) scripts/check_spef.tcl)
 
-VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_REPORTS)/views_pipe_$(corner).txt $(VIEWS_REPORTS)/views_quad_$(corner).txt) \
-	$(VIEWS_REPORTS)/gds_telemetry_pipe.txt $(VIEWS_REPORTS)/gds_telemetry_quad.txt \
+VIEW_CHECKS := $(VIEWS_REPORTS)/telemetry_pipe_ports.txt $(VIEWS_REPORTS)/telemetry_quad_ports.txt \
+	$(VIEWS_REPORTS)/netlist_pipe_pg.txt $(VIEWS_REPORTS)/netlist_quad_pg.txt \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_REPORTS)/views_pipe_$(corner).txt $(VIEWS_REPORTS)/views_quad_$(corner).txt) \
+	$(VIEWS_REPORTS)/gds_pipe.txt $(VIEWS_REPORTS)/gds_quad.txt \
 	$(foreach corner,ss tt ff,$(VIEWS_REPORTS)/spef_pipe_$(corner).txt $(VIEWS_REPORTS)/spef_quad_$(corner).txt)
 
 check-views: $(VIEW_CHECKS)
 
 views: views-pipe views-quad-handoff check-views
-	@cat $(VIEW_CHECKS)
+	@cat $(filter-out %_ports.txt,$(VIEW_CHECKS)) $(VIEWS_REPORTS)/netlist_pipe.txt $(VIEWS_REPORTS)/netlist_quad.txt
 
 # each read-back must fail on a damaged copy of a view, made here from the views
 # just built: a partition LEF without one pin, a partition Liberty with its
-# cell renamed, a top LEF without one pin, a truncated GDS, and a SPEF without
-# one net
+# cell renamed, a top LEF without one pin, a truncated GDS, a SPEF without
+# one net, a netlist with an unknown cell and constraints that name a port
+# the partition lacks
 VIEW_CASES := $(VIEWS)/cases
 
 test-views: $(VIEW_CHECKS)
@@ -212,6 +226,12 @@ test-views: $(VIEW_CHECKS)
 		--top telemetry_pipe --empty $(KNOWN_EMPTY); \
 	expect spef_net 'FAIL spef' CELL=telemetry_pipe NETLIST=$(PIPE_HANDOFF)/telemetry_pipe.v \
 		SPEF=$(VIEW_CASES)/telemetry_pipe_ss.spef $(VIEW_STA) scripts/check_spef.tcl; \
+	expect netlist_cell 'FAIL netlist' CELL=telemetry_pipe NETLIST=$(VIEW_CASES)/telemetry_pipe_pg.v \
+		SDC=$(PIPE_HANDOFF)/telemetry_pipe_shift.sdc PORTS=$(VIEWS_REPORTS)/telemetry_pipe_ports.txt \
+		$(VIEW_STA) scripts/check_netlist.tcl; \
+	expect sdc_port 'FAIL netlist' CELL=telemetry_pipe NETLIST=$(PIPE_HANDOFF)/telemetry_pipe_pg.v \
+		SDC=$(VIEW_CASES)/telemetry_pipe_shift.sdc PORTS=$(VIEWS_REPORTS)/telemetry_pipe_ports.txt \
+		$(VIEW_STA) scripts/check_netlist.tcl; \
 	exit $$status
 
 clean-views:

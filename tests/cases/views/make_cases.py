@@ -49,3 +49,15 @@ for match in re.finditer(r"\*D_NET (\S+) .*?\*END\n", text, re.S):
         break
 else:
     sys.exit("no net with a load in the partition's SPEF")
+
+# netlist with supplies, one instance of an unknown cell
+text = (views / "telemetry_pipe" / "telemetry_pipe_pg.v").read_text()
+match = re.search(r"^ (\S+_ASAP7_75t_\S+) (\S+) \(", text, re.M)
+(out / "telemetry_pipe_pg.v").write_text(text[: match.start(1)] + match.group(1) + "_renamed" + text[match.end(1):])
+print(f"telemetry_pipe_pg.v: {match.group(2)} made an instance of {match.group(1)}_renamed")
+
+# shift constraints naming a port that the partition does not have
+text = (views / "telemetry_pipe" / "telemetry_pipe_shift.sdc").read_text()
+(out / "telemetry_pipe_shift.sdc").write_text(text.replace("[get_ports scan_en]", "[get_ports scan_enable]", 1))
+(out / "telemetry_pipe_ports.sdc").write_text((views / "telemetry_pipe" / "telemetry_pipe_ports.sdc").read_text())
+print("telemetry_pipe_shift.sdc: scan_en named scan_enable")
