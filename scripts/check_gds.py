@@ -38,7 +38,7 @@ if top is not None:
     levels = top.hierarchy_levels()
     box = top.dbbox()
     print(f"{args.top}: {len(tops)} top cell, {len(list(top.called_cells()))} cells below it, "
-          f"{levels} levels, bounding box {box.width():.3f} x {box.height():.3f} um")
+          f"hierarchy depth {levels}, bounding box {box.width():.3f} x {box.height():.3f} um")
 
 unexpected = sorted(set(empty) - set(args.empty))
 known = sorted(set(empty) & set(args.empty))
