@@ -1,12 +1,18 @@
 Integration notes
 =================
 
-``telemetry_quad`` is delivered as a hard block for one egress quadrant. It
-sits between the quadrant's traffic manager and its MACs, with the CPU port's
-configuration stream, the export stream and the time-of-day source on its
-west edge. The ports, registers and formats are in the interface
-specification. This page lists what the chip needs to provide and what it
-can rely on.
+``telemetry_quad`` is delivered as a hard block for one egress quadrant and
+is placed four times in the chip. It sits between the quadrant's traffic
+manager and its MACs, with the CPU port's configuration stream, the export
+stream and the time-of-day source on its west edge. Inside it, eight copies
+of the hardened partition ``telemetry_pipe`` stand in two rows either side
+of a horizontal spine. The ports, registers and formats are in the interface
+specification. This page gives what the chip must provide, what it can rely
+on, and how the hand-off views are built and what they leave out.
+
+Figures marked with a run name were measured on the final databases of runs
+pipe-18 and quad-15 (see the runs table). The views will be rebuilt from the
+final databases of closure, and the figures measured again on them.
 
 Connections
 -----------
@@ -15,76 +21,298 @@ Connections
    :header-rows: 1
 
    * - interface
-     - edge
-     - budget at the block's pins (func mode)
-   * - ``tm<n>_*``, n = 0 to 3
-     - north
-     - 400 ps in and out
-   * - ``tm<n>_*``, n = 4 to 7
-     - south
-     - 400 ps in and out
-   * - ``mac<n>_*``
-     - as ``tm<n>_*``
-     - 355 ps in and out
+     - edge and layer
+     - budget at the block's pins (mode ``func``)
+   * - ``tm<n>_*``, ``mac<n>_*``, n = 0 to 3
+     - north, M7
+     - 400 ps in and out (``tm``), 355 ps in and out (``mac``)
+   * - ``tm<n>_*``, ``mac<n>_*``, n = 4 to 7
+     - south, M7
+     - as on the north edge
    * - ``cfg_in_*``, ``cfg_out_*``
-     - west
+     - west, M4
      - 485 ps in and out
    * - ``exp_*``
-     - west
+     - west, M4
      - 445 ps in and out
    * - ``clk``, ``rst_n``
-     - west, on the spine's centre line
+     - west, M4, on the spine's centre line
      - ``rst_n`` is asynchronous
    * - ``tod_clk``, ``tod_rst_n``, ``tod_ns``
-     - west
-     - ``tod_ns`` is timed against ``tod_clk``
+     - west, M4
+     - ``tod_ns``: 2000 ps, against ``tod_clk``
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - west
-     - timed in mode ``shift`` only
+     - west, M4
+     - 4000 ps in mode ``shift``. In mode ``func`` the chains are static and
+       only hold is checked, with a budget of 150 ps (``scan_in[34]`` and
+       ``scan_out[34]``: 2000 ps against ``tod_clk``)
+   * - ``VDD``, ``VSS``
+     - bumps, M9
+     - see Supply and bumps
 
-Budgets count from the mean clock arrival at the block's registers, so the
-chip's clock must reach ``clk`` with the insertion delay given in the
-block's timing model. The packet buses of each row use that row's outer
-edge, with the pins of each bus in byte order.
+The budgets are the specification's, and their derivation and the block's
+assumed drivers and loads are in the constraints document. Every budget
+counts from the mean clock arrival at the block's registers, not from the
+clock pin, so the chip must clock the neighbouring registers that
+insertion delay later than the edge at ``clk`` (see Clocks). Each packet bus
+sits over its own partition's stubs, and the pins of each bus are in bit
+order along the edge. The abstract of run quad-15 has 9,787 signal pins:
+4,496 on each of the north and south edges and 795 on the west edge.
 
-Clocks and resets
------------------
+The partition's pins, for tools that read it on its own, are 601 M6 stubs on
+its west edge (packet in), 523 on its east edge (packet out) and 356 M5 pins
+on its spine side (run pipe-18). The packet stubs run 50 um in from the edge.
+The partition is placed R0 in the north row, with its spine side to the
+south, and MX in the south row.
+
+Clocks
+------
 
 ``clk`` runs at 1.125 GHz and ``tod_clk`` at 250 MHz, asynchronous to each
 other. In mode ``shift`` both run at 100 MHz with ``scan_en`` and
-``test_mode`` at 1. Both resets are asynchronous inputs that the block
-synchronizes. A core reset drops the packets in flight, so a packet leaving
-on a MAC port can end without its last beat. The MAC must accept that. The
-traffic manager does not need to be reset with the block, because the block
-discards beats until the next start of packet.
+``test_mode`` at 1. No clock is divided inside the block.
 
-Supply
+The insertion delay is given below from the clock pin with an ideal edge and
+no driver, as the timing models see it. The mean register arrival is the
+reference of the port budgets. The range is the timing model's clock tree
+path (``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - corner
+     - mean register arrival (ps)
+     - range in the model (ps)
+     - partition clock pins (ps)
+   * - ``telemetry_quad/clk``
+     - SS
+     - 654.9
+     - 579.4 to 753.1
+     - 389.0 to 405.6
+   * - ``telemetry_quad/clk``
+     - TT
+     - 504.8
+     - 441.6 to 584.4
+     - 305.2 to 318.1
+   * - ``telemetry_quad/clk``
+     - FF
+     - 417.8
+     - 362.3 to 487.5
+     - 255.8 to 267.1
+   * - ``telemetry_quad/tod_clk``
+     - SS, TT, FF
+     - 223.6, 178.1, 151.4
+     - 201.4 to 232.8, 162.4 to 185.1, 139.2 to 157.2
+     -
+   * - ``telemetry_pipe/clk``
+     - SS, TT, FF
+     - 247.8, 184.1, 147.7
+     - 199.3 to 289.1, 147.8 to 226.5, 118.2 to 190.8
+     -
+
+These figures are from runs pipe-18 and quad-15, written by ``make views``
+with the final SPEF of each level. The top's arrivals include the
+partitions' models of the same corner. The sign-off clock reports of the
+same runs, which drive ``clk`` from a ``BUFx4_ASAP7_75t_R`` as the
+constraints assume, are about 25 ps later at SS (partition clock pins 415.8
+to 432.3 ps, top registers 681.7 ps on average).
+
+Resets
 ------
 
-VDD and VSS enter only at bumps on a 45 um array over the whole block, VDD
-and VSS in a checkerboard, each a 20 um landing on M9. The bump map is
-generated by ``flow/quad/bumps.py``. M8 and M9 carry power only.
+Both resets are asynchronous inputs, active low, that the block
+synchronizes. ``rst_n`` goes only to the first stage of a two-stage
+synchronizer at the top. Its output is registered once more
+in five copies (the top's own units and one for each spine column), and the
+partitions receive that register's output on their own ``rst_n``, which is
+synchronous inside them. ``tod_rst_n`` has its own two-stage synchronizer in
+the ``tod_clk`` domain and resets that domain only. The constraints bound
+each raw reset by one period of its receiving clock and do not check hold on
+it.
 
-The chip's grid must keep its own drop out of the block's share. The block
-meets a static drop of 1.6% from the bumps to the partition pins and 0.8%
-inside the partitions at the peak workload, which is 3% at 1.25 times peak.
-The peak is every pipeline at back-to-back 64-byte packets with marking on
-each, about 380 mW in all. These figures rest on the macros' typical-only
-views and are estimates until the IR runs of the routed block are recorded.
+A core reset drops the packets in flight, so a packet leaving on a MAC port
+can end without its last beat, and the MAC must accept that. After the
+reset ends, each partition initializes its memories. Counted from the first
+rising edge of ``clk`` with ``rst_n`` high, ``tm<n>_ready`` rises 134 cycles
+later and ``cfg_in_ready`` 135 cycles later. The traffic manager and the CPU
+port need not be reset with the block, because the block discards beats and
+words until the next start of packet. A time-sync reset alone leaves core
+traffic running and marks time not valid until the next sample.
+
+Supply and bumps
+----------------
+
+VDD and VSS enter only at bumps on a 45 um array over the whole block, in a
+checkerboard, each bump a 20 um landing on M9. For the 680.256 by 216 um die
+of run quad-15 the map holds 75 bumps in 5 rows of 15, 38 VDD and 37 VSS,
+with the first at x 25.128 um, y 18 um (``flow/quad/bumps.csv``, written by
+``flow/quad/bumps.py`` from the floorplan's die). In the abstract each
+landing is a supply pin of seven M9 strips, 1.8 um wide and 20 um long. M8
+and M9 carry power only.
+
+The chip's package and grid must keep their own drop out of the block's
+share. The block is held to a static drop of 1.6% from the bumps to the
+partition pins and 0.8% inside the partitions at the peak workload (every
+pipeline at back-to-back 64-byte packets with marking on each), which is 3%
+at 1.25 times peak. On runs quad-15 and pipe-18 the top's drop is 0.55% on
+each rail and the partition's 0.77%, 1.65% (VDD) and 1.66% (VSS) together at
+1.25 times peak. Over the bench's peak workload the sign-off power check
+gives 326.7 mW for the block (run quad-15) and 40.5 mW for one partition
+(run pipe-18). The macros have no power model, so these figures are
+estimates.
 
 Routing over the block
 ----------------------
 
 One third of the M6 tracks is left free over the whole block for the
-quadrant's cross-pipeline buses, as horizontal bands 4 um high on a 12 um
-period. The lattice is fixed by the partition's horizontal centre line. The
-block puts no metal of its own in a band, so the chip can route through the
-bands without checking the block's abstract.
+quadrant's cross-pipeline buses, as 18 horizontal bands 4 um high on a
+12 um period (y 4 to 8 um, 16 to 20 um and so on to 208 to 212 um in run
+quad-15). The lattice is fixed by the partitions' horizontal centre lines.
+Neither level puts metal in a band, and the top's abstract leaves the bands
+out of its M6 obstruction, so the chip's router sees them free. The other
+routing layers (M1 to M5 and M7 to M9) are obstructed over the whole block. The chip can
+reach the bands only on M6, from the block's east and west edges.
+
+Test
+----
+
+Every flip-flop is on a scan chain, and the chains are stitched after
+placement. Shift runs at 100 MHz on ``clk`` and ``tod_clk`` with
+``scan_en`` and ``test_mode`` at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - flops (runs pipe-18, quad-15)
+   * - 0 to 31, four per partition
+     - ``scan_in[4n+3:4n]``, ``scan_out[4n+3:4n]`` for pipeline n
+     - ``clk``
+     - 2,220 or 2,221 each
+   * - 32, 33
+     - ``scan_in[33:32]``, ``scan_out[33:32]``
+     - ``clk``
+     - 2,354 and 2,355
+   * - 34
+     - ``scan_in[34]``, ``scan_out[34]``
+     - ``tod_clk``
+     - 70
+
+Each partition runs a March C- test of its four memories when its ``BIST``
+register (space 0, address 0x05 of targets 0 to 7) is written with 1 in bit
+0. The partition holds its input ready low, lets the accepted packets
+finish their statistics, runs the test and ends with the initialization of
+a reset. Reading ``BIST`` gives running (bit 0), done (bit 1) and one pass
+bit for each memory in bits 7:4 (``u_stat_depth``, ``u_stat_bytes``,
+``u_stat_count``, ``u_profile``). ``STATUS`` (address 0x06) shows BIST
+running in bit 1. A memory access during the test is answered with status 4
+(busy). While ``test_mode`` is 1 the memories are not enabled.
 
 Views
 -----
 
-The hand-off views are GDS, LEF, Liberty for each corner, the netlist, SPEF
-and SDC of both levels, built by the Makefile. None of them is built yet
-for a routed layout, and the Liberty of the partition is so far written
-from its placed database only, for the top's placement.
+``make views`` writes the views of each level from its final database into
+``build/views/telemetry_pipe/`` and ``build/views/telemetry_quad/``, and
+``make signoff`` builds them too. ``PIPE_FINAL_DIR`` and ``QUAD_FINAL_DIR``
+name the folders of the final databases and default to the build folders of
+the flow. The views of the runs in this page were written from the final
+databases of runs pipe-18 and quad-15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files (``<level>`` is ``telemetry_pipe`` or ``telemetry_quad``)
+     - made by
+   * - layout
+     - ``<level>.gds``
+     - a copy of the finish stage's GDS
+   * - abstract
+     - ``<level>.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, in
+       ``flow/quad/abstract.tcl`` for the partition (the view that the top's
+       flow reads) and ``flow/views/quad_abstract.tcl`` for the top
+   * - timing
+     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``, and the
+       mean register arrival in ``<level>_<corner>_latency.txt``
+     - ``write_timing_model``, one OpenROAD session per corner, from the
+       ``func`` constraints without their drivers and loads, with the
+       level's SPEF, and at the top with the partition's model of the
+       same corner
+   * - netlist
+     - ``<level>.v``, and ``<level>_pg.v`` with supply pins
+     - a copy of the finish stage's netlist, and ``write_verilog
+       -include_pwr_gnd`` from the final database, both without fillers and
+       taps
+   * - parasitics
+     - ``<level>_ss.spef``, ``<level>_tt.spef``, ``<level>_ff.spef``
+     - copies of the finish stage's extraction
+   * - constraints
+     - ``<level>.sdc`` (``func``), ``<level>_shift.sdc`` (``shift``) and
+       ``<level>_ports.sdc``, which both source
+     - copies of the flow's constraint files
+
+Each view is read back in ``make views``, and the target fails on a bad
+file:
+
+- The partition's abstract and model of each corner are read into a fresh
+  OpenROAD session, and the top's final netlist is linked and timed against
+  them with the top's constraints and SPEF. On runs pipe-18 and quad-15 the
+  top's worst slack is -9.6 ps setup and +6.7 ps hold at SS, +91.5 and
+  +9.0 ps at TT, and +139.0 and -12.4 ps at FF.
+- The top's abstract and model of each corner are linked under a wrapper of
+  one instance and timed with the top's own constraints and ideal clocks
+  (worst setup +46.3 ps at SS, +157.8 ps at TT, +218.7 ps at FF, on
+  ``exp_data`` with no load on the wrapper's ports).
+- For both levels, every port of the netlist must have a pin of the same
+  direction in the abstract and a pin with a timing group in the model,
+  unless a tie cell or the case analysis of mode ``func`` holds it. Such
+  ports are ``scan_en`` and ``test_mode`` at both levels and the
+  partition's ``rpt_data[6:0]``, which are zero by the report format.
+- Each netlist is linked by OpenSTA with the constraints of one mode (the
+  one without supplies under ``func``, the one with supplies under
+  ``shift``), and any name that the netlist or the constraints leave
+  unresolved fails the check. The netlist with supplies must have the same
+  ports as the other besides ``VDD`` and ``VSS``. The macros' Liberty has no
+  supply pins, so the macros' supply connections are the only ones left
+  unlinked.
+- Each GDS is read by KLayout. Its only top cell must be the level's, and
+  every cell below it must hold shapes or instances. The known empty cells
+  are ``fakeregfile_128x64`` and ``fakeram7_128x64``, which the kit ships
+  without layout.
+- Each SPEF is read by OpenSTA against the level's netlist, and every net
+  must be annotated. The clock tree's dummy loads have an unconnected
+  output and no net, and are counted apart (236 in the partition, 349 at
+  the top).
+
+``make test-views`` runs the same checks on damaged copies made from the
+views just built, and each must fail. Both runs are in the run record
+*Hand-off views*.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The GDS has no layout for the 32 macros, and no metal fill. The chip's
+  DRC and LVS must treat the macro cells as black boxes.
+- The abstracts carry no antenna data. The partition's abstract obstructs
+  the bands, since the top must not use them, and leaves M6 open over its
+  stub zones apart from the bands so that the top can land on its stubs.
+- The models carry timing only, with no power, and time mode ``func``. Mode
+  ``shift`` has no model, so its timing at the chip must come from the
+  netlist and SPEF. The macros have a typical view only, and the flow
+  applies it at every corner with a 10% derate, so the block's internal
+  figures that rest on them are estimates. No port arc of the partition's
+  model starts or ends at a macro, because every partition port is
+  registered, and the ports reach the macros only through clock gates.
+- The kit has one set of extraction rules, so the three SPEF files of a
+  level hold the same extraction under each corner's name. The top's SPEF
+  stops at the partitions' pins, and the partition's own SPEF is read for
+  each instance (``read_spef -path u_pipe<n>``).
+- The top's netlist has the partitions as instances of ``telemetry_pipe``
+  without their module, which is in the partition's netlist.
+- The constraint files source ``/opt/signoff/sdc.tcl`` from the sign-off
+  command, whose ``at_mean_arrival`` sets the budgets' reference, and they
+  hold the block's own assumptions of drivers and loads.

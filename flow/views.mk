@@ -23,12 +23,12 @@ views_openroad = start=$$SECONDS; \
 	$(3) $(OPENROAD) -no_init -exit -log $(VIEWS_LOGS)/$(1).log $(2) > /dev/null || { tail -n 20 $(VIEWS_LOGS)/$(1).log; exit 1; }; \
 	echo "$(1): $$((SECONDS - start)) s"
 
-PIPE_VIEWS := $(foreach file,.gds .lef .v _pg.v _ss.spef _tt.spef _ff.spef .sdc _shift.sdc _ports.sdc \
+PIPE_HANDOFF_VIEWS := $(foreach file,.gds .lef .v _pg.v _ss.spef _tt.spef _ff.spef .sdc _shift.sdc _ports.sdc \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib),$(PIPE_HANDOFF)/telemetry_pipe$(file))
-QUAD_VIEWS_OUT := $(foreach file,.gds .lef .v _pg.v _ss.spef _tt.spef _ff.spef .sdc _shift.sdc _ports.sdc \
+QUAD_HANDOFF_VIEWS := $(foreach file,.gds .lef .v _pg.v _ss.spef _tt.spef _ff.spef .sdc _shift.sdc _ports.sdc \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib),$(QUAD_HANDOFF)/telemetry_quad$(file))
 
-.PHONY: views views-pipe views-quad-handoff check-views test-views clean-views
+.PHONY: views views-pipe views-top check-views test-views clean-views
 
 # partition
 $(STAMPS)/views-pipe: $(PIPE_FINAL) flow/quad/abstract.tcl flow/quad/kit.tcl flow/views/netlist.tcl FORCE
@@ -67,7 +67,7 @@ $(PIPE_HANDOFF)/telemetry_pipe_%.lib: $(STAMPS)/views-pipe constraints/telemetry
 		PIPE_SPEF=$(PIPE_FINAL_DIR)/6_final_$(call final_spef,$*).spef PIPE_SDC=constraints/telemetry_pipe.sdc \
 		VIEW=lib CORNER=$* OUT=$@)
 
-views-pipe: $(PIPE_VIEWS)
+views-pipe: $(PIPE_HANDOFF_VIEWS)
 
 # top, timed with the partition's views of the same corner
 $(STAMPS)/views-quad: $(QUAD_FINAL) flow/views/quad_abstract.tcl flow/quad/kit.tcl flow/views/netlist.tcl FORCE
@@ -103,7 +103,7 @@ $(QUAD_HANDOFF)/telemetry_quad_%.lib: $(STAMPS)/views-quad $(PIPE_HANDOFF)/telem
 		QUAD_SPEF=$(QUAD_FINAL_DIR)/6_final_$(call final_spef,$*).spef QUAD_SDC=constraints/telemetry_quad.sdc \
 		PIPE_LIB=$(PIPE_HANDOFF)/telemetry_pipe_$*.lib VIEW=lib CORNER=$* OUT=$@)
 
-views-quad-handoff: $(QUAD_VIEWS_OUT)
+views-top: $(QUAD_HANDOFF_VIEWS)
 
 # read-back of every view
 # The netlist views are read with the constraints of each mode. The ports
@@ -185,7 +185,7 @@ VIEW_CHECKS := $(VIEWS_REPORTS)/telemetry_pipe_ports.txt $(VIEWS_REPORTS)/teleme
 
 check-views: $(VIEW_CHECKS)
 
-views: views-pipe views-quad-handoff check-views
+views: views-pipe views-top check-views
 	@cat $(filter-out %_ports.txt,$(VIEW_CHECKS)) $(VIEWS_REPORTS)/netlist_pipe.txt $(VIEWS_REPORTS)/netlist_quad.txt
 
 # each read-back must fail on a damaged copy of a view, made here from the views

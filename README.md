@@ -137,9 +137,14 @@ and on the top's netlist. It ends with a line of the form
 
 Other targets: `make place-pipe` and `make place-quad` build each level
 through placement, `make final-pipe` and `make final-quad` to GDS. `make
-signoff` builds both levels to GDS and then runs `signoff run` on each and
-the project's own checks: the scan flush and four-state simulations of both
-final netlists (`flow/sim.mk`), and the target, clock, flat-timing and IR
+views` writes the hand-off views of both levels from their final databases
+(GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies,
+SPEF and SDC) into `build/views/` and reads each one back, and `make
+test-views` shows each read-back failing on a damaged copy (`flow/views.mk`,
+described in the integration notes). `make signoff` builds both levels and
+their views and then runs `signoff run` on each and the project's own
+checks: the scan flush and four-state simulations of both final netlists
+(`flow/sim.mk`), and the target, clock, flat-timing and IR
 sum scripts, the top's connectivity check and the proof of the scan ports'
 timing exception, each with its own test cases (`flow/checks.mk`). The top's
 chain to GDS includes its ECO stage, which moves cells on failing setup
