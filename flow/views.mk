@@ -161,11 +161,13 @@ $(VIEWS_REPORTS)/views_quad_%.txt: $(QUAD_HANDOFF)/telemetry_quad.lef $(QUAD_HAN
 		PORTS=$(VIEWS_REPORTS)/telemetry_quad_ports.txt SDC=$(QUAD_HANDOFF)/telemetry_quad.sdc CORNER=$* \
 		WRAPPER=$(VIEWS_REPORTS)/telemetry_quad_wrapper.v $(OPENROAD) -no_init -exit scripts/check_views.tcl)
 
-$(VIEWS_REPORTS)/gds_pipe.txt: $(PIPE_HANDOFF)/telemetry_pipe.gds scripts/check_gds.py
-	$(call view_check,gds_pipe,$(PYTHON) scripts/check_gds.py --gds $< --top telemetry_pipe --empty $(KNOWN_EMPTY))
+$(VIEWS_REPORTS)/gds_pipe.txt: $(PIPE_HANDOFF)/telemetry_pipe.gds $(PIPE_HANDOFF)/telemetry_pipe.lef scripts/check_gds.py
+	$(call view_check,gds_pipe,$(PYTHON) scripts/check_gds.py --gds $< --top telemetry_pipe \
+		--lef $(PIPE_HANDOFF)/telemetry_pipe.lef --empty $(KNOWN_EMPTY))
 
-$(VIEWS_REPORTS)/gds_quad.txt: $(QUAD_HANDOFF)/telemetry_quad.gds scripts/check_gds.py
-	$(call view_check,gds_quad,$(PYTHON) scripts/check_gds.py --gds $< --top telemetry_quad --empty $(KNOWN_EMPTY))
+$(VIEWS_REPORTS)/gds_quad.txt: $(QUAD_HANDOFF)/telemetry_quad.gds $(QUAD_HANDOFF)/telemetry_quad.lef scripts/check_gds.py
+	$(call view_check,gds_quad,$(PYTHON) scripts/check_gds.py --gds $< --top telemetry_quad \
+		--lef $(QUAD_HANDOFF)/telemetry_quad.lef --empty $(KNOWN_EMPTY))
 
 # every net of each netlist view under its SPEF of each corner
 $(VIEWS_REPORTS)/spef_pipe_%.txt: $(PIPE_HANDOFF)/telemetry_pipe.v $(PIPE_HANDOFF)/telemetry_pipe_%.spef scripts/check_spef.tcl
@@ -188,11 +190,11 @@ check-views: $(VIEW_CHECKS)
 views: views-pipe views-top check-views
 	@cat $(filter-out %_ports.txt,$(VIEW_CHECKS)) $(VIEWS_REPORTS)/netlist_pipe.txt $(VIEWS_REPORTS)/netlist_quad.txt
 
-# each read-back must fail on a damaged copy of a view, made here from the views
-# just built: a partition LEF without one pin, a partition Liberty with its
-# cell renamed, a top LEF without one pin, a truncated GDS, a SPEF without
-# one net, a netlist with an unknown cell and constraints that name a port
-# the partition lacks
+# each read-back must fail on a damaged copy of a view, made here from the
+# views just built: a partition LEF without one pin, a partition Liberty with
+# its cell renamed, a top LEF without one pin, a truncated GDS, a LEF wider
+# than its GDS, a SPEF without one net, a netlist with an unknown cell and
+# constraints that name a port the partition lacks
 VIEW_CASES := $(VIEWS)/cases
 
 test-views: $(VIEW_CHECKS)
@@ -224,6 +226,8 @@ test-views: $(VIEW_CHECKS)
 		$(OPENROAD) -no_init -exit scripts/check_views.tcl; \
 	expect gds_truncated 'cannot read' $(PYTHON) scripts/check_gds.py --gds $(VIEW_CASES)/telemetry_pipe.gds \
 		--top telemetry_pipe --empty $(KNOWN_EMPTY); \
+	expect gds_size 'bounding box differs' $(PYTHON) scripts/check_gds.py --gds $(PIPE_HANDOFF)/telemetry_pipe.gds \
+		--top telemetry_pipe --lef $(VIEW_CASES)/telemetry_pipe_wider.lef --empty $(KNOWN_EMPTY); \
 	expect spef_net 'FAIL spef' CELL=telemetry_pipe NETLIST=$(PIPE_HANDOFF)/telemetry_pipe.v \
 		SPEF=$(VIEW_CASES)/telemetry_pipe_ss.spef $(VIEW_STA) scripts/check_spef.tcl; \
 	expect netlist_cell 'FAIL netlist' CELL=telemetry_pipe NETLIST=$(VIEW_CASES)/telemetry_pipe_pg.v \

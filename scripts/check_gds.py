@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -8,6 +9,7 @@ parser = argparse.ArgumentParser(description="read a hand-off GDS back")
 parser.add_argument("--gds", required=True)
 parser.add_argument("--top", required=True, help="expected top cell")
 parser.add_argument("--empty", nargs="*", default=[], help="cells known to ship no layout")
+parser.add_argument("--lef", help="abstract whose size the top cell must have")
 args = parser.parse_args()
 
 if not os.path.exists(args.gds):
@@ -28,7 +30,6 @@ if tops != [args.top]:
 
 top = layout.cell(args.top)
 empty = []
-levels = 0
 if top is not None:
     # every cell under the top must hold shapes or instances
     for index in top.called_cells():
@@ -39,6 +40,12 @@ if top is not None:
     box = top.dbbox()
     print(f"{args.top}: {len(tops)} top cell, {len(list(top.called_cells()))} cells below it, "
           f"hierarchy depth {levels}, bounding box {box.width():.3f} x {box.height():.3f} um")
+    if args.lef:
+        size = re.search(rf"MACRO {args.top}\n.*?SIZE ([\d.]+) BY ([\d.]+)", open(args.lef).read(), re.S)
+        if size is None:
+            faults.append(f"{os.path.basename(args.lef)} gives no size for {args.top}")
+        elif abs(box.width() - float(size.group(1))) > 0.001 or abs(box.height() - float(size.group(2))) > 0.001:
+            faults.append(f"bounding box differs from the abstract's {size.group(1)} x {size.group(2)} um")
 
 unexpected = sorted(set(empty) - set(args.empty))
 known = sorted(set(empty) & set(args.empty))

@@ -86,6 +86,7 @@ foreach arc_set [$lib_cell timing_arc_sets] {
 }
 set width [$master getWidth]
 set height [$master getHeight]
+set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set sides {}
 set faults {}
 set bare {}
@@ -145,12 +146,35 @@ foreach pin [$master getMTerms] {
 }
 
 puts [format "%s: %d ports, LEF %.3f x %.3f um, supply pins %s" $label [dict size $ports] \
-  [expr {$width / 1000.0}] [expr {$height / 1000.0}] [join [concat {*}[dict values $supplies]] ", "]]
+  [expr {double($width) / $micron}] [expr {double($height) / $micron}] [join [concat {*}[dict values $supplies]] ", "]]
 puts "pins by side and layer:"
 foreach key [lsort [dict keys $sides]] {
   puts [format "  %-20s %5d" $key [dict get $sides $key]]
 }
 puts "Liberty pins with no arc, held constant in the level: [expr {[llength $bare] ? [join $bare {, }] : {none}}]"
+
+# share of the height that M6 leaves open, at the middle and near the west edge
+proc m6_open {master x} {
+  set spans {}
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M6" && [$box xMin] <= $x && [$box xMax] > $x} {
+      lappend spans [list [$box yMin] [$box yMax]]
+    }
+  }
+  set covered 0
+  set top 0
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    set low [expr {max($low, $top)}]
+    if {$high > $low} {
+      incr covered [expr {$high - $low}]
+      set top $high
+    }
+  }
+  return [expr {100.0 * ([$master getHeight] - $covered) / [$master getHeight]}]
+}
+puts [format "M6 open: %.1f%% of the height at the middle, %.1f%% at 1 um from the west edge" \
+  [m6_open $master [expr {$width / 2}]] [m6_open $master $micron]]
 
 report_faults
 

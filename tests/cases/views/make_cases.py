@@ -40,6 +40,12 @@ data = (views / "telemetry_pipe" / "telemetry_pipe.gds").read_bytes()
 (out / "telemetry_pipe.gds").write_bytes(data[: len(data) // 2])
 print(f"telemetry_pipe.gds: {len(data) // 2} of {len(data)} bytes")
 
+# partition abstract that is wider than its layout
+text = (views / "telemetry_pipe" / "telemetry_pipe.lef").read_text()
+resized, count = re.subn(r"SIZE ([\d.]+) BY", lambda size: f"SIZE {float(size.group(1)) + 1:.3f} BY", text, count=1)
+(out / "telemetry_pipe_wider.lef").write_text(resized)
+print("telemetry_pipe_wider.lef: 1 um wider")
+
 # SPEF without the first net that has a load
 text = (views / "telemetry_pipe" / "telemetry_pipe_ss.spef").read_text()
 for match in re.finditer(r"\*D_NET (\S+) .*?\*END\n", text, re.S):
