@@ -279,8 +279,9 @@ file:
   ports as the other besides ``VDD`` and ``VSS``. The macros' Liberty has no
   supply pins, so the macros' supply connections are the only ones left
   unlinked.
-- Each GDS is read by KLayout. Its only top cell must be the level's, and
-  every cell below it must hold shapes or instances. The known empty cells
+- Each GDS is read by KLayout. Its only top cell must be the level's, with
+  the outline of the level's abstract, and every cell below it must hold
+  shapes or instances. The known empty cells
   are ``fakeregfile_128x64`` and ``fakeram7_128x64``, which the kit ships
   without layout.
 - Each SPEF is read by OpenSTA against the level's netlist, and every net

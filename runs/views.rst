@@ -2,14 +2,16 @@ Hand-off views
 ==============
 
 ``make views`` was run on copies of the final databases of runs pipe-18 and
-quad-15 (``6_final.odb``, ``.v``, ``.gds``, ``_ss.spef`` and ``_ff.spef``
-of each level), named by ``PIPE_FINAL_DIR`` and ``QUAD_FINAL_DIR``, with the
+quad-15 (``6_final.odb``, ``.v``, ``.gds``, ``_ss.spef`` and ``_ff.spef`` of
+each level), named by ``PIPE_FINAL_DIR`` and ``QUAD_FINAL_DIR``, with the
 scripts of commit cc7fb3c. From an empty ``build/views`` it wrote every view
 of both levels and read each back, and ``make test-views`` then ran the same
-checks on damaged copies. OpenROAD ran on 4 threads for the views and 2 for
-the checks, one session at a time, and both targets took 10.0 minutes in
-one make command. The slowest steps were the top's timing models (49 to
-56 s each) and the partition's (34 to 36 s each).
+checks on damaged copies. The checks and the damaged copies were run again
+on the same views at commit 9532dd2, which adds the GDS outline against the
+LEF's size and the M6 lines below, with the same results. OpenROAD ran on 4
+threads for the views and 2 for the checks, one session at a time, and both
+targets took 10.0 minutes in one make command. The slowest steps were the
+top's timing models (49 to 56 s each) and the partition's (34 to 36 s each).
 
 Read-back on the final databases
 --------------------------------
@@ -38,6 +40,7 @@ constraints and SPEF (``views_pipe_SS.log``)::
     south M5               356
     west M6                601
   Liberty pins with no arc, held constant in the level: scan_en, test_mode, rpt_data[6], rpt_data[5], rpt_data[4], rpt_data[3], rpt_data[2], rpt_data[1], rpt_data[0]
+  M6 open: 0.0% of the height at the middle, 69.6% at 1 um from the west edge
   worst setup slack -9.6 ps, tns -19.0 ps, telemetry_quad with 8 instances of telemetry_pipe
   worst hold slack 6.7 ps, tns 0.0 ps, telemetry_quad with 8 instances of telemetry_pipe
 
@@ -49,6 +52,8 @@ The top's abstract and SS model under a wrapper of one instance
     north M7              4496
     south M7              4496
     west M4                795
+  Liberty pins with no arc, held constant in the level: scan_en, test_mode
+  M6 open: 33.3% of the height at the middle, 33.3% at 1 um from the west edge
   worst setup slack 46.3 ps, tns 0.0 ps, a wrapper of one telemetry_quad
   worst hold slack 88.2 ps, tns 0.0 ps, a wrapper of one telemetry_quad
 
@@ -135,13 +140,14 @@ Damaged views
 -------------
 
 ``tests/cases/views/make_cases.py`` writes the damaged copies from the views
-just built, and each check must fail on its copy. All seven did
+just built, and each check must fail on its copy. All eight did
 (``make test-views``)::
 
   pass pipe_lef_pin: exit 1,   LEF has no pin cfg_req_addr[0]
   pass pipe_lib_cell: exit 1, Error: check_views.tcl, 60 views check: telemetry_pipe_SS.lib has no cell telemetry_pipe
   pass quad_lef_pin: exit 1,   LEF has no pin cfg_in_data[0]
   pass gds_truncated: exit 1, FAIL gds telemetry_pipe: cannot read telemetry_pipe.gds: Unexpected end-of-file (position=35991380, record number=3711509, cell=telemetry_pipe), in file: build/views/cases/telemetry_pipe.gds in Layout.read
+  pass gds_size: exit 1,   bounding box differs from the abstract's 149.608 x 92 um
   pass spef_net: exit 1, FAIL spef telemetry_pipe telemetry_pipe_ss.spef
   pass netlist_cell: exit 1, FAIL netlist telemetry_pipe_pg.v with telemetry_pipe_shift.sdc: link: Warning 198: build/views/cases/telemetry_pipe_pg.v line 45647, module NOR2x1_ASAP7_75t_R_renamed not found. Creating black box for _23084_.
   pass sdc_port: exit 1, FAIL netlist telemetry_pipe_pg.v with telemetry_pipe_shift.sdc: constraints: Warning 366: telemetry_pipe_shift.sdc line 9, port 'scan_enable' not found.
@@ -165,5 +171,6 @@ views: the band openings of the top's abstract were not routed through, the
 pin positions were not checked against the chip's floorplan, and the
 netlists were not simulated. The abstracts' obstructions and the model's
 arc values are not compared with the layout or with flat timing beyond the
-slacks above. ``make ci`` was not run, since only the views' targets and
-the ``signoff`` prerequisites changed in the Makefile.
+slacks above. ``make ci`` was not run. The Makefile changed only by the
+include of the views' targets and the ``signoff`` prerequisites, and a dry
+run (``make -n ci``) resolved every target of CI with them.
