@@ -40,12 +40,12 @@ Connections
      - ``rst_n`` is asynchronous
    * - ``tod_clk``, ``tod_rst_n``, ``tod_ns``
      - west, M4
-     - ``tod_ns``: 2000 ps, against ``tod_clk``
+     - 2000 ps on ``tod_ns``, against ``tod_clk``
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - west, M4
      - 4000 ps in mode ``shift``. In mode ``func`` the chains are static and
-       only hold is checked, with a budget of 150 ps (``scan_in[34]`` and
-       ``scan_out[34]``: 2000 ps against ``tod_clk``)
+       only hold is checked, with a budget of 150 ps (2000 ps against
+       ``tod_clk`` on ``scan_in[34]`` and ``scan_out[34]``)
    * - ``VDD``, ``VSS``
      - bumps, M9
      - see Supply and bumps
@@ -63,7 +63,10 @@ The partition's pins, for tools that read it on its own, are 601 M6 stubs on
 its west edge (packet in), 523 on its east edge (packet out) and 356 M5 pins
 on its spine side (run pipe-18). The packet stubs run 50 um in from the edge.
 The partition is placed R0 in the north row, with its spine side to the
-south, and MX in the south row.
+south, and MX in the south row. Its own budgets (520 ps on the packet
+inputs, 475 ps on the packet outputs and 200 ps on the spine pins, from the
+same reference) are the top's budgets plus the top's share of each path, as
+the constraints document derives them.
 
 Clocks
 ------
@@ -112,8 +115,8 @@ path (``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge).
      -
 
 These figures are from runs pipe-18 and quad-15, written by ``make views``
-with the final SPEF of each level. The top's arrivals include the
-partitions' models of the same corner. The sign-off clock reports of the
+with the final SPEF of each level, the top's with the partitions' models of
+the same corner. The sign-off clock reports of the
 same runs, which drive ``clk`` from a ``BUFx4_ASAP7_75t_R`` as the
 constraints assume, are about 25 ps later at SS (partition clock pins 415.8
 to 432.3 ps, top registers 681.7 ps on average).
@@ -122,14 +125,14 @@ Resets
 ------
 
 Both resets are asynchronous inputs, active low, that the block
-synchronizes. ``rst_n`` goes only to the first stage of a two-stage
-synchronizer at the top. Its output is registered once more
-in five copies (the top's own units and one for each spine column), and the
-partitions receive that register's output on their own ``rst_n``, which is
-synchronous inside them. ``tod_rst_n`` has its own two-stage synchronizer in
-the ``tod_clk`` domain and resets that domain only. The constraints bound
-each raw reset by one period of its receiving clock and do not check hold on
-it.
+synchronizes (``quad_reset``). ``rst_n`` goes only to the first stage of a
+two-stage synchronizer. Its output is registered in five copies, one for the
+top's own units and one for each spine column, and each column registers its
+copy once more for the two partitions beside it, which take it on their own
+``rst_n`` as a synchronous reset. ``tod_rst_n`` has a two-stage synchronizer
+and one register of its own in the ``tod_clk`` domain, and resets that
+domain only. The constraints bound each raw reset by one period of its
+receiving clock and do not check hold on it.
 
 A core reset drops the packets in flight, so a packet leaving on a MAC port
 can end without its last beat, and the MAC must accept that. After the
@@ -171,8 +174,9 @@ quadrant's cross-pipeline buses, as 18 horizontal bands 4 um high on a
 quad-15). The lattice is fixed by the partitions' horizontal centre lines.
 Neither level puts metal in a band, and the top's abstract leaves the bands
 out of its M6 obstruction, so the chip's router sees them free. The other
-routing layers (M1 to M5 and M7 to M9) are obstructed over the whole block. The chip can
-reach the bands only on M6, from the block's east and west edges.
+routing layers (M1 to M5 and M7 to M9) are obstructed over the whole block,
+so the chip can reach the bands only on M6, from the block's east and west
+edges.
 
 Test
 ----
@@ -264,9 +268,9 @@ file:
   top's worst slack is -9.6 ps setup and +6.7 ps hold at SS, +91.5 and
   +9.0 ps at TT, and +139.0 and -12.4 ps at FF.
 - The top's abstract and model of each corner are linked under a wrapper of
-  one instance and timed with the top's own constraints and ideal clocks
-  (worst setup +46.3 ps at SS, +157.8 ps at TT, +218.7 ps at FF, on
-  ``exp_data`` with no load on the wrapper's ports).
+  one instance and timed with the top's own constraints and ideal clocks.
+  The worst setup slack is +46.3 ps at SS (on ``exp_data``, with no load on
+  the wrapper's ports), +157.8 ps at TT and +218.7 ps at FF.
 - For both levels, every port of the netlist must have a pin of the same
   direction in the abstract and a pin with a timing group in the model,
   unless a tie cell or the case analysis of mode ``func`` holds it. Such
@@ -281,9 +285,8 @@ file:
   unlinked.
 - Each GDS is read by KLayout. Its only top cell must be the level's, with
   the outline of the level's abstract, and every cell below it must hold
-  shapes or instances. The known empty cells
-  are ``fakeregfile_128x64`` and ``fakeram7_128x64``, which the kit ships
-  without layout.
+  shapes or instances. The known empty cells are ``fakeregfile_128x64`` and
+  ``fakeram7_128x64``, which the kit ships without layout.
 - Each SPEF is read by OpenSTA against the level's netlist, and every net
   must be annotated. The clock tree's dummy loads have an unconnected
   output and no net, and are counted apart (236 in the partition, 349 at
@@ -296,8 +299,9 @@ views just built, and each must fail. Both runs are in the run record
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The GDS has no layout for the 32 macros, and no metal fill. The chip's
-  DRC and LVS must treat the macro cells as black boxes.
+- The GDS has no layout for the macros (4 in the partition, 32 at the top)
+  and no metal fill. The chip's DRC and LVS must treat the macro cells as
+  black boxes.
 - The abstracts carry no antenna data. The partition's abstract obstructs
   the bands, since the top must not use them, and leaves M6 open over its
   stub zones apart from the bands so that the top can land on its stubs.
