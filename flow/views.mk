@@ -144,7 +144,7 @@ $(VIEWS_REPORTS)/netlist_quad_pg.txt: $(QUAD_HANDOFF)/telemetry_quad_pg.v $(QUAD
 		PORTS=$(VIEWS_REPORTS)/telemetry_quad_ports.txt PIPE_LIB=$(PIPE_HANDOFF)/telemetry_pipe_SS.lib \
 		$(VIEW_STA) scripts/check_netlist.tcl)
 
-# the partition's abstract and model under the top's final netlist, constraints and parasitics
+# the partition's views under the top's final netlist, constraints and parasitics
 $(VIEWS_REPORTS)/views_pipe_%.txt: $(PIPE_HANDOFF)/telemetry_pipe.lef $(PIPE_HANDOFF)/telemetry_pipe_%.lib \
 		$(VIEWS_REPORTS)/telemetry_pipe_ports.txt $(QUAD_HANDOFF)/telemetry_quad.v $(QUAD_HANDOFF)/telemetry_quad.sdc \
 		$(QUAD_HANDOFF)/telemetry_quad_ss.spef $(QUAD_HANDOFF)/telemetry_quad_ff.spef $(QUAD_HANDOFF)/telemetry_quad_tt.spef \
