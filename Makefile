@@ -35,7 +35,7 @@ run_openroad = start=$$SECONDS; \
 	$(3) $(OPENROAD) -no_init -exit -log $(PIPE_LOGS)/$(1).log $(2) > /dev/null || { tail -n 20 $(PIPE_LOGS)/$(1).log; exit 1; }; \
 	echo "$(1): $$((SECONDS - start)) s"
 
-.PHONY: all synth-pipe floorplan-pipe pdn-pipe global-place-pipe place-pipe cts-pipe global-route-pipe route-pipe eco-pipe final-pipe ci-flow check-floorplan ci ci-signoff-quad ci-signoff-pipe ci-early ci-layout clean-pipe FORCE
+.PHONY: all synth-pipe floorplan-pipe pdn-pipe global-place-pipe place-pipe cts-pipe global-route-pipe route-pipe eco-pipe eco-route-pipe final-pipe ci-flow check-floorplan ci ci-signoff-quad ci-signoff-pipe ci-early ci-layout clean-pipe FORCE
 all: place-pipe
 
 # synthesis
@@ -138,13 +138,24 @@ $(PIPE)/6_eco.odb: $(STAMPS)/pipe-eco
 
 eco-pipe: $(PIPE)/6_eco.odb
 
+# what the swaps leave of hold and slew: buffers and resized drivers, with
+# only the nets that they touch routed again
+$(STAMPS)/pipe-eco-route: $(PIPE)/6_eco.odb flow/pipe/eco_route.tcl $(PIPE_CORNERS) FORCE
+	$(content_stamp)
+
+$(PIPE)/6_eco_route.odb: $(STAMPS)/pipe-eco-route
+	$(call run_openroad,6_eco_route,flow/pipe/eco_route.tcl,REPORT=$(PIPE)/reports/6_eco_route.txt)
+	@cat $(PIPE)/reports/6_eco_route.txt
+
+eco-route-pipe: $(PIPE)/6_eco_route.odb
+
 # fill, netlist, parasitics per corner and GDS
 # The macros ship no layout, so their cells stay empty in the GDS; the
 # platform's def2stream.py takes the cells allowed to be empty from
 # GDS_ALLOW_EMPTY.
 PIPE_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(STAMPS)/pipe-final: $(PIPE)/6_eco.odb flow/pipe/finish.tcl $(PIPE_CORNERS) FORCE
+$(STAMPS)/pipe-final: $(PIPE)/6_eco_route.odb flow/pipe/finish.tcl $(PIPE_CORNERS) FORCE
 	$(content_stamp)
 
 $(PIPE)/6_final.gds: $(STAMPS)/pipe-final

@@ -1,6 +1,6 @@
 source flow/pipe/corners.tcl
 
-read_db $build/6_eco.odb
+read_db $build/6_eco_route.odb
 load_settings
 reload_constraints
 set_propagated_clock [all_clocks]
