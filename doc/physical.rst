@@ -374,9 +374,19 @@ Every dimension follows from the partition's outline in its LEF. The
 partitions stand on a 0.576 um grid in x, the common multiple of the M3, M5
 and M7 pitches, so that each copy sees the top's vertical tracks alike. The
 channel is the widest that keeps the partition pitch on that grid and at most
-12 um. The spine is the height that makes the partition height plus the spine
-a multiple of 12 um, and the outer margins make the die a whole number of
-band periods. The east margin is one channel wide.
+12 um. The east margin is one channel wide.
+
+The height is set by the band lattice. The partition height plus the spine
+must be a multiple of 12 um, so that both rows' M6 bands fall on one
+lattice. With a 92 um partition the spine can be 16, 28 or 40 um. At 16 um
+the spine beside column 0 was filled to the global placer's limit of 45%,
+and all but one of the 2,587 routing violations of run quad-15 lay there, so
+the spine is 28 um, the next size on the lattice. The two rows and the spine
+take 2 x 92 + 28 = 212 um. The outer margins make the die a whole number of
+band periods: 212 + 12 rounded up to a multiple of 12 is 228 um, which leaves
+8 um on each side. The die is 680.256 by 228 um, 155,098 um2, within the
+die-area goal of 160,000 um2. The next band period (240 um) would give
+163,261 um2.
 
 .. list-table::
    :header-rows: 1
@@ -397,14 +407,14 @@ band periods. The east margin is one channel wide.
      -
      - 160.128 um
    * - spine
-     - ``H`` plus spine a multiple of 12 um
-     - 16.000 um
+     - at least 28 um, ``H`` plus spine a multiple of 12 um
+     - 28.000 um
    * - outer margins
      - die height a multiple of 12 um
-     - 8.000 um
+     - 8.000 um, of which the outer 4 um hold the port buffers
    * - die
      -
-     - 680.256 by 216.000 um
+     - 680.256 by 228.000 um
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +424,7 @@ band periods. The east margin is one channel wide.
      - lower left corners (um)
    * - ``u_pipe0`` to ``u_pipe3``
      - R0
-     - (39.744 + 160.128 c, 116.000)
+     - (39.744 + 160.128 c, 128.000)
    * - ``u_pipe4`` to ``u_pipe7``
      - MX
      - (39.744 + 160.128 c, 8.000)
@@ -425,16 +435,51 @@ spine side to the south, the south row to the north.
 Rows and bands
 ~~~~~~~~~~~~~~
 
-Standard-cell rows are in the spine and the west column only. The east 5.9 um
-of the column is left free as the channel that faces the packet-in pins of
-``u_pipe0`` and ``u_pipe4``. Rows on the die's edges and the spine rows that
-touch a partition are removed, because their outer rails cannot be tied to
-the grid. Taps are placed every 25 um.
+Standard-cell rows are in the spine, the west column and the two port bands.
+The east 5.9 um of the column is left free as the channel that faces the
+packet-in pins of ``u_pipe0`` and ``u_pipe4``. Rows on the die's edges and
+the spine rows that touch a partition are removed, because their outer rails
+cannot be tied to the grid. Taps are placed every 25 um.
 
 The M6 bands continue the partitions' lattice over the whole die: 4 um high,
-centred on y = 12 k, 21 of them with the two at the die's edges cut in half.
-Each is an M6 routing blockage across the full width, and no top strap or pin
-enters one.
+centred on y = 54 + 12 k, 19 of them. The two outermost lie in the inner
+half of each margin (y 4 to 8 um and 220 to 224 um). Each is an M6 routing
+blockage across the full width, and no top strap or pin enters one.
+
+The port bands are the outer halves of the margins, y 0 to 4 um and 224 to
+228 um, with full-width rows (13 in the south, 14 in the north). They hold
+the packet ports' buffers and nothing else: global placement sees them
+blocked. The row at the die's north edge is left without buffers, so that
+no via stack comes near the port pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - room
+     - contents
+     - place (um)
+   * - spine
+     - column registers and report nodes, trunk and H-tree
+     - y 100 to 128
+   * - column, north of the spine
+     - ``u_cfg_decoder``
+     - x 1 to 33.7, y 132 to 218
+   * - column, south of the spine
+     - ``u_export_packer``
+     - x 1 to 33.7, y 10 to 60
+   * - column, west edge at the exp ports
+     - the cones of the ``exp_*`` outputs, with their port buffers
+     - x 0.4 to 3.4, at each port's height
+   * - port bands
+     - one BUFx4 for each packet port
+     - y 0.27 to 3.78 and 224.1 to 227.6
+
+The decoder and the packer are placed by global placement with the rest and
+then moved into their rooms, keeping the relative placement that it gave
+them. Each output of the export stream has its register cone (the lane
+registers, the read-slot multiplexer and the port buffer) at its port's
+height, one cell per level from the edge, so the output budget of 445 ps is
+spent on a few microns of wire.
 
 Pins
 ~~~~
@@ -448,20 +493,20 @@ Pins
      - place
    * - north
      - ``tm<n>_*``, ``mac<n>_*`` for n = 0 to 3
-     - M7
-     - above the partition's stubs, one per free M7 track
+     - M5
+     - at the die edge over the net's M7 track
    * - south
      - ``tm<n>_*``, ``mac<n>_*`` for n = 4 to 7
-     - M7
+     - M5
      - as on the north edge
    * - west, spine centre line
      - ``clk``, ``rst_n``
      - M4
-     - y = 108 and 107.04 um
+     - y = 114 and 113.04 um
    * - west, above the spine
      - ``cfg_*``, ``scan_en``, ``test_mode``
      - M4
-     - y = 120 to 212 um
+     - y = 132 to 224 um
    * - west, below the spine
      - ``tod_*``, ``scan_in``, ``scan_out``
      - M4
@@ -471,9 +516,9 @@ Pins
      - M4
      - y = 4 to 60 um
 
-The packet ports are placed by the bus stage (see Packet buses) at the x of
-the M7 track that each net runs down, so each bus keeps its bit order along
-the edge over its partition's stubs.
+The packet ports are placed by the bus stage (see Packet buses) on the M5
+track nearest the M7 track that the net runs down, so each bus keeps its bit
+order along the edge over its partition's stubs.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -481,9 +526,9 @@ Power grid and bumps
 The bump map (``flow/quad/bumps.csv``) and the sign-off feed points
 (``flow/quad/bump_sources.toml``) are written by ``flow/quad/bumps.py`` from
 the die size, and the grid stage fails when they do not match the die. The
-array holds as many 45 um steps as leave every landing inside the die, 14 by
-5, centred, with the first bump at (29.196, 30.000) um. VDD is at the bumps
-whose row and column add up to an even number, 35 of each supply. The drop
+array holds as many 45 um steps as leave every landing inside the die, 15 by
+5, centred, with the first bump at (25.128, 24.000) um. VDD is at the bumps
+whose row and column add up to an even number, 38 VDD and 37 VSS. The drop
 analysis feeds each supply at five points along each strip of its landings.
 
 .. list-table::
@@ -524,6 +569,11 @@ analysis feeds each supply at five points along each strip of its landings.
      - rails on every row
      - 18 nm
      - 0.54 um
+
+The M1 and M2 rails of the port rows join the M7 straps by stacked vias
+from M2, at every crossing, in a pass of their own after the grid. An M4
+blockage over the rest of the die keeps that pass to the port rows, since
+everywhere else the rails reach M5 straps.
 
 Vias use the cut pitches that the kit's rules need above M6: 78 nm for V6 and
 V7 and 114 nm for V8. Over the partitions the M7 straps land on the
@@ -710,23 +760,60 @@ GDS.
 Packet buses
 ~~~~~~~~~~~~
 
-Every packet net runs straight down one M7 track from its port on the die's
-outer edge to its partition's M6 stub and lands on the stub by one V6
-(``flow/quad/buses.tcl``, stage ``3_1_buses``, after the grid). The global
-router takes a macro pin that spans more than one routing cell at its point
-nearest the macro's edge, so it would bring every packet net to the
-partition's edge through a channel, and it did (runs/quad_packet_buses.rst).
-The buses need no search, so they are drawn. In each bus the stub nearest
-the die edge takes the free track nearest the partition's edge, and so on
-inward, so the ports keep the bus's bit order.
+Every packet port has a buffer (BUFx4) in its port band, and the net between
+the buffer and the partition runs straight down one M7 track to the
+partition's M6 stub and lands on it by one V6 (``flow/quad/buses.tcl``,
+stage ``3_1_buses``, after the grid). The global router takes a macro pin
+that spans more than one routing cell at its point nearest the macro's edge,
+so it would bring every packet net to the partition's edge through a
+channel, and it did (runs/quad_packet_buses.rst). These nets need no search,
+so they are drawn. In each bus the stub nearest the die edge takes the free
+track nearest the partition's edge, and so on inward, so the ports keep the
+bus's bit order. The partition grades each stub to end at its own landing,
+from the same straps, so the tracks are counted over ``u_pipe0`` and moved
+by whole partition pitches; pdngen rounds each strap to the grid, and a track
+beside a strap would otherwise come and go from copy to copy.
 
 The M7 tracks over a stub zone are those clear of the top's M7 straps by
 0.1 um. With a VDD and VSS pair every 9.4 um that leaves about 13 tracks per
 um, and the 601 nets of ``tm<n>`` take 44.6 um of the 50 um zone and the 523
 of ``mac<n>`` 39.6 um. The channels carry no packet net.
 
-The packet nets are special nets from the bus stage until detailed routing
-has finished, so that neither router moves them or counts them as its own,
-and the route stage then rewrites each as an ordinary routed wire of one M7
-segment and one V6. No cell of the top sits on them, so the partition's
-port buffers drive and receive them directly.
+Each buffer stands in the band row and site that bring its partition-side
+pin (``Y`` for an input, ``A`` for an output) nearest the net's M7 track, one
+site clear of its neighbours and clear of the M7 straps. A bus of 601
+buffers of 0.378 um over 45 um fills about five rows, and the two edges hold
+4,496 buffers each in seven rows. The drawn net is, from the buffer up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - reason
+   * - V1 to V5
+     - a stack on the cell's M1 pin, on the row's M2 track 0.153 um above the
+       row's foot
+     - the pin is on M1
+   * - M2 to M5
+     - pads of 0.046 by 0.018, 0.018 by 0.046, 0.084 by 0.024 and 0.024 by
+       0.084 um
+     - each layer's minimum area
+   * - M6
+     - a jog of at least 0.07 um from the pin's x to the M7 track
+     - sites (0.054 um) and M7 tracks (0.064 um) do not line up
+   * - V6, M7
+     - the track from the jog to the stub, and one V6 on the stub
+     - the landing
+
+The side of each buffer toward the die edge is an ordinary net from an M5
+port pin on the edge, which the routers connect. The drawn nets are special
+nets from the bus stage until detailed routing has finished, so that neither
+router moves them or counts them as its own, and the route stage then
+rewrites each as an ordinary routed wire. The buffers are fixed and marked
+do-not-touch, because a new size or place would leave the drawn stack off
+the pin.
+
+The rails of the port rows reach the M7 straps by stacked vias from M2,
+since the grid keeps M5 and M6 out of the margins (see Power grid and
+bumps).

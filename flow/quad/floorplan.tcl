@@ -34,10 +34,14 @@ set channel [expr {floor(($pipe_width + 12.0) / $grid) * $grid - $pipe_width}]
 set pipe_pitch [expr {$pipe_width + $channel}]
 set die_width [expr {$column + 4 * $pipe_pitch}]
 
-set spine [expr {$band_period * round(($pipe_height + 16.0) / $band_period) - $pipe_height}]
+# The spine is the lowest height of at least 28 um that keeps the partition
+# plus spine on the band lattice. At 16 um the spine beside column 0 held
+# 2,586 of the router's 2,587 violations in run quad-15.
+set spine [expr {$band_period * ceil(($pipe_height + 28.0) / $band_period) - $pipe_height}]
 set rows_height [expr {2 * $pipe_height + $spine}]
 set die_height [expr {$band_period * ceil(($rows_height + 12.0) / $band_period)}]
 set margin [expr {($die_height - $rows_height) / 2}]
+set port_band [expr {$margin / 2}]
 set spine_low [expr {$margin + $pipe_height}]
 set spine_high [expr {$spine_low + $spine}]
 
@@ -55,10 +59,12 @@ for {set n 0} {$n < 8} {incr n} {
   }
 }
 
-# rows in the spine and the column only
+# rows in the spine, the column and the port bands
 # the east part of the column is kept free as the channel west of u_pipe0 and u_pipe4.
 # rows on the die's edges go, since their outer rails would lie half outside, and so do
 # the spine rows that touch a partition, whose rails pdngen cannot reach beside it.
+# The port buffers stand in full-width rows in the outer half of each margin, since
+# the inner half is the M6 band at the die's edge.
 set column_rows [expr {$column - $channel / 2}]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -73,6 +79,9 @@ foreach row [$block getRows] {
     if {$low < $spine_low + $row_height || $high > $spine_high - $row_height} {
       odb::dbRow_destroy $row
     }
+    continue
+  }
+  if {$high <= $port_band || $low >= $die_height - $port_band} {
     continue
   }
   set site [$row getSite]

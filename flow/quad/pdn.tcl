@@ -93,6 +93,24 @@ foreach obstruction $keep_out {
   odb::dbObstruction_destroy $obstruction
 }
 
+# port rows
+# The rails of the port-buffer rows in the outer half of each margin reach the
+# M7 straps by stacked vias, since M5 and M6 stay out of the margins. An M4
+# blockage everywhere else keeps these stacks to the port rows.
+set south_band [expr {[lindex $south 0 2] / 2}]
+set north_band [expr {[$die yMax] - ([$die yMax] - [lindex $north 0 3]) / 2}]
+set m4 [$tech findLayer M4]
+set port_keep_out [list \
+  [odb::dbObstruction_create $block $m4 0 0 $column_edge [$die yMax]] \
+  [odb::dbObstruction_create $block $m4 $column_edge $south_band [$die xMax] $north_band]]
+pdngen -reset
+define_pdn_grid -name port_rows -existing
+add_pdn_connect -grid port_rows -layers {M2 M7} -cut_pitch 0.078
+pdngen -dont_add_pins
+foreach obstruction $port_keep_out {
+  odb::dbObstruction_destroy $obstruction
+}
+
 # bump map
 set m9 [$tech findLayer M9]
 set landings {}

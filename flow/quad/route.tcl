@@ -52,45 +52,61 @@ if {[file exists $reports/6_route_drc.rpt]} {
 }
 
 # packet nets as ordinary wires
-# each special packet net holds one M7 wire and one V6 landing, rewritten as a
-# routed path from the die edge down to the via
-set m7 [$tech findLayer M7]
+# each drawn packet net, from its port buffer's pin up the via stack, along
+# the M6 jog and down its M7 track to the V6 on the stub, is rewritten as a
+# routed path, with the stack's pads as patches
 set converted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire_box ""
-  set via_box ""
+  set vias {}
+  set pads {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
-        set via_box $box
-      } elseif {[$box getTechLayer] eq $m7} {
-        set wire_box $box
+        lappend vias [list [[$box getTechVia] getName] {*}[$box getViaXY]]
+      } else {
+        lappend pads [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
-  if {$wire_box eq "" || $via_box eq ""} {
+  set stack [lsearch -inline -index 0 $vias VIA12]
+  if {$stack eq ""} {
     error "[$net getName] is special but holds no packet wire"
   }
-  lassign [$via_box getViaXY] x y
-  set via [$via_box getTechVia]
-  set half [expr {[$m7 getWidth] / 2}]
-  if {[$wire_box yMax] > $y + [$m7 getWidth]} {
-    set end [expr {[$wire_box yMax] - $half}]
-  } else {
-    set end [expr {[$wire_box yMin] + $half}]
+  lassign $stack name pin_x stack_y
+  set landings [lmap via $vias {expr {[lindex $via 0] eq "VIA67" ? $via : [continue]}}]
+  set jog [lsearch -inline -index 2 -integer $landings $stack_y]
+  set landing [lsearch -inline -not -index 2 -integer $landings $stack_y]
+  if {$jog eq "" || $landing eq ""} {
+    error "[$net getName] has no M7 track from its stack to its stub"
   }
-  # the boxes are gone once the special wires are destroyed, so nothing of
-  # them is read after this point
+  set track_x [lindex $jog 1]
+  set stub_y [lindex $landing 2]
+  # the boxes are gone once the special wires are destroyed, so only the
+  # lists above are read after this point
   $net destroySWires
   $net clearSpecial
   set wire [odb::dbWire_create $net]
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
-  $encoder newPath $m7 ROUTED
-  $encoder addPoint $x $end
-  $encoder addPoint $x $y
-  $encoder addTechVia $via
+  $encoder newPath [$tech findLayer M1] ROUTED
+  $encoder addPoint $pin_x $stack_y
+  foreach name {VIA12 VIA23 VIA34 VIA45 VIA56} {
+    $encoder addTechVia [$tech findVia $name]
+  }
+  if {$track_x != $pin_x} {
+    $encoder addPoint $track_x $stack_y
+  }
+  $encoder addTechVia [$tech findVia VIA67]
+  $encoder addPoint $track_x $stub_y
+  $encoder addTechVia [$tech findVia VIA67]
+  foreach pad $pads {
+    lassign $pad layer left bottom right top
+    if {[$layer getName] eq "M7"} continue
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $pin_x $stack_y
+    $encoder addRect [expr {$left - $pin_x}] [expr {$bottom - $stack_y}] [expr {$right - $pin_x}] [expr {$top - $stack_y}]
+  }
   $encoder end
   incr converted
 }
