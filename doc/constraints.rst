@@ -42,12 +42,14 @@ Port budgets
 
 The top's own budgets are 400 ps for the traffic manager and 355 ps for the
 MAC side, of the 888.8 ps period. The packet ports of the partition are
-wired straight to those top ports, with no register at the top, so the
-partition budget is the top budget plus the top's share of the path:
+wired to those top ports through one buffer of the top, with no register at
+the top, so the partition budget is the top budget plus the top's share of
+the path, which has two stages and the clock offset:
 
-- a port buffer and about 100 um of M7 from the outer edge to the stub,
-  about 50 ps at SS with the derate,
-- one repeater where the top needs it, about 40 ps,
+- the neighbour's driver into the top's port buffer, and that buffer, about
+  40 ps at SS (a BUFx4 with a short input wire, 35 to 41 ps),
+- the port buffer's load, about 100 um of M7 from the band to the stub, and
+  the stub, about 50 ps at SS with the derate,
 - 30 ps between the partition's mean clock arrival and the top's.
 
 That share is 120 ps. The spine ports go to or from a register in the
@@ -79,9 +81,14 @@ and one register after the uncertainty is taken.
      - 200 ps
      - 200 ps
 
-The minimum delays are 0 on every port. This gives no credit for the top's
-wire, so hold inside the partition is met for any top that changes its
-signals after the mean clock edge. ``pipe_id`` is tied at the top and
+The minimum delays are 0 on every port but the packet inputs. This gives no
+credit for the top's wire, so hold inside the partition is met for any top
+that changes its signals after the mean clock edge. The packet inputs
+(``in_*`` but ``in_ready``) have a minimum of -15 ps, the earliest arrival
+at the partition's pin at FF with the top's port buffer in the path: the
+buffer's own early delay is about 19 ps at FF, and the top's input budget
+counts from the top's mean register clock, whose derated latency can put
+the data up to about 15 ps ahead of the partition's mean register clock. ``pipe_id`` is tied at the top and
 ``rst_n`` comes from a register there, so both take the spine budget like
 any other spine input.
 
@@ -109,11 +116,13 @@ pipe-8, runs/pipe_input_budget.rst), and none could be routed:
   the global route's repair left 23 overflow, -39.4 ps setup and -40.6 ps
   hold, and the partition was 57% full against 56%.
 
-So the minimum input delays stay 0, and the top's hold misses on its packet
-inputs stay open, listed in the sign-off's pending list with their figure.
-The way forward is a shorter clock latency at the top, which shrinks the
-derated part of the path, or an input register stage whose hold delay sits
-ahead of a register with a full cycle behind it.
+So the minimum input delays stayed 0 until the top had a buffer at each
+packet port. The buffer is a stage of the top's own, with about 19 ps of
+early delay at FF, which is where the top's hold on these inputs now comes
+from, and the partition covers the rest with its minimum of -15 ps. A hold
+cell in the top's port band is not used: sized at FF it would add about
+twice its delay at SS and push the inputs past the 520 ps that the
+partition closes to.
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~

@@ -459,14 +459,12 @@ no via stack comes near the port pins.
      - contents
      - place (um)
    * - spine
-     - column registers and report nodes, trunk and H-tree
+     - column registers, report nodes, the configuration decoder beside
+       column 0, trunk and H-tree
      - y 100 to 128
-   * - column, north of the spine
-     - ``u_cfg_decoder``
-     - x 1 to 33.7, y 132 to 218
-   * - column, south of the spine
-     - ``u_export_packer``
-     - x 1 to 33.7, y 10 to 60
+   * - column
+     - the rest of the export packer, time-sync logic, west port buffers
+     - x 0 to 34
    * - column, west edge at the exp ports
      - the cones of the ``exp_*`` outputs, with their port buffers
      - x 0.4 to 3.4, at each port's height
@@ -474,12 +472,19 @@ no via stack comes near the port pins.
      - one BUFx4 for each packet port
      - y 0.27 to 3.78 and 224.1 to 227.6
 
-The decoder and the packer are placed by global placement with the rest and
-then moved into their rooms, keeping the relative placement that it gave
-them. Each output of the export stream has its register cone (the lane
-registers, the read-slot multiplexer and the port buffer) at its port's
-height, one cell per level from the edge, so the output budget of 445 ps is
-spent on a few microns of wire.
+Each output of the export stream has its register cone (the lane registers,
+the read-slot multiplexer and the port buffer) at its port's height, one
+cell per level from the edge, so the output budget of 445 ps is spent on a
+few microns of wire. The exp ports stand in bit order on every second M4
+track from y = 4.2 um, so each read-slot copy of the packer serves 32
+neighbouring ports.
+
+The configuration decoder stays where global placement puts it, in the
+spine beside column 0 (x 92 to 164 um). Its response data passes column 0
+and the configuration registers there, and with the decoder moved to the
+column north of the spine, turned so that its own distances were kept,
+setup at placement went from -4.8 to -307.7 ps (runs quad-21 and quad-20,
+runs/seventh_closure_pass.rst). The 28 um spine is its room.
 
 Pins
 ~~~~
@@ -506,15 +511,15 @@ Pins
    * - west, above the spine
      - ``cfg_*``, ``scan_en``, ``test_mode``
      - M4
-     - y = 132 to 224 um
+     - y = 132 to 148 um
    * - west, below the spine
      - ``tod_*``, ``scan_in``, ``scan_out``
      - M4
      - y = 60 to 100 um
    * - west, south part
-     - ``exp_*``
+     - ``exp_*``, bit 0 first
      - M4
-     - y = 4 to 60 um
+     - y = 4.236 to 54.06 um
 
 The packet ports are placed by the bus stage (see Packet buses) on the M5
 track nearest the M7 track that the net runs down, so each bus keeps its bit
@@ -649,7 +654,7 @@ A register of ``u_column<c>`` that drives partition pins (``rst_n``,
 of the spine at the mean x of those pins, together with the inverter or
 buffer between it and the pins, and keeps the y that global placement gave
 it, inside the spine. The pins of ``u_pipe<c>`` and ``u_pipe<c+4>`` share x,
-so each such register lies within the spine's 16 um of both partitions.
+so each such register lies within the spine's 28 um of both partitions.
 With every such register on the spine's centre line, column 0's registers
 and their repair buffers filled the middle 8 um of the spine to 80 to 97%
 over x 72 to 100 um, and 2,149 of the router's 3,033 markers lay there (run

@@ -159,7 +159,7 @@ Top
 
 The top is a rectangle. A west column of about 40 um holds the configuration
 decoder, the export packer, the time-sync logic and their pins. East of it
-two rows of four partitions stand either side of a 16 um spine, with
+two rows of four partitions stand either side of a 28 um spine, with
 channels of at most 12 um between partitions. The packet buses of each row
 use its outer edge. Configuration, export, time, clock, reset and scan pins
 are on the west edge.
@@ -244,5 +244,6 @@ to the value in range that comes nearest the estimate. The first synthesis
 gave 34,414 cells at 32 bytes, 32,232 at 24 and 30,629 at 16, all above the
 estimate, so the parameter is 16 (record "First synthesis and the metadata
 limit" in the runs). At 16 the partition is 149.04 by 92 um at 48%, which
-keeps the band lattice with the 16 um spine (92 plus 16 is 108, nine
-periods of 12 um).
+keeps the band lattice with a spine of 16 or 28 um (92 plus 16 is 108 and
+92 plus 28 is 120, nine and ten periods of 12 um). The top has the 28 um
+spine (see the top's outline in the physical design).

@@ -214,7 +214,7 @@ proc draw_bus {instance pattern side} {
     set name [$port getName]
 
     # buffer between the port and the partition pin
-    set buffer [odb::dbInst_create $block $buffer_master port_buffer_[regsub -all {\W+} $name _]]
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_[string trimright [regsub -all {\W+} $name _] _]]
     set stub_net [odb::dbNet_create $block [regsub {^([^\[]+)} $name {\1_stub}]]
     $iterm disconnect
     $iterm connect $stub_net

@@ -152,6 +152,13 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr none
 
+# leaf buffers to their registers
+# The registers of a gated group follow their data along the spine, and the
+# leaves of u_node1's output gate spread over 80 um with their buffers at one
+# end (33 clock pins over the TT slew limit in run quad-15).
+source flow/clock_leaves.tcl
+move_leaf_buffers 5.0
+
 # register tree delay
 # The partitions' registers sit a tree's insertion delay inside their clock
 # pins, and the spine's budgets count from the partitions' mean clock
@@ -359,7 +366,7 @@ set_dont_touch [get_nets {clk clk_trunk_* clk_htree_* clk_tap_*}]
 # scan-enable net's new loads behind the clock gates unbuffered, so the case
 # is lifted for it
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
@@ -377,6 +384,40 @@ puts $report [format "worst setup slack %.1f ps, tns %.1f ps, %d failing endpoin
   [sta::endpoint_violation_count max]]
 puts $report [format "worst hold slack %.1f ps, %d failing endpoints" [expr {1e12 * [sta::worst_slack_cmd min]}] \
   [sta::endpoint_violation_count min]]
+
+# port registers' spread and clock-pin slew
+# port registers end a path from a data input or start one to an output; the
+# spread is the largest distance of one from their mean arrival
+set port_registers {}
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 \
+               -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set instance [[$end pin] instance]
+  if {![[[sta::sta_to_db_inst $instance] getMaster] isBlock]} {
+    dict set port_registers [get_full_name $instance] 1
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+  if {[$pin is_top_level_port] || [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+  dict set port_registers [get_full_name [$pin instance]] 1
+}
+set arrivals {}
+foreach instance [dict keys $port_registers] {
+  set pin [get_pins -quiet $instance/CLK]
+  if {$pin ne ""} {
+    lappend arrivals [expr {1e12 * [get_property $pin arrival_max_rise]}]
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set spread [tcl::mathfunc::max {*}[lmap value $arrivals {expr {abs($value - $mean)}}]]
+puts $report [format "port registers %d, mean clock arrival %.1f ps, spread %.1f ps (limit 44.4 ps)" \
+  [llength $arrivals] $mean $spread]
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  lappend slews [expr {1e12 * [get_property $pin slew_max]}]
+}
+set slews [lsort -real -decreasing $slews]
+puts $report [format "clock-pin slew at SS: worst %.1f ps, %d pins over 60 ps" [lindex $slews 0] \
+  [llength [lmap value $slews {expr {$value > 60.0 ? $value : [continue]}}]]]
 close $report
 report_clock_skew -setup -digits 1
 report_clock_latency -digits 1

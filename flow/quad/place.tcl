@@ -10,13 +10,82 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DFFASRHQN* DHL* DL
 
 set block [ord::get_db_block]
 
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# port bands
+# The outer half of each margin holds the packet ports' buffers. It is
+# blocked for global placement only, because the legalizer counts a fixed
+# cell under a blockage as off its row.
+set south_band [expr {[[[$block findInst u_pipe4] getBBox] yMin] / 2}]
+set north_band [expr {[$die yMax] - ([$die yMax] - [[[$block findInst u_pipe0] getBBox] yMax]) / 2}]
+set band_blockages {}
+foreach {low high} [list [$die yMin] $south_band $north_band [$die yMax]] {
+  lappend band_blockages [odb::dbBlockage_create $block [$die xMin] $low [$die xMax] $high]
+}
+
 # global placement
-# The spine is 16 um tall, and at a density of 0.6 its west end, beside the
+# At a density of 0.6 the west end of the 16 um spine, beside the
 # configuration decoder and column 0, filled to 54% and overflowed in
 # global route after the tree; the column to the west was filled to 11%.
 # A lower density and the placer's routability mode spread that logic out
 # (runs/quad_route.rst).
 global_placement -density 0.45 -routability_driven -skip_io
+
+# export output cones beside their ports
+# Each exp output's cone back to its registers goes to the port's height, a
+# cell per level eastward from the edge. A register or gate shared by several
+# outputs takes their mean height.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc place_output_cones {ports levels} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  array set heights {}
+  array set depth {}
+  foreach port $ports {
+    set y [[[lindex [$port getBPins] 0] getBBox] yMin]
+    set front [list [net_driver [$port getNet]]]
+    for {set level 0} {$level < $levels && [llength $front]} {incr level} {
+      set next {}
+      foreach instance $front {
+        if {$instance eq "" || [$instance isFixed]} continue
+        lappend heights($instance) $y
+        set depth($instance) [expr {[info exists depth($instance)] ? min($depth($instance), $level) : $level}]
+        if {[[$instance getMaster] isSequential]} continue
+        foreach input [$instance getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+            lappend next [net_driver [$input getNet]]
+          }
+        }
+      }
+      set front [lsort -unique $next]
+    }
+  }
+  foreach instance [array names heights] {
+    set sum 0
+    foreach height $heights($instance) {
+      set sum [expr {$sum + $height}]
+    }
+    set y [expr {round(double($sum) / [llength $heights($instance)])}]
+    $instance setLocation [expr {round((0.4 + 1.5 * $depth($instance)) * $dbu)}] $y
+  }
+  return [array size heights]
+}
+set export_ports [lmap port [$block getBTerms] {
+  expr {[string match exp_* [$port getName]] && [$port getIoType] eq "OUTPUT" ? $port : [continue]}
+}]
+puts "export output cones: [place_output_cones $export_ports 3] cells beside [llength $export_ports] ports"
+
+foreach blockage $band_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # scan chains
 # the top's own flops form chains 32 to 34, two on clk and one on tod_clk,
@@ -33,27 +102,9 @@ puts "scan chain lengths: $core_lengths $time_length"
 # spine registers at the partition pins they drive
 # such a register goes to the mean x of its pins, inside the spine, with the
 # inverter or buffer between it and the pins. the north and south pins of a column share
-# x, so one register per column lies within the spine's 16 um of both partitions.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-set spine_low 1e9
-set spine_high 0
-foreach instance [$block getInsts] {
-  if {[[$instance getMaster] getName] ne "telemetry_pipe"} continue
-  set box [$instance getBBox]
-  if {[$instance getOrient] eq "MX"} {
-    set spine_low [expr {min($spine_low, [$box yMax])}]
-  } else {
-    set spine_high [expr {max($spine_high, [$box yMin])}]
-  }
-}
+# x, so one register per column lies within the spine's height of both partitions.
+set spine_low [[[$block findInst u_pipe4] getBBox] yMax]
+set spine_high [[[$block findInst u_pipe0] getBBox] yMin]
 array unset pin_x
 foreach pipe [$block getInsts] {
   if {[[$pipe getMaster] getName] ne "telemetry_pipe"} continue
@@ -102,16 +153,16 @@ foreach member [array names pin_x] {
 puts "spine registers at partition pins: $registers"
 
 # port buffers and electrical repair
-# the packet nets run from port to partition pin with no cell of the top, because a
-# buffer or repeater could only sit in the spine or the column, far off their path.
-# the ports on the west edge get buffers in the column.
+# the packet ports have their buffers from the bus stage and their nets stay as
+# drawn. the ports on the west edge get buffers in the column.
 # the case analysis on scan_en and test_mode is lifted meanwhile, because buffer_ports
 # and repair_design pass over constant nets and would leave both unbuffered.
 estimate_parasitics -placement
 set_dont_touch [get_nets {tm*_* mac*_*}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
-repair_design -max_wire_length 150
+puts "export port buffers beside their ports: [place_output_cones $export_ports 1]"
+repair_design -max_wire_length 150 -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # setup repair
