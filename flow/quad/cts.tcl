@@ -401,19 +401,18 @@ foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
   dict set port_registers [get_full_name [$pin instance]] 1
 }
 set arrivals {}
-foreach instance [dict keys $port_registers] {
-  set pin [get_pins -quiet $instance/CLK]
-  if {$pin ne ""} {
-    lappend arrivals [expr {1e12 * [get_property $pin arrival_max_rise]}]
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
   }
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set spread [tcl::mathfunc::max {*}[lmap value $arrivals {expr {abs($value - $mean)}}]]
-puts $report [format "port registers %d, mean clock arrival %.1f ps, spread %.1f ps (limit 44.4 ps)" \
+puts $report [format "port registers on clk %d, mean clock arrival %.1f ps, spread %.1f ps (limit 44.4 ps)" \
   [llength $arrivals] $mean $spread]
 set slews {}
 foreach pin [all_registers -clock_pins] {
-  lappend slews [expr {1e12 * [get_property $pin slew_max]}]
+  lappend slews [get_property $pin slew_max]
 }
 set slews [lsort -real -decreasing $slews]
 puts $report [format "clock-pin slew at SS: worst %.1f ps, %d pins over 60 ps" [lindex $slews 0] \
