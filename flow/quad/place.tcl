@@ -34,7 +34,8 @@ global_placement -density 0.45 -routability_driven -skip_io
 
 # export output cones beside their ports
 # Each exp output's cone back to its registers goes to the port's height, a
-# cell per level eastward from the edge. A register or gate shared by several
+# level every 4 um eastward from the edge, which leaves the router room to
+# reach the lane registers. A register or gate shared by several
 # outputs takes their mean height.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -74,7 +75,7 @@ proc place_output_cones {ports levels} {
       set sum [expr {$sum + $height}]
     }
     set y [expr {round(double($sum) / [llength $heights($instance)])}]
-    $instance setLocation [expr {round((0.4 + 1.5 * $depth($instance)) * $dbu)}] $y
+    $instance setLocation [expr {round((0.4 + 4.0 * $depth($instance)) * $dbu)}] $y
   }
   return [array size heights]
 }
