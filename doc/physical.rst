@@ -467,7 +467,7 @@ no via stack comes near the port pins.
      - x 0 to 34
    * - column, west edge at the exp ports
      - the cones of the ``exp_*`` outputs, with their port buffers
-     - x 0.4 to 3.4, at each port's height
+     - x 0.4 to 8.4, at each port's height
    * - port bands
      - one BUFx4 for each packet port
      - y 0.27 to 3.78 and 224.1 to 227.6
@@ -475,9 +475,10 @@ no via stack comes near the port pins.
 Each output of the export stream has its register cone (the lane registers,
 the read-slot multiplexer and the port buffer) at its port's height, one
 cell per level from the edge, so the output budget of 445 ps is spent on a
-few microns of wire. The exp ports stand in bit order on every second M4
-track from y = 4.2 um, so each read-slot copy of the packer serves 32
-neighbouring ports.
+few microns of wire. The exp ports stand in bit order on every third M4
+track from y = 4.236 um, so each read-slot copy of the packer serves 32
+neighbouring ports. The levels stand 4 um apart, and on every second track
+the nets into the cones overflowed the global route beside the edge.
 
 The configuration decoder stays where global placement puts it, in the
 spine beside column 0 (x 92 to 164 um). Its response data passes column 0
@@ -515,11 +516,11 @@ Pins
    * - west, below the spine
      - ``tod_*``, ``scan_in``, ``scan_out``
      - M4
-     - y = 60 to 100 um
+     - y = 84 to 100 um
    * - west, south part
      - ``exp_*``, bit 0 first
      - M4
-     - y = 4.236 to 54.06 um
+     - y = 4.236 to 78.972 um
 
 The packet ports are placed by the bus stage (see Packet buses) on the M5
 track nearest the M7 track that the net runs down, so each bus keeps its bit

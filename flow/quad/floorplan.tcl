@@ -151,10 +151,12 @@ place_pin -pin_name rst_n -layer M4 -location "0 [expr {$spine_centre - 0.96}]" 
 set_io_pin_constraint -pin_names [get_ports {cfg_* scan_en test_mode}] \
   -region left:[expr {$spine_high + 4}]-[expr {$spine_high + 20}]
 set_io_pin_constraint -pin_names [get_ports {tod_* scan_in* scan_out*}] \
-  -region left:[expr {$spine_low - 40}]-[expr {$spine_low}]
+  -region left:[expr {$spine_low - 16}]-[expr {$spine_low}]
 
-# the export stream in bit order from the south, every second M4 track, so
-# that each read-slot copy of the packer serves 32 neighbouring ports
+# the export stream in bit order from the south, every third M4 track, so
+# that each read-slot copy of the packer serves 32 neighbouring ports. On
+# every second track the nets into the output cones overflowed the global
+# route beside the edge (run quad-22).
 set exp_ports {}
 for {set bit 0} {$bit < 512} {incr bit} {
   lappend exp_ports "exp_data\[$bit\]"
@@ -163,7 +165,7 @@ lappend exp_ports exp_valid exp_sop exp_eop {exp_count[0]} {exp_count[1]} {exp_c
 set y [expr {0.012 + 0.048 * ceil(($port_band + 0.2) / 0.048)}]
 foreach name $exp_ports {
   place_pin -pin_name $name -layer M4 -location "0 $y" -pin_size "0.2 0.024" -force_to_die_boundary
-  set y [expr {$y + 0.096}]
+  set y [expr {$y + 0.144}]
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
