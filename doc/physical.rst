@@ -640,7 +640,9 @@ Placement
 ~~~~~~~~~
 
 Global placement runs in the placer's routability mode at a target density
-of 0.45 over the rows of the spine and the column. At 0.6 the spine's west
+of 0.45 over the rows of the spine and the column, with the port bands
+blocked. The blockages are removed before the legalizer runs, because it
+counts a fixed cell under a blockage as off its row. At 0.6 the spine's west
 end, beside the configuration decoder and column 0, filled to 54% and
 overflowed the global route after the tree, while the column beside it was
 11% full (runs/quad_route.rst); the spread cost about 17 ps of setup at
@@ -665,14 +667,14 @@ inputs in every column, and without ``keep`` on them synthesis merges them
 into one set, which then drives all eight partitions from column 3.
 
 The ports on the west edge get buffers in the column, and ``repair_design``
-fixes slew and capacitance and splits wires longer than 150 um, such as the
-scan nets between the west edge and the partitions. Both take their cells
+fixes slew and capacitance with margins of 15% and 10%, as after the tree,
+and splits wires longer than 150 um, such as the scan nets between the west
+edge and the partitions. Both take their cells
 from the partition's list, without the kit's ``xp`` and ``x1p`` sizes. The
 case analysis on ``scan_en`` and ``test_mode`` is lifted during this repair,
 because both commands pass over constant nets. ``repair_timing -setup``
-follows. The packet nets are left alone. They run from a port to a partition
-pin, and any cell of the top on them could only sit in the spine or the
-column, far off their path. Timing is reported at SS with the derates and
+follows. The packet nets and their port buffers are left alone (see Packet
+buses). Timing is reported at SS with the derates and
 uncertainty and ideal clocks, with the partitions timed by their SS view.
 
 The top's own flops are swapped for scan flops in the floorplan stage and
@@ -701,7 +703,12 @@ registers. The column's clock gates hang from a second root buffer beside
 it, so that a gated register's clock passes the gate and its branch in
 place of the register tree, not after it. The west column's registers join
 column 0. The tree builder then builds the trees below each root and below
-every clock gate, and leaves the trunk and H-tree as drawn.
+every clock gate, and leaves the trunk and H-tree as drawn. Each leaf buffer
+is then moved to the median of its registers (``move_leaf_buffers`` of
+``flow/clock_leaves.tcl``, as in the partition), because a gated group
+whose registers follow their data along the spine (``u_node1``'s output
+registers over 80 um) left its leaf buffers at one end; in quad-23 it moved
+82 leaf buffers, by up to 37.9 um.
 
 The partitions' registers sit a tree's insertion delay inside their clock
 pins, and the spine's budgets count from the partitions' mean register clock
@@ -721,7 +728,9 @@ kit's deck forbids (M4.W.3, M5.W.3); the tree builder's own
 nets keep the default rule, because with the rule on every clock net the
 global router kept turning it off net by net in the 16 um spine and did not
 end in three hours (runs/quad_route.rst). Timing is then repaired at SS
-with the clock propagated and the constraints read again.
+with the clock propagated and the constraints read again, slew and load with
+margins of 15% and 10%. The stage reports the spread of the port registers
+of ``clk`` about their mean and the worst clock-pin slew.
 
 Routing
 ~~~~~~~

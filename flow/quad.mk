@@ -113,7 +113,7 @@ ir-quad: $(QUAD)/3_pdn.odb $(QUAD_VIEWS)/telemetry_pipe_TT.lib
 		REPORT=$(QUAD_REPORTS)/ir.txt REPORT_DIR=$(QUAD_REPORTS)/ir)
 	@cat $(QUAD_REPORTS)/ir.txt
 
-# packet nets drawn from the ports to the partitions' stubs
+# packet port buffers and the nets drawn from them to the partitions' stubs
 $(STAMPS)/quad-buses: $(QUAD)/3_pdn.odb flow/quad/buses.tcl FORCE
 	$(content_stamp)
 

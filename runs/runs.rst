@@ -405,3 +405,80 @@ and DRC are given where the run reached the stage that measures them.
      - 2,638 router markers after six passes; 2,587 routing violations, 2,504 DRC markers in 17 rules at sign-off
      - 14,862 at synthesis
      - ``sixth_closure_pass.rst``
+   * - quad-16
+     - 6c55855 and place.tcl with rooms (trial, not committed), graded partition abstract, pipe-18 timing views
+     - top
+     - detailed placement
+     - -56.6
+     - -1,253.3
+     - +34.8 (ideal clocks)
+     - not run
+     - not run
+     - 14,862 at synthesis
+     - ``seventh_closure_pass.rst``
+   * - quad-17
+     - as quad-16 with the exp ports in bit order (trial)
+     - top
+     - detailed placement
+     - -21.0
+     - -279.9
+     - +16.5 (ideal clocks)
+     - not run
+     - not run
+     - 14,862 at synthesis
+     - ``seventh_closure_pass.rst``
+   * - quad-18
+     - as quad-17 with the decoder's and packer's unnamed logic in their rooms (trial)
+     - top
+     - detailed placement
+     - -234.4
+     - -6,540.6
+     - +15.6 (ideal clocks)
+     - not run
+     - not run
+     - 14,862 at synthesis
+     - ``seventh_closure_pass.rst``
+   * - quad-19
+     - as quad-18, decoder room the whole column north of the spine (trial)
+     - top
+     - detailed placement
+     - -429.2
+     - -19,616.1
+     - +30.6 (ideal clocks)
+     - not run
+     - not run
+     - 14,862 at synthesis
+     - ``seventh_closure_pass.rst``
+   * - quad-20
+     - as quad-19, decoder only, turned a quarter (trial)
+     - top
+     - detailed placement
+     - -307.7
+     - -13,244.3
+     - +19.9 (ideal clocks)
+     - not run
+     - not run
+     - 14,862 at synthesis
+     - ``seventh_closure_pass.rst``
+   * - quad-21
+     - efa0c32
+     - top
+     - tree; global route with overflow (303 cells at the exp cones)
+     - -4.8 placement, -5.2 tree
+     - -6.5 (tree)
+     - +10.0 (tree)
+     - 303 cells, stopped
+     - not run
+     - 14,862 at synthesis
+     - ``seventh_closure_pass.rst``
+   * - quad-22
+     - 741e44f
+     - top
+     - tree; global route stopped with GRT-0232 (58 cells at the exp cones)
+     - -1.5 placement, -0.3 tree
+     - -0.3 (tree)
+     - +10.0 (tree)
+     - 58 cells, stopped
+     - not run
+     - 14,862 at synthesis
+     - ``seventh_closure_pass.rst``

@@ -11,12 +11,12 @@ set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
 set via [$tech findVia VIA67]
 
-# Every packet net runs straight down one M7 track from its port on the die's
-# outer edge to its partition's M6 stub, and lands on the stub by one V6.
-# The global router takes a long macro pin at the macro's edge only, so it
-# would bring every packet net into the channels. These nets are therefore
-# drawn here, held as special nets through routing and turned into ordinary
-# wires after detailed routing.
+# Every packet net runs from its port buffer in the margin straight down one
+# M7 track to its partition's M6 stub, and lands on the stub by one V6. The
+# global router takes a long macro pin at the macro's edge only, so it would
+# bring every packet net into the channels. These nets are therefore drawn
+# here, held as special nets through routing and turned into ordinary wires
+# after detailed routing.
 
 # M7 straps, with the spacing that a wire beside a wide strap needs
 set clearance [expr {round(0.1 * $dbu)}]
