@@ -34,10 +34,14 @@ set channel [expr {floor(($pipe_width + 12.0) / $grid) * $grid - $pipe_width}]
 set pipe_pitch [expr {$pipe_width + $channel}]
 set die_width [expr {$column + 4 * $pipe_pitch}]
 
-set spine [expr {$band_period * round(($pipe_height + 16.0) / $band_period) - $pipe_height}]
+# The spine is the lowest height of at least 28 um that keeps the partition
+# plus spine on the band lattice. At 16 um the spine beside column 0 held
+# 2,586 of the router's 2,587 violations in run quad-15.
+set spine [expr {$band_period * ceil(($pipe_height + 28.0) / $band_period) - $pipe_height}]
 set rows_height [expr {2 * $pipe_height + $spine}]
 set die_height [expr {$band_period * ceil(($rows_height + 12.0) / $band_period)}]
 set margin [expr {($die_height - $rows_height) / 2}]
+set port_band [expr {$margin / 2}]
 set spine_low [expr {$margin + $pipe_height}]
 set spine_high [expr {$spine_low + $spine}]
 
@@ -55,10 +59,12 @@ for {set n 0} {$n < 8} {incr n} {
   }
 }
 
-# rows in the spine and the column only
+# rows in the spine, the column and the port bands
 # the east part of the column is kept free as the channel west of u_pipe0 and u_pipe4.
 # rows on the die's edges go, since their outer rails would lie half outside, and so do
 # the spine rows that touch a partition, whose rails pdngen cannot reach beside it.
+# The port buffers stand in full-width rows in the outer half of each margin, since
+# the inner half is the M6 band at the die's edge.
 set column_rows [expr {$column - $channel / 2}]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -73,6 +79,9 @@ foreach row [$block getRows] {
     if {$low < $spine_low + $row_height || $high > $spine_high - $row_height} {
       odb::dbRow_destroy $row
     }
+    continue
+  }
+  if {$high <= $port_band || $low >= $die_height - $port_band} {
     continue
   }
   set site [$row getSite]
@@ -140,11 +149,24 @@ place_pin -pin_name clk -layer M4 -location "0 $spine_centre" -pin_size "0.2 0.0
 place_pin -pin_name rst_n -layer M4 -location "0 [expr {$spine_centre - 0.96}]" \
   -pin_size "0.2 0.024" -force_to_die_boundary
 set_io_pin_constraint -pin_names [get_ports {cfg_* scan_en test_mode}] \
-  -region left:[expr {$spine_high + 4}]-[expr {$die_height - 4}]
+  -region left:[expr {$spine_high + 4}]-[expr {$spine_high + 20}]
 set_io_pin_constraint -pin_names [get_ports {tod_* scan_in* scan_out*}] \
-  -region left:[expr {$spine_low - 40}]-[expr {$spine_low}]
-set_io_pin_constraint -pin_names [get_ports exp_*] \
-  -region left:4-[expr {$spine_low - 40}]
+  -region left:[expr {$spine_low - 16}]-[expr {$spine_low}]
+
+# the export stream in bit order from the south, every third M4 track, so
+# that each read-slot copy of the packer serves 32 neighbouring ports. On
+# every second track the nets into the output cones overflowed the global
+# route beside the edge (run quad-22).
+set exp_ports {}
+for {set bit 0} {$bit < 512} {incr bit} {
+  lappend exp_ports "exp_data\[$bit\]"
+}
+lappend exp_ports exp_valid exp_sop exp_eop {exp_count[0]} {exp_count[1]} {exp_count[2]} exp_ready
+set y [expr {0.012 + 0.048 * ceil(($port_band + 0.2) / 0.048)}]
+foreach name $exp_ports {
+  place_pin -pin_name $name -layer M4 -location "0 $y" -pin_size "0.2 0.024" -force_to_die_boundary
+  set y [expr {$y + 0.144}]
+}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # outline record
