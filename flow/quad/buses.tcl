@@ -101,12 +101,35 @@ proc near_strap {x reach} {
 
 # Each buffer goes to the band row and site that bring its partition-side pin
 # nearest the net's M7 track, one site clear of its neighbours, so that the
-# pads of neighbouring stacks keep their spacing.
+# pads of neighbouring stacks keep their spacing. The M6 jogs of one row lie
+# on one line, so a site is taken only where its jog keeps clear of the jogs
+# and pads already in that row. With 18 M7 pairs in a partition pitch the
+# sites within 8 of the track ran out beside the straps (mac0_data[485]), so
+# the search reaches 16 sites either way.
+array unset jogs
+proc jog_span {pin_x x} {
+  set half_jog [expr {max(abs($x - $pin_x) / 2 + 27, 35)}]
+  set middle [expr {($x + $pin_x) / 2}]
+  return [list [expr {round($middle - $half_jog)}] [expr {round($middle + $half_jog)}]]
+}
+proc jog_free {row_y span} {
+  global jogs
+  if {![info exists jogs($row_y)]} {
+    return 1
+  }
+  lassign $span low high
+  foreach other $jogs($row_y) {
+    if {$low < [lindex $other 1] + 64 && $high > [lindex $other 0] - 64} {
+      return 0
+    }
+  }
+  return 1
+}
 proc place_buffer {buffer pin_offset x north} {
-  global port_rows site_width buffer_width die used
+  global port_rows site_width buffer_width die used jogs
   set candidates {}
   set first [expr {$site_width * round(double($x - $pin_offset) / $site_width)}]
-  for {set step -8} {$step <= 8} {incr step} {
+  for {set step -16} {$step <= 16} {incr step} {
     set left [expr {$first + $step * $site_width}]
     if {![near_strap [expr {$left + $pin_offset}] 0]} {
       lappend candidates $left
@@ -118,6 +141,7 @@ proc place_buffer {buffer pin_offset x north} {
     if {$north != ($row_y > ([$die yMin] + [$die yMax]) / 2)} continue
     foreach left $candidates {
       if {![slot_free $row_y [expr {$left - $site_width}] [expr {$left + $buffer_width + $site_width}]]} continue
+      if {![jog_free $row_y [jog_span [expr {$left + $pin_offset}] $x]]} continue
       set cost [expr {abs($left + $pin_offset - $x)}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $row_y $left $orient]
@@ -128,6 +152,7 @@ proc place_buffer {buffer pin_offset x north} {
     error "no room in the port rows for [$buffer getName] at x [expr {double($x) / [[ord::get_db_tech] getDbUnitsPerMicron]}]"
   }
   lassign $best cost row_y left orient
+  lappend jogs($row_y) [jog_span [expr {$left + $pin_offset}] $x]
   for {set site [expr {$left / $site_width}]} {$site < ($left + $buffer_width) / $site_width} {incr site} {
     set used($row_y,$site) 1
   }
