@@ -58,7 +58,11 @@ proc free_tracks {left right} {
 # the rows in the outer half of each margin, with the sites that taps and
 # endcaps already hold
 set site_width [expr {round(0.054 * $dbu)}]
+# The traffic manager's inputs take the SL flavour of the same cell: with the
+# R flavour the buffer took 65 ps at SS into 30 fF of M7 and pin, and tm*
+# missed setup by 18 ps at the partitions' pins (run quad-23).
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set input_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set buffer_width [$buffer_master getWidth]
 set edge_clearance [expr {round(0.3 * $dbu)}]
 set south_band [expr {[[[$block findInst u_pipe4] getBBox] yMin] / 2}]
@@ -192,7 +196,7 @@ set m5_offset [expr {round(0.012 * $dbu)}]
 set m5_pitch [expr {round(0.048 * $dbu)}]
 set drawn 0
 proc draw_bus {instance pattern side} {
-  global block tech m5 m6 m7 via die margin port_depth drawn buffer_master m5_offset m5_pitch
+  global block tech m5 m6 m7 via die margin port_depth drawn buffer_master input_buffer_master m5_offset m5_pitch
   set outline [$instance getBBox]
   set north [expr {[$instance getOrient] eq "R0"}]
   set stubs {}
@@ -240,7 +244,8 @@ proc draw_bus {instance pattern side} {
     set name [$port getName]
 
     # buffer between the port and the partition pin
-    set buffer [odb::dbInst_create $block $buffer_master port_buffer_[string trimright [regsub -all {\W+} $name _] _]]
+    set master [expr {[$iterm isInputSignal] ? $input_buffer_master : $buffer_master}]
+    set buffer [odb::dbInst_create $block $master port_buffer_[string trimright [regsub -all {\W+} $name _] _]]
     set stub_net [odb::dbNet_create $block [regsub {^([^\[]+)} $name {\1_stub}]]
     $iterm disconnect
     $iterm connect $stub_net
