@@ -336,3 +336,56 @@ top of run quad-15.
      - A shorter stub's own track is blocked past its end as far as its
        neighbours reach.
      - The same scan as G2.
+
+Review of the top floorplan
+---------------------------
+
+The top's new floorplan (a 28 um spine, port buffers in the outer 4 um of
+each margin with drawn stacks to their M7 tracks, export cones at the west
+edge) was reviewed by a reviewer who had no part in it, from the
+requirements and the specification's top floorplan, with scripts on the
+bus-stage and tree-stage databases built on the graded partition (before the
+SL port buffers). The review ran beside the flow, so run quad-24's route
+had started when it reported; the route was stopped and started again with
+the fix of T1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The rails of the port rows reached M7 in few places: pdngen ended
+       each M7 strap at the last M8 strap of its own net (VDD from y 2.8 to
+       222.8 um), so the stacks from M2 to M7 missed most rails, and 8,979
+       of the 8,992 port buffers hung on rails fed only from the column's
+       M5 straps, about 17.7 kohm of 18 nm rail from the east end.
+     - high
+     - The M7 straps run to the die's edges, and the grid stage fails when
+       a port-row rail reaches M7 in fewer places than the straps cross
+       it.
+     - The grid stage of run quad-25, and the top's IR check.
+   * - T2
+     - The tree stage's port-register spread (112.4 ps) is not set by the
+       export cones, whose 1,022 registers lie within 21.1 ps of the mean,
+       but by two registers that arrive about 150 ps early:
+       ``u_column1.col_req_wdata[46]`` (which reaches a top output through
+       its scan chain) and the core reset synchronizer's first stage (fed
+       from ``rst_n``).
+     - medium
+     - None in the flow yet. The sign-off's own selection of port
+       registers decides, and the stage's figure is reported beside it.
+     - The sign-off clocks check of the top.
+   * - T3
+     - The SL flavour goes on every partition input, the MAC's ready
+       included, while the text named the traffic manager's buses only, and
+       the partition's -15 ps minimum rested on the R buffer's early delay
+       of about 19 ps at FF.
+     - low
+     - The text names every partition input. Hold of the packet inputs at
+       FF is read from the top's own runs with the SL buffer.
+     - The top's slack check at FF (run quad-25).

@@ -10,21 +10,10 @@ file mkdir $reports
 set block [ord::get_db_block]
 
 # metal-free ECO on the routed database
-# The misses left after the router are mended by changing the flavour of
-# cells on their paths. The kit's R, L and SL cells share their layout but
-# for the implant, so the wires stay as routed and only the GDS changes.
-#
-# An ECO that adds and moves cells needs the router again, and on this
-# partition the router cannot mend a few nets without taking up many: every
-# packet pin is an M6 stub 50 um long, and a worker whose box holds part of
-# a stub that keeps its wires, but none of the stub's access points, stops
-# the router with DRT-1231 (run pipe-16: PIN/out_data[476], [379], [346] and
-# [102]; with those four taken up, their neighbours [478], [380], [348] and
-# [105]).
-# With every port net taken up as well, two passes over 4,212 nets left
-# 4,932 markers against the route stage's 1,153 and setup at -58.4 ps
-# (a trial on run pipe-16's routed database, run pipe-18), so cells are not
-# added here.
+# The misses left after the router are mended first by changing the flavour
+# of cells on their paths. The kit's R, L and SL cells share their layout but
+# for the implant, so the wires stay as routed and only the GDS changes. What
+# the swaps leave is mended with new cells in the next stage (eco_route.tcl).
 
 # parasitics from the routed wires, extracted in a session of their own
 # (extract.tcl), the same extraction under each corner

@@ -158,7 +158,36 @@ if {$hold < $hold_target || $slew_count > 0 || [llength $slow_leaves] > 0} {
     }
     puts "nets routed again: $changed"
     global_route -end_incremental
-    detailed_route -verbose 1 -output_drc $reports/6_eco_route_drc.rpt
+
+    # A worker of the router that holds part of a packet stub but none of its
+    # access points stops the router with DRT-1231, also on a packet net that
+    # the ECO left alone (out_data[265] in run pipe-22). That net's wire is
+    # taken up and the router starts again, as often as it stops so.
+    set taken_up {}
+    # the error names only its number, so the pin is read from the log
+    set log build/pipe/logs/6_eco_route.log
+    while {[catch {detailed_route -verbose 1 -output_drc $reports/6_eco_route_drc.rpt} message]} {
+        set port ""
+        if {[file exists $log]} {
+            set handle [open $log]
+            foreach {line pin} [regexp -all -inline {DRT-1231\] Pin PIN/(\S+) does not have access point} [read $handle]] {
+                set port $pin
+            }
+            close $handle
+        }
+        puts "router stopped: $message on $port"
+        if {$port eq "" || [llength $taken_up] >= 12} {
+            error $message
+        }
+        set net [[$block findBTerm $port] getNet]
+        if {[lsearch -exact $taken_up [$net getName]] >= 0 || [$net getWire] eq "NULL"} {
+            error $message
+        }
+        odb::dbWire_destroy [$net getWire]
+        lappend taken_up [$net getName]
+        puts "DRT-1231 on $port: its wire taken up, the router starts again"
+    }
+    puts "packet nets taken up for DRT-1231: [llength $taken_up] ([join $taken_up {, }])"
 }
 set violations 0
 if {[file exists $reports/6_eco_route_drc.rpt]} {

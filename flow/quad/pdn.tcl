@@ -87,7 +87,12 @@ add_pdn_stripe -grid quad -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid quad -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid quad -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid quad -layer M6 -width 0.288 -spacing 3.712 -pitch 12.0 -offset $m6_offset
-add_pdn_stripe -grid quad -layer M7 -width 0.544 -spacing 0.656 -pitch $m7_pitch -offset $m7_offset
+# M7 runs to the die's edges, over the port rows in the margins, which reach
+# the grid only through it (without, pdngen ended each strap at the last M8
+# strap of its net, and 8,979 of the 8,992 port buffers hung on rails fed from
+# the column's M5 straps alone)
+add_pdn_stripe -grid quad -layer M7 -width 0.544 -spacing 0.656 -pitch $m7_pitch -offset $m7_offset \
+  -extend_to_boundary
 add_pdn_stripe -grid quad -layer M8 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 0.8
 add_pdn_connect -grid quad -layers {M1 M2}
 add_pdn_connect -grid quad -layers {M2 M5}
@@ -120,6 +125,38 @@ pdngen -dont_add_pins
 foreach obstruction $port_keep_out {
   odb::dbObstruction_destroy $obstruction
 }
+
+# every rail of the port rows reaches M7 along the whole width
+set stacks [dict create]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getTechVia] eq "NULL" || ![string match *67* [[$box getTechVia] getName]]} continue
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y > $south_band && $y < $north_band} continue
+      dict incr stacks $net,[expr {round($y / 270.0)}]
+    }
+  }
+}
+set rail_count 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $south_band && [$box yMin] < $north_band} continue
+  if {[$box xMax] <= $column_edge} continue
+  foreach y [list [$box yMin] [$box yMax]] {
+    set found 0
+    foreach net {VDD VSS} {
+      if {[dict exists $stacks $net,[expr {round($y / 270.0)}]]} {
+        set found [expr {max($found, [dict get $stacks $net,[expr {round($y / 270.0)}]])}]
+      }
+    }
+    if {$found < 2 * $pairs} {
+      error [format "the port-row rail at y %.3f um reaches M7 at %d places only" [expr {double($y) / $dbu}] $found]
+    }
+    incr rail_count
+  }
+}
+puts "port-row rails reaching M7 along the width: $rail_count"
 
 # bump map
 set m9 [$tech findLayer M9]
