@@ -876,7 +876,10 @@ GDS.
 Packet buses
 ~~~~~~~~~~~~
 
-Every packet port has a buffer (BUFx4) in its port band, and the net between
+Every packet port has a buffer (BUFx4) in its port band, in the SL flavour
+for the partitions' inputs (the traffic manager's buses and the MAC's ready),
+which with the R flavour missed setup by 18 ps at the partitions' pins (run
+quad-23), and in the R flavour for their outputs. The net between
 the buffer and the partition runs straight down one M7 track to the
 partition's M6 stub and lands on it by one V6 (``flow/quad/buses.tcl``,
 stage ``3_1_buses``, after the grid). The global router takes a macro pin

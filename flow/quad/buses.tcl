@@ -58,9 +58,10 @@ proc free_tracks {left right} {
 # the rows in the outer half of each margin, with the sites that taps and
 # endcaps already hold
 set site_width [expr {round(0.054 * $dbu)}]
-# The traffic manager's inputs take the SL flavour of the same cell: with the
-# R flavour the buffer took 65 ps at SS into 30 fF of M7 and pin, and tm*
-# missed setup by 18 ps at the partitions' pins (run quad-23).
+# The partitions' inputs (the traffic manager's buses and the MAC's ready)
+# take the SL flavour of the same cell: with the R flavour the buffer took
+# 65 ps at SS into 30 fF of M7 and pin, and tm* missed setup by 18 ps at the
+# partitions' pins (run quad-23).
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set input_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set buffer_width [$buffer_master getWidth]
