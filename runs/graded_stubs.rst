@@ -101,5 +101,93 @@ selects the skid register), which the global route's repair then closed.
 Detailed route
 --------------
 
-The router starts from the global route with no overflow and setup within
-10 ps, on 8 threads with its default passes.
+The router started from the global route with no overflow and setup within
+10 ps, on 8 threads with its default passes, and ended with no violation
+after its 29th pass, 67 minutes in detailed routing and 70 minutes for the
+stage (run pipe-16: 1,153 markers after twenty passes and 171 minutes on 12
+threads)::
+
+  [INFO DRT-0199]   Number of violations = 21219.
+  [INFO DRT-0199]   Number of violations = 5850.
+  ...
+  [INFO DRT-0199]   Number of violations = 652.
+  [INFO DRT-0199]   Number of violations = 5.
+  [INFO DRT-0199]   Number of violations = 5.
+  [INFO DRT-0199]   Number of violations = 0.
+  router violations 0
+  [INFO ANT-0002] Found 0 net violations.
+
+Most of the markers of the middle passes were end-of-line keep-outs and
+shorts on M5 and cut spacing on V4 and V5 (1,121, 195 and 363 after the
+fifth pass), which the later passes cleared.
+
+The ECO's flavour swaps (7 cells, for setup) left, in the flow's own
+extraction, setup +8.2 ps and hold +6.8 ps with no slew violation.
+
+Sign-off of pipe-22 before the cell ECO
+---------------------------------------
+
+The whole sign-off run of the partition (``signoff run
+signoff/telemetry_pipe.toml -j 8``, without the record) on this database
+passed routing, LVS, DRC and electrical, which had been open since the
+first route, and left two checks open::
+
+  FAIL  routing      6 of 7 items passed, 484 s
+          fail pending/*: nothing fails under the pending row telemetry_pipe:routing: remove the row
+  OPEN  slack        34 of 36 items passed, 184 s
+          fail hold/func/FF: -0.000653 ns (at least 0), in_ts[26] to u_input.skid_fields[26]$_DFF_P_/D; 1 of 18116 endpoints miss
+  OPEN  clocks       8 of 10 items passed, 611 s
+          fail slew/func/TT: 83.446 ps (at most 60), g_stage[3].u_stage.beat[31]$_DFF_P_/CLK; 9 of 8881 pins over
+
+The routing, lvs, drc and electrical rows were taken out of the pending
+list. The hold miss is a packet input under the new -15 ps minimum, which
+the flow's extraction read as +6.8 ps. The clock pins over the limit are on
+two leaves whose 20 registers spread over 46 um after placement repair (the
+flow's SS reads 95.1 ps where the sign-off's TT reads 83.4 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - pipe-18 (stubs of 50 um)
+     - pipe-22 (graded stubs)
+   * - routing
+     - 1,274 violations
+     - passes
+   * - lvs
+     - 25 shorts
+     - passes
+   * - drc
+     - 348 in 6 rules
+     - passes
+   * - electrical
+     - 7 pins over the slew limit at FF
+     - passes
+   * - hold at FF
+     - -7.1 ps on 5 endpoints
+     - -0.7 ps on 1 endpoint
+   * - clock-pin slew at TT
+     - 107.6 ps on 49 pins
+     - 83.4 ps on 9 pins
+   * - route stage
+     - 171 min, 12 threads, 20 passes
+     - 70 min, 8 threads, 29 passes
+
+ECO with new cells
+------------------
+
+The ECO stage with new cells (``flow/pipe/eco_route.tcl``) mends what the
+swaps leave: hold to 8 ps in the flow's extraction, and each clock leaf
+whose registers see more than 60 ps at SS is split in two, a copy of its
+buffer taking the half of the registers farther from it. Four leaves were
+split and 45 hold buffers and 3 repair buffers added; 96 nets were routed
+again. The packet nets keep their wires.
+
+Its router stopped once, 20% into its first pass, with::
+
+  [ERROR DRT-1231] Pin PIN/out_data[265] does not have access point
+
+on a packet net that the ECO had not touched. With graded stubs an ECO's
+router still meets this error on a stub that a worker's box cuts. The stage
+reads the pin from the router's report, takes up that net's wire and starts
+the router again.

@@ -164,16 +164,15 @@ if {$hold < $hold_target || $slew_count > 0 || [llength $slow_leaves] > 0} {
     # the ECO left alone (out_data[265] in run pipe-22). That net's wire is
     # taken up and the router starts again, as often as it stops so.
     set taken_up {}
-    # the error names only its number, so the pin is read from the log
-    set log build/pipe/logs/6_eco_route.log
-    while {[catch {detailed_route -verbose 1 -output_drc $reports/6_eco_route_drc.rpt} message]} {
+    # the error names only its number, so the pin is read from the router's
+    # own report of it
+    set route_text ""
+    while {[catch {tee -quiet -variable route_text \
+                       [list detailed_route -verbose 1 -output_drc $reports/6_eco_route_drc.rpt]} message]} {
+        puts $route_text
         set port ""
-        if {[file exists $log]} {
-            set handle [open $log]
-            foreach {line pin} [regexp -all -inline {DRT-1231\] Pin PIN/(\S+) does not have access point} [read $handle]] {
-                set port $pin
-            }
-            close $handle
+        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin PIN/(\S+) does not have access point} $route_text] {
+            set port $pin
         }
         puts "router stopped: $message on $port"
         if {$port eq "" || [llength $taken_up] >= 12} {
@@ -187,6 +186,7 @@ if {$hold < $hold_target || $slew_count > 0 || [llength $slow_leaves] > 0} {
         lappend taken_up [$net getName]
         puts "DRT-1231 on $port: its wire taken up, the router starts again"
     }
+    puts $route_text
     puts "packet nets taken up for DRT-1231: [llength $taken_up] ([join $taken_up {, }])"
 }
 set violations 0

@@ -131,7 +131,9 @@ set stacks [dict create]
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] || [$box getTechVia] eq "NULL" || ![string match *67* [[$box getTechVia] getName]]} continue
+      if {![$box isVia]} continue
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      if {$via eq "NULL" || ![regexp -nocase {via_?6_?7} [$via getName]]} continue
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       if {$y > $south_band && $y < $north_band} continue
       dict incr stacks $net,[expr {round($y / 270.0)}]
