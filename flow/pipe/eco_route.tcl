@@ -220,5 +220,17 @@ set report [open $::env(REPORT) w]
 puts $report [format "before: worst setup slack %.1f ps, %d endpoints; worst hold slack %.1f ps, %d endpoints; %d slew violations" {*}$before]
 puts $report "cells added: [expr {[llength [$block getInsts]] - $cells_before}]"
 puts $report "router violations after the ECO: $violations"
-close $report
-write_db $build/6_eco_route.odb
+
+# The new cells are kept only when the router ends with no violation, since
+# the database that they would replace has none. In run pipe-22 the router
+# kept 137 markers from its 26th to its 64th pass, most of them shorts and
+# spacing beside the split clock leaves and the hold buffers west of the
+# depth memory, so the swapped database was passed on.
+if {$violations > 0} {
+    puts $report "ECO with new cells left out: the swapped database is passed on"
+    close $report
+    file copy -force $build/6_eco.odb $build/6_eco_route.odb
+} else {
+    close $report
+    write_db $build/6_eco_route.odb
+}
