@@ -3,18 +3,18 @@ telemetry_pipe,bench_cycles,3975
 telemetry_pipe,bench_throughput_gbps,576
 telemetry_pipe,bench_window_end_ns,2217.8
 telemetry_pipe,bench_window_start_ns,797
-telemetry_pipe,cell_area_um2,6430.14
+telemetry_pipe,cell_area_um2,6443.15
 telemetry_pipe,core_area_um2,13127.6
 telemetry_pipe,die_area_um2,13671.9
 telemetry_pipe,excepted_endpoints,0
 telemetry_pipe,exceptions,4
-telemetry_pipe,hold_slack_ns,-0.007051
+telemetry_pipe,hold_slack_ns,-0.000653
 telemetry_pipe,period_ns,0.8888
-telemetry_pipe,power_mw,40.4626
-telemetry_pipe,setup_slack_ns,0.006106
+telemetry_pipe,power_mw,40.3452
+telemetry_pipe,setup_slack_ns,0.012542
 telemetry_pipe,synth_cells,30351
 telemetry_pipe,timed_endpoints,37659
-telemetry_pipe,wire_length_um,311959
+telemetry_pipe,wire_length_um,296411
 telemetry_quad,bench_cycles,3975
 telemetry_quad,bench_throughput_gbps,576
 telemetry_quad,bench_window_end_ns,2217.8
@@ -24,11 +24,11 @@ telemetry_quad,core_area_um2,146931
 telemetry_quad,die_area_um2,146935
 telemetry_quad,excepted_endpoints,346
 telemetry_quad,exceptions,14
-telemetry_quad,hold_slack_ns,-0.012381
+telemetry_quad,hold_slack_ns,-0.006441
 telemetry_quad,max_delays_ns,4.8888
 telemetry_quad,period_ns,0.8888
-telemetry_quad,power_mw,326.69
-telemetry_quad,setup_slack_ns,-0.013447
+telemetry_quad,power_mw,2.98935
+telemetry_quad,setup_slack_ns,-0.040483
 telemetry_quad,synth_cells,14862
 telemetry_quad,timed_endpoints,40740
 telemetry_quad,wire_length_um,889295
