@@ -12,14 +12,16 @@ placed eight times.
 
 ![routed partition](doc/images/telemetry_pipe_route.png)
 
-The routed partition (148.608 by 92 um, runs pipe-16 and pipe-18, whose ECO moved no wire):
+The routed partition (148.608 by 92 um, run pipe-22):
 macros in green, flops in dark blue, logic in light blue, buffers in grey,
-the reserved M6 bands in tan and the 50 um packet stub zones in grey on the
-west and east edges. The routed top (run quad-15, 680.256 by 216 um), with
+the reserved M6 bands in tan and the graded packet stubs in grey on the
+west and east edges. The routed top (run quad-25, 680.256 by 228 um), with
 the eight partitions in green about the spine, is in
 `doc/images/telemetry_quad_route.png`.
 
-**Status: not signed off.** The RTL is frozen at commit a5ecb3e. After it,
+**Status: not signed off.** Latest runs (`runs/graded_stubs.rst`, `runs/seventh_closure_pass.rst`): the partition rebuilt with packet stubs graded to their landings (run pipe-22, commit e3658d1) routes to 0 violations and its whole sign-off run ends SIGNOFF OPEN with 26 checks passing; open are hold -0.7 ps at FF on 1 endpoint and clock-pin slew at TT 83.4 ps on 9 pins. The top on the new 28 um spine with port buffers (run quad-25, on pipe-22's views) reached GDS with 111 router markers, setup +10.8 ps and hold -58.4 ps on 269 endpoints in the flow's own timing; its whole sign-off run, flat timing and connectivity were not run on it, so the top's rows below and in `signoff/pending` still give run quad-15. The text and table below describe runs pipe-18 and quad-15.
+
+ The RTL is frozen at commit a5ecb3e. After it,
 an RTL change needs a reason from a report, a review or a failing test,
 named in its commit; the changes since are 79c2025 (five copies of the
 synchronized core reset, for the top's setup miss of 146.8 ps in run
