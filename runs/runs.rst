@@ -482,3 +482,25 @@ and DRC are given where the run reached the stage that measures them.
      - not run
      - 14,862 at synthesis
      - ``seventh_closure_pass.rst``
+   * - pipe-22
+     - e3658d1 (graded stubs; flow of 0b07f93)
+     - partition
+     - GDS; whole sign-off run with --record: SIGNOFF OPEN, 26 passed
+     - +12.5 (sign-off)
+     - 0
+     - -0.7 at FF, 1 endpoint (sign-off)
+     - 0
+     - 0 router violations after 29 passes; routing, lvs, drc pass
+     - 7,400 um2 after the tree stage
+     - ``graded_stubs.rst``
+   * - quad-25
+     - 688001d flow on pipe-22's views
+     - top
+     - GDS; no sign-off run
+     - +10.8 (flow's ECO extraction)
+     - 0
+     - -58.4, 269 endpoints (flow)
+     - 0
+     - 111 router markers
+     - 27,322 at placement
+     - ``graded_stubs.rst``, ``seventh_closure_pass.rst``
