@@ -94,7 +94,7 @@ $(PIPE)/4_place.odb: $(STAMPS)/pipe-place
 place-pipe: $(PIPE)/4_place.odb
 
 # clock tree, macro clock pins, timing repair at both corners
-$(STAMPS)/pipe-cts: $(PIPE)/4_place.odb flow/pipe/cts.tcl $(PIPE_CORNERS) FORCE
+$(STAMPS)/pipe-cts: $(PIPE)/4_place.odb flow/pipe/cts.tcl flow/clock_leaves.tcl $(PIPE_CORNERS) FORCE
 	$(content_stamp)
 
 $(PIPE)/5_cts.odb: $(STAMPS)/pipe-cts
@@ -140,7 +140,7 @@ eco-pipe: $(PIPE)/6_eco.odb
 
 # what the swaps leave of hold and slew: buffers and resized drivers, with
 # only the nets that they touch routed again
-$(STAMPS)/pipe-eco-route: $(PIPE)/6_eco.odb flow/pipe/eco_route.tcl $(PIPE_CORNERS) FORCE
+$(STAMPS)/pipe-eco-route: $(PIPE)/6_eco.odb flow/pipe/eco_route.tcl flow/clock_leaves.tcl $(PIPE_CORNERS) FORCE
 	$(content_stamp)
 
 $(PIPE)/6_eco_route.odb: $(STAMPS)/pipe-eco-route
@@ -232,7 +232,10 @@ SIGNOFF_CHECKS := scan-flush-pipe scan-flush-quad four-state-pipe four-state-qua
 # the partition's TT view is read by the top's sign-off, though no stage needs it
 layouts: final-pipe final-quad views-quad
 
-# Each level's run takes 8 cores. The sign-off command's lvs check grows
+# The top's sign-off runs beside the partition's and then beside the
+# project's own checks, each level's run on 8 cores, since the top's run
+# (about 40 minutes) would otherwise follow the partition's (about 15) and
+# the checks (about 30). The sign-off command's lvs check grows
 # past the machine's 48 GB on the top and the kernel then stops the whole
 # run, so the top's run has an address-space limit of 24 GB per process:
 # the check then fails in place with a MemoryError, which the command lists
@@ -241,17 +244,18 @@ SIGNOFF_MEMORY_telemetry_pipe := unlimited
 SIGNOFF_MEMORY_telemetry_quad := 25165824
 
 signoff: layouts views
-	@rm -f build/signoff-results
-	@for level in telemetry_pipe telemetry_quad; do \
-		limit=$(SIGNOFF_MEMORY_telemetry_pipe); \
-		if [ $$level = telemetry_quad ]; then limit=$(SIGNOFF_MEMORY_telemetry_quad); fi; \
-		if (ulimit -v $$limit && signoff run signoff/$$level.toml -j 8 --record); then \
-			echo "$$level passed" >> build/signoff-results; \
-		else echo "$$level failed" >> build/signoff-results; fi; \
-	done
-	@for check in $(SIGNOFF_CHECKS); do \
+	@rm -f build/signoff-results build/signoff-results-*
+	@(ulimit -v $(SIGNOFF_MEMORY_telemetry_quad) && signoff run signoff/telemetry_quad.toml -j 8 --record \
+		> build/signoff-quad.log 2>&1; echo $$? > build/signoff-results-quad) & \
+	if (ulimit -v $(SIGNOFF_MEMORY_telemetry_pipe) && signoff run signoff/telemetry_pipe.toml -j 8 --record); then \
+		echo "telemetry_pipe passed" >> build/signoff-results; \
+	else echo "telemetry_pipe failed" >> build/signoff-results; fi; \
+	for check in $(SIGNOFF_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check; then echo "$$check passed" >> build/signoff-results; \
 		else echo "$$check failed" >> build/signoff-results; fi; \
-	done
+	done; \
+	wait; cat build/signoff-quad.log; \
+	if [ "$$(cat build/signoff-results-quad 2>/dev/null)" = 0 ]; then echo "telemetry_quad passed" >> build/signoff-results; \
+	else echo "telemetry_quad failed" >> build/signoff-results; fi
 	@cat build/signoff-results
 	@! grep -q ' failed$$' build/signoff-results

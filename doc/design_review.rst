@@ -377,9 +377,11 @@ the fix of T1.
        its scan chain) and the core reset synchronizer's first stage (fed
        from ``rst_n``).
      - medium
-     - None in the flow yet. The sign-off's own selection of port
-       registers decides, and the stage's figure is reported beside it.
-     - The sign-off clocks check of the top.
+     - The tree stage gives each port register more than 30 ps before
+       the mean delay buffers on its own clock pin (four at most); on
+       quad-25's placement the two registers took two each and the spread
+       fell to 40.8 ps (see Q4).
+     - The sign-off clocks check of the top (release run).
    * - T3
      - The SL flavour goes on every partition input, the MAC's ready
        included, while the text named the traffic manager's buses only, and
@@ -389,3 +391,66 @@ the fix of T1.
      - The text names every partition input. Hold of the packet inputs at
        FF is read from the top's own runs with the SL buffer.
      - The top's slack check at FF (run quad-25).
+
+Findings of the top's sign-off on quad-25
+-----------------------------------------
+
+The first whole sign-off run of the new top (run quad-25 on pipe-22's
+views, ``runs/eighth_closure_pass.rst``) and probes of its tree stage found
+these causes. Each fix is in the flow; the run that covers it is the
+release run, which builds both levels from an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - None of the 8,992 port buffers had a supply net: the bus stage
+       marks them do-not-touch, and ``global_connect`` passes over such a
+       cell (ODB-0383). The grid check failed on 17,984 pins and the IR
+       check could not count their current.
+     - high
+     - The bus stage ties each port buffer's VDD and VSS pins when it
+       makes the cell.
+     - The sign-off grid and ir checks of the top.
+   * - Q2
+     - The last M9 strap (x 678.2 um) lay east of the last M8 strap, had
+       no via and was cut off from the grid.
+     - medium
+     - The grid stage draws an M9 strap only over the M8 straps' extent,
+       and fails when it finds no M8 strap.
+     - The sign-off grid check of the top.
+   * - Q3
+     - 75 of the router's 111 markers and 142 'M4 may not bend' DRC
+       markers lay at the export ports' M4 pins on the west edge, against
+       the V4 pads of the first M5 VSS strap 0.24 um in from the edge.
+     - high
+     - The first M5 pair stands 2.7 um in from the west edge.
+     - The top's routing, drc and lvs checks.
+   * - Q4
+     - The decoder's registers were clocked 170 ps after the mean through
+       two unbuffered wires of about 130 um: the tree builder moves the
+       driver of each net that it is given (the column roots) to the middle
+       of the net's tree, 100 um from its tap, and left a 130 um branch to
+       the decoder's word gate. Hold repair at FF then cost 68.8 ps of
+       setup at SS on 197 decoder inputs. Two port registers elsewhere were
+       79 ps early, and a leaf of 6 registers spread over 140 um.
+     - high
+     - The column roots are held in place while the tree is built, the
+       tree gets a buffer at least every 60 um, leaves over 50 um are
+       split, early port registers get delay buffers (T2), and hold is
+       repaired once more on global-route parasitics.
+     - The top's slack and clocks checks, and flat timing.
+   * - Q5
+     - The command's lvs check ran on the top within the 24 GB limit (648
+       s) and listed 5 shorts, so the top's lvs row is no longer a
+       ``tool:`` row.
+     - medium
+     - The row gives the shorts; the connectivity check still runs beside
+       it.
+     - The top's lvs check.

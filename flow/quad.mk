@@ -144,7 +144,7 @@ $(QUAD)/4_place.odb: $(STAMPS)/quad-place
 place-quad: $(QUAD)/4_place.odb
 
 # register tree, trunk and H-tree, timing repair
-$(STAMPS)/quad-cts: $(QUAD)/4_place.odb $(PIPE_SS) $(PIPE_LATENCY) $(QUAD_SDC) flow/quad/cts.tcl FORCE
+$(STAMPS)/quad-cts: $(QUAD)/4_place.odb $(PIPE_SS) $(PIPE_LATENCY) $(QUAD_SDC) flow/quad/cts.tcl flow/clock_leaves.tcl FORCE
 	$(content_stamp)
 
 $(QUAD)/5_cts.odb: $(STAMPS)/quad-cts

@@ -19,16 +19,16 @@ telemetry_quad,bench_cycles,3975
 telemetry_quad,bench_throughput_gbps,576
 telemetry_quad,bench_window_end_ns,2217.8
 telemetry_quad,bench_window_start_ns,797
-telemetry_quad,cell_area_um2,4048.4
-telemetry_quad,core_area_um2,146931
-telemetry_quad,die_area_um2,146935
+telemetry_quad,cell_area_um2,4931.15
+telemetry_quad,core_area_um2,155013
+telemetry_quad,die_area_um2,155098
 telemetry_quad,excepted_endpoints,346
 telemetry_quad,exceptions,14
-telemetry_quad,hold_slack_ns,-0.006441
+telemetry_quad,hold_slack_ns,-0.03702
 telemetry_quad,max_delays_ns,4.8888
 telemetry_quad,period_ns,0.8888
-telemetry_quad,power_mw,2.98935
-telemetry_quad,setup_slack_ns,-0.040483
+telemetry_quad,power_mw,325.902
+telemetry_quad,setup_slack_ns,-0.06876
 telemetry_quad,synth_cells,14862
 telemetry_quad,timed_endpoints,40740
-telemetry_quad,wire_length_um,889295
+telemetry_quad,wire_length_um,920795

@@ -100,13 +100,20 @@ for {set round 0} {$round < 2} {incr round} {
     }
 }
 
-# hold: cells on the failing paths at FF, the launching register first,
-# move to the next slower flavour while setup through them keeps 20 ps
+# hold: cells on the paths under 8 ps at FF move to the next slower
+# flavour while setup through them keeps 20 ps. The 8 ps are the hold
+# target of the next stage: the sign-off read this stage's +6.8 ps as
+# -0.7 ps (run pipe-22, in_ts[26] to u_input.skid_fields[26]), and a swap
+# needs no new wire. Registers keep their flavour, since a register's
+# flavour changes the load on its clock leaf: in a trial on pipe-22's route
+# that swapped registers too, the hold from scan_in[1] to
+# u_stats.u_reports.spare[116] at SS went from +0.4 to -0.5 ps in the
+# sign-off, and without register swaps every hold check passed.
 set hold_swaps 0
 # the cells are listed before any swap, since a swap leaves the paths found
 # before it stale
 set candidates {}
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0.0 -sort_by_slack] {
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 8.0 -sort_by_slack] {
     foreach point [lrange [get_property $path points] 0 end-1] {
         set pin [get_property $point pin]
         if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output"} {
@@ -122,7 +129,7 @@ foreach candidate $candidates {
     set name [$inst getName]
     lassign [flavour_of [$inst getMaster]] stem flavour
     set index [lsearch $flavours $flavour]
-    if {$index <= 0} continue
+    if {$index <= 0 || [$inst findITerm CLK] ne "NULL"} continue
     set old [[$inst getMaster] getName]
     set hold [sta::worst_slack_cmd min]
     set setup [sta::worst_slack_cmd max]

@@ -50,24 +50,20 @@ foreach net [$block getNets] {
 # clock leaves over the slew target
 # The sign-off holds clock pins to 60 ps at TT, about 68 ps at SS on this
 # partition (run pipe-22: 83.4 ps at TT where the flow's SS reads 95.1 ps).
-# A leaf whose registers see more than 60 ps at SS is split in two: a copy of
-# its buffer, on the same parent net, takes the half of the registers
-# farther from it and stands at their median.
-set slow_leaves {}
-foreach pin [get_pins -hierarchical */CLK] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= 60.0} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {[lsearch -exact $slow_leaves $net] < 0} {
-        lappend slow_leaves $net
-    }
-}
-puts "clock leaves over the slew target: [llength $slow_leaves]"
+# Such leaves are counted here and not split: in run pipe-22 the splits and
+# the hold buffers that they brought kept the router from a clean end (137
+# markers), and a trial on its routed database with the present swap stage
+# split 4 leaves, needed 43 hold buffers and met DRT-1231 again.
+source flow/clock_leaves.tcl
+set slow_leaves [slow_clock_leaves 60.0]
+puts "clock leaves over the slew target, not split: [llength $slow_leaves]"
 
-# Hold is mended to 8 ps, since the sign-off's extraction read the ECO's
-# +6.8 ps as -0.7 ps (run pipe-22).
+# The swap stage works hold to 8 ps at FF, since the sign-off's extraction
+# read its +6.8 ps as -0.7 ps (run pipe-22), and lands on that figure; new
+# cells are tried only for a hold miss or a slew violation that the swaps
+# leave, and then mend hold to 8 ps.
 set hold_target 8.0
-if {$hold < $hold_target || $slew_count > 0 || [llength $slow_leaves] > 0} {
+if {$hold < 0.0 || $slew_count > 0} {
     global_route -start_incremental
 
     # The packet nets keep their wires. Routed again, such a net's new guide
@@ -79,52 +75,6 @@ if {$hold < $hold_target || $slew_count > 0 || [llength $slow_leaves] > 0} {
     }
 
     set copies {}
-    foreach net $slow_leaves {
-        set driver ""
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } else {
-                lassign [$iterm getAvgXY] found x y
-                lappend sinks [list $x $y $iterm]
-            }
-        }
-        if {$driver eq "" || [llength $sinks] < 4} continue
-        set xs [lmap sink $sinks {lindex $sink 0}]
-        set ys [lmap sink $sinks {lindex $sink 1}]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-        set sinks [lsort -integer -index $axis $sinks]
-        lassign [$driver getLocation] driver_x driver_y
-        set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
-        set half [expr {[llength $sinks] / 2}]
-        set low [lrange $sinks 0 [expr {$half - 1}]]
-        set high [lrange $sinks $half end]
-        set low_middle [lindex $low [expr {[llength $low] / 2}] $axis]
-        set high_middle [lindex $high [expr {[llength $high] / 2}] $axis]
-        set far [expr {abs($low_middle - $driver_at) > abs($high_middle - $driver_at) ? $low : $high}]
-
-        set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
-        set copy_net [odb::dbNet_create $block [$net getName]_split]
-        $copy_net setSigType CLOCK
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $copy_net setNonDefaultRule [$net getNonDefaultRule]
-        }
-        [$copy findITerm A] connect [[$driver findITerm A] getNet]
-        [$copy findITerm Y] connect $copy_net
-        foreach sink $far {
-            set iterm [lindex $sink 2]
-            $iterm disconnect
-            $iterm connect $copy_net
-        }
-        set far_xs [lsort -integer [lmap sink $far {lindex $sink 0}]]
-        set far_ys [lsort -integer [lmap sink $far {lindex $sink 1}]]
-        $copy setLocation [lindex $far_xs [expr {[llength $far_xs] / 2}]] [lindex $far_ys [expr {[llength $far_ys] / 2}]]
-        $copy setPlacementStatus PLACED
-        puts "[$net getName]: [llength $far] of [llength $sinks] registers onto [$copy getName]"
-        lappend copies $copy
-    }
 
     # every placed cell stays where it is
     set locked {}

@@ -259,6 +259,11 @@ proc draw_bus {instance pattern side} {
       [$buffer findITerm Y] connect $net
       set pin_offset [expr {round(0.027 * [$tech getDbUnitsPerMicron])}]
     }
+    # the supply pins are tied here, since global_connect passes over a cell
+    # that is marked do-not-touch (ODB-0383): in run quad-25 all 8,992 port
+    # buffers were left on no supply net (sign-off grid check)
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
     $buffer setDoNotTouch 1
     set row_y [place_buffer $buffer $pin_offset $x $north]
     set pin_x [expr {[lindex [$buffer getLocation] 0] + $pin_offset}]

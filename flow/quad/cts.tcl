@@ -144,13 +144,37 @@ foreach instance [$block getInsts] {
     }
   }
 }
+# Long clock wires: the tree builder moves the driver of each net that it
+# is given to the middle of that net's tree, and buffers a branch only
+# past its own default length. In run quad-25 the column roots then stood
+# up to 100 um from their taps (clk_gates_0 at x 33 um, its tap at 114),
+# and a branch of that tree ran 130 um to u_cfg_decoder's word gate; each
+# wire took about 100 ps at SS once routed, which put the decoder's clock
+# 170 ps after the mean. Hold repair at FF then filled its input paths
+# with buffers, and setup at SS missed by 68.8 ps on 197 endpoints. The
+# roots are held in place beside their taps while the tree is built, and
+# the tree gets a buffer at least every 60 um, the trunk's own spacing.
+set held {}
+foreach net [concat $roots $gate_roots] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setPlacementStatus FIRM
+      lappend held [$iterm getInst]
+    }
+  }
+}
 set tod_net [[$block findBTerm tod_clk] getNet]
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
   -clk_nets [concat [lmap net $roots {$net getName}] [lmap net $gate_roots {$net getName}] $gated \
                [list [$tod_net getName]]] \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -repair_clock_nets -apply_ndr none
+  -distance_between_buffers 60 -repair_clock_nets -apply_ndr none
+foreach inst $held {
+  lassign [$inst getLocation] x y
+  puts [format "column root %s at %.1f %.1f um" [$inst getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  $inst setPlacementStatus PLACED
+}
 
 # leaf buffers to their registers
 # The registers of a gated group follow their data along the spine, and the
@@ -158,6 +182,21 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
 # end (33 clock pins over the TT slew limit in run quad-15).
 source flow/clock_leaves.tcl
 move_leaf_buffers 5.0
+
+# wide leaves
+# Some leaves that the tree builder leaves drive registers strung along
+# the spine: in a trial on run quad-25's placement, 6 registers of
+# u_column3 over 140 um on one BUFx12 (75.7 ps at SS on the far ones,
+# where the sign-off allows 60 ps at TT). A leaf whose registers spread
+# over more than 50 um is split in two, up to three times.
+for {set round 0} {$round < 3} {incr round} {
+  set wide [wide_clock_leaves 50.0]
+  puts "clock leaves over 50 um, round $round: [llength $wide]"
+  if {[llength $wide] == 0} break
+  foreach net $wide {
+    split_clock_leaf $net 2
+  }
+}
 
 # register tree delay
 # The partitions' registers sit a tree's insertion delay inside their clock
@@ -326,6 +365,69 @@ foreach column {0 1 2 3} root $roots {
     $column $pipe_pin $registers [lindex $before $column] $missing [lindex $chain_lengths $column]]
 }
 set chains $chain_lengths
+
+# early port registers
+# Port registers end a path from a data input or start one to an output.
+# Nearly all of them are the export packer's and the decoder's, in the west
+# column, and set the mean; a few free registers elsewhere come on their
+# column's register tree, which is earlier. In a trial on run quad-25's
+# placement, u_column1.col_req_wdata[46] and u_reset.u_core_sync.stage1
+# were clocked 79 ps before the mean at SS, where the sign-off allows 5% of
+# the period (44.4 ps). Such a register gets delay buffers on its own clock
+# pin, one at a time, until it is within 30 ps of the mean; four at most.
+proc port_register_pins {} {
+  set names {}
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 \
+                 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set instance [[$end pin] instance]
+    if {![[[sta::sta_to_db_inst $instance] getMaster] isBlock]} {
+      dict set names [get_full_name $instance] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {[$pin is_top_level_port] || [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    dict set names [get_full_name [$pin instance]] 1
+  }
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[dict exists $names [get_full_name [$pin instance]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set port_pins [port_register_pins]
+set port_delays 0
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [lmap pin $port_pins {get_property $pin arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set early 0
+  foreach pin $port_pins arrival $arrivals {
+    if {$arrival >= $mean - 30.0} continue
+    incr early
+    set iterm [sta::sta_to_db_pin $pin]
+    set register [$iterm getInst]
+    set net [$iterm getNet]
+    set index [incr port_delays]
+    set next [odb::dbNet_create $block clk_port_delay_${index}_clk]
+    $next setSigType CLOCK
+    set buffer [odb::dbInst_create $block $delay_master clk_port_delay_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $iterm disconnect
+    $iterm connect $next
+    lassign [$register getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {$round == 0} {
+      puts [format "port register %s at %.1f ps, %.1f ps before the mean" [$register getName] $arrival [expr {$mean - $arrival}]]
+    }
+  }
+  if {$early == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "delay buffers on early port registers' clock pins: $port_delays"
 
 # clock wires at double spacing
 # The wires keep their width. At twice the width, an M4 or M5 wire is an even

@@ -82,6 +82,29 @@ if {[regexp {Total\s+\d+\s+\d+\s+\S+%} $route_log]} {
   set overflow [total_overflow $route_log]
 }
 estimate_parasitics -global_routing
+
+# hold again on global route parasitics
+# The clock wires of the west column route longer than the tree stage's
+# estimate: in run quad-25 the column 0 gate root and the decoder's word
+# gate took 87.8 and 91.1 ps at FF once routed, and the decoder's
+# registers (cfg_in_sop to u_cfg_decoder.word_cut) missed hold by 52.9 ps
+# at this stage and 58.4 ps after the route, where the placement estimate
+# above had left them 30 ps to spare. Hold is repaired once more on this
+# stage's parasitics, outside the incremental mode, and the top is routed
+# globally again from the start (about a minute without overflow).
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 10.0} {
+  set_dont_touch [get_nets {tm*_* mac*_*}]
+  set_dont_touch [get_nets {clk clk_trunk_* clk_htree_* clk_tap_*}]
+  repair_timing -hold -hold_margin 20 -max_buffer_percent 30
+  unset_dont_touch [get_nets {tm*_* mac*_*}]
+  unset_dont_touch [get_nets {clk clk_trunk_* clk_htree_* clk_tap_*}]
+  detailed_placement
+  tee -variable route_log -quiet [list global_route -allow_congestion -verbose]
+  if {[regexp {Total\s+\d+\s+\d+\s+\S+%} $route_log]} {
+    set overflow [total_overflow $route_log]
+  }
+  estimate_parasitics -global_routing
+}
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "global route: overflow %d, worst setup slack %.1f ps, hold %.1f ps" $overflow $setup_slack $hold_slack]

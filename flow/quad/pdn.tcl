@@ -85,7 +85,12 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name quad
 add_pdn_stripe -grid quad -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid quad -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid quad -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The first M5 pair stands 2.7 um in from the west edge. At 0.3 um its
+# VSS strap's V4 pads on M4 lay 0.04 um east of the export ports' M4 pins,
+# every 0.27 um, and the router left 75 shorts between them and
+# exp_data nets (run quad-25); at 2.7 um the router has room to take each
+# pin to a free track before the strap.
+add_pdn_stripe -grid quad -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid quad -layer M6 -width 0.288 -spacing 3.712 -pitch 12.0 -offset $m6_offset
 # M7 runs to the die's edges, over the port rows in the margins, which reach
 # the grid only through it (without, pdngen ended each strap at the last M8
@@ -183,10 +188,28 @@ close $stream
 # M9 straps, four pairs in the 25 um between landing columns, 1.9 um clear of them
 # on either side. they are drawn here because pdngen cuts its own straps wherever they
 # pass near a landing.
+# A strap is drawn only where the M8 straps run under its whole width: the
+# one at x 678.2 um, past their east end, was left with no via and cut off
+# from the grid (sign-off grid check, run quad-25).
+set m8_left [$die xMax]
+set m8_right [$die xMin]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+      set m8_left [expr {min($m8_left, [$box xMin])}]
+      set m8_right [expr {max($m8_right, [$box xMax])}]
+    }
+  }
+}
+if {$m8_right <= $m8_left} {
+  error "no M8 strap found under the M9 straps"
+}
 for {set column [expr {$first_bump - 45.0}]} {$column < $die_width} {set column [expr {$column + 45.0}]} {
   for {set k 0} {$k < 8} {incr k} {
     set left [expr {$column + 11.9 + 2.8 * $k}]
     if {$left < 0 || $left + 1.6 > $die_width} continue
+    if {round($left * $dbu) < $m8_left || round(($left + 1.6) * $dbu) > $m8_right} continue
     set net [$block findNet [expr {$k % 2 ? "VSS" : "VDD"}]]
     odb::dbSBox_create [lindex [$net getSWires] 0] $m9 [expr {round($left * $dbu)}] 0 \
       [expr {round(($left + 1.6) * $dbu)}] [$die yMax] STRIPE
