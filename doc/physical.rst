@@ -367,28 +367,29 @@ writes its database after the antenna check, and extraction and timing wait
 for the later stages.
 
 The ECO stage (``flow/pipe/eco.tcl``, ``6_eco``) works on the routed
-database. The routed wires are extracted first, in a session of their own
-(``flow/pipe/extract.tcl``), because the router does not cope with a
-database extracted in its own session: in three tests on pipe-12's routed
-database, with the wires of the 1,313 nets in its markers taken up and the
-guides of every other net cleared, the router's first pass stood at 3,917
-markers at 30% of the die, the same with an incremental global route ahead
-of it, and at 545,110 once the wires had been extracted in that session
-(run pipe-13). The stage buffers clock wires longer than 60 um, times both
-corners and repairs setup with 5 ps and hold with 5 ps of margin. Cells
-that kept their master, place and orientation are locked while the new and
-resized ones are legalized. The nets whose pins changed or moved and the
-nets of every cell within a micron of an edited one lose their wires and
-are routed again by an incremental global route and two router passes.
-The route stage leaves a guide for every net, and the router takes up
-every net that has one, so only those nets and the nets in the route
-stage's markers keep their guides. On pipe-12 the stage added 19 clock
-buffers on ten long leaves and 10 hold buffers, and its router then
-stopped in its first pass with DRT-1231 on ``u_insert.data[241]/SE``, a
-scan-enable pin inside one of the route stage's 4,565 markers, whether the
-pin's net kept its guides or not. The error ends the session, so a retry
-within it is not possible. The stage therefore stands apart from the chain
-to GDS (``make eco-pipe``) until the route is clean.
+database and adds no wire. The routed wires are extracted first, in a
+session of their own (``flow/pipe/extract.tcl``), because the router does
+not cope with a database extracted in its own session (run pipe-13). The
+stage then moves cells to another flavour of the same layout: to a faster
+one on failing setup paths and on drivers of pins over the slew limit, and
+to a slower one on every path under 8 ps of hold at FF, while setup through
+the cell keeps 20 ps. The sign-off read the stage's +6.8 ps as -0.7 ps in
+run pipe-22, hence the 8 ps. Registers keep their flavour, since a
+register's flavour changes the load on its clock leaf (a trial that swapped
+registers moved a scan input's hold at SS from +0.4 to -0.5 ps). The swaps
+are written as a list and applied to the routed database by
+``scripts/apply_swaps.py``, which fails if a routed net changes. On
+pipe-22's route the stage made 9 swaps and every timing item of the
+sign-off passed (``runs/eighth_closure_pass.rst``).
+
+The next stage (``flow/pipe/eco_route.tcl``, ``6_eco_route``) adds buffers
+and resizes drivers only for a hold miss or a slew violation that the
+swaps leave, routes again only the nets that they touch (the packet nets
+keep their wires; on DRT-1231 the packet nets whose stubs end within 3 um
+of the stopped one are taken up too), and keeps the new cells only when
+its router ends with no violation; otherwise it passes the swapped
+database on. It no longer splits clock leaves: in run pipe-22 the splits
+and their hold buffers left the router with 137 markers.
 
 The final stage adds filler cells and writes the
 database, DEF, netlist, the parasitics under each corner's name and the GDS,
@@ -668,7 +669,8 @@ partitions' M6 pins and to the rows of the spine and the column.
      - 0.288 um
      - 12 um
    * - M5
-     - VDD and VSS straps, spine and column only
+     - VDD and VSS straps, spine and column only, the first pair 2.7 um in
+       from the west edge, clear of the export ports' M4 pins
      - 0.12 um
      - 5.4 um
    * - M1, M2
@@ -804,12 +806,20 @@ registers. The column's clock gates hang from a second root buffer beside
 it, so that a gated register's clock passes the gate and its branch in
 place of the register tree, not after it. The west column's registers join
 column 0. The tree builder then builds the trees below each root and below
-every clock gate, and leaves the trunk and H-tree as drawn. Each leaf buffer
+every clock gate, and leaves the trunk and H-tree as drawn. The tree builder
+moves the driver of each net that it is given to the middle of that net's
+tree, which put the column roots up to 100 um from their taps in run
+quad-25 and made the decoder's clock 170 ps late; the roots are therefore
+held in place (FIRM) while it runs, and it puts a buffer at least every
+60 um on its branches (``-distance_between_buffers 60``). Each leaf buffer
 is then moved to the median of its registers (``move_leaf_buffers`` of
 ``flow/clock_leaves.tcl``, as in the partition), because a gated group
 whose registers follow their data along the spine (``u_node1``'s output
 registers over 80 um) left its leaf buffers at one end; in quad-23 it moved
-82 leaf buffers, by up to 37.9 um.
+82 leaf buffers, by up to 37.9 um. A leaf whose registers still spread over
+more than 50 um (a leaf of 6 registers over 140 um of the spine in quad-25)
+is split in two, up to three times, the copy on the same parent at the far
+half's median (``split_clock_leaf``).
 
 The partitions' registers sit a tree's insertion delay inside their clock
 pins, and the spine's budgets count from the partitions' mean register clock
@@ -821,7 +831,12 @@ register root gets a chain of its own, which closes the gap between its
 free registers and its gated ones: a gated register's clock passes the
 gate root's tree, the gate and the gated tree, and in run quad-7 the free
 registers came about 100 ps earlier, so the configuration decoder's port
-registers lay 75 ps before the mean at SS. The column taps share the trunk and the H-tree, so only
+registers lay 75 ps before the mean at SS. Nearly all port registers are
+the export packer's and the decoder's, in the west column, and set the
+mean; a free port register elsewhere (``u_column1.col_req_wdata[46]``,
+``u_reset.u_core_sync.stage1``, 79 ps early on quad-25's placement) gets
+delay buffers on its own clock pin until it lies within 30 ps of the mean,
+four at most. The column taps share the trunk and the H-tree, so only
 the paths below a tap are open to the OCV derates. The drawn trunk, H-tree
 and taps are routed at double spacing and the default width, since twice
 the width on M4 or M5 is an even multiple of the layer's width, which the
