@@ -153,3 +153,33 @@ clock) sets the leaf buffers' own, and more leaves went over the limit
 after a round than before (5, then 7). The port registers' spread rose
 from 30.0 to 45.4 ps (limit 44.4 ps) and hold at the tree stage from
 +5.5 to -28.1 ps. The trial was left out; the stage is as in pipe-22.
+
+Run quad-26: the top with this pass's flow on pipe-22's views
+-------------------------------------------------------------
+
+The top's stages from the grid to the ECO, with the flow of commit 414ea0b,
+on pipe-22's views (4 threads; the router 12), beside the release run::
+
+  5_cts: 96 s     delay chains 0 1 0 0, free-register chains 5 3 4 4
+                  setup +11.2 ps, hold +10.1 ps
+                  port registers on clk 1196, mean 773.4 ps, spread 40.8 ps (limit 44.4 ps)
+                  clock-pin slew at SS: worst 54.6 ps, 0 pins over 60 ps
+  6_1_global_route: 376 s
+                  hold repair on placement estimates: 5,720 endpoints, 39 buffers
+                  (quad-25: 10,873 and 497); on global-route parasitics: 38 endpoints, 4 buffers
+                  global route overflow 0, worst setup slack -17.8 ps, hold 8.0 ps
+  6_route: 1018 s router violations 15, packet nets 8992
+                  worst setup slack -16.7 ps, tns -54.9 ps, worst hold slack 1.0 ps
+  6_eco: 57 s     16 cells moved to a faster flavour
+                  after ECO: worst setup slack 5.2 ps, worst hold slack 2.1 ps
+
+With the decoder's clock no longer late, hold repair needed 43 buffers
+where quad-25 took 501, and the flow's own hold and setup after the ECO
+are met. The router left 15 markers (quad-25: 111), none at the west edge
+any more: all 15 lie in 2.5 by 2.5 um of the spine at x 116 to 118 um,
+y 112 to 114.5 um, beside column 0's tap. There the tap, both column
+roots, held in place during the tree, and the heads of the delay chains
+stand on one spot beside an M5 VDD strap (x 116.3 um): 5 metal spacings,
+5 shorts (3 of them signal wires against VDD or VSS), 4 end-of-line
+keep-outs. Spreading those buffers over a few rows is the next step; it is
+not in the release.
