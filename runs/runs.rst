@@ -504,3 +504,37 @@ and DRC are given where the run reached the stage that measures them.
      - 111 router markers
      - 27,322 at placement
      - ``graded_stubs.rst``, ``seventh_closure_pass.rst``
+
+   * - quad-26
+     - 414ea0b flow on pipe-22's views
+     - top
+     - ECO (no final stage, no sign-off run)
+     - +5.2 (flow's ECO extraction)
+     - 0
+     - +2.1 (flow)
+     - 0
+     - 15 router markers, all beside column 0's tap
+     - 27,322 at placement
+     - ``eighth_closure_pass.rst``
+   * - pipe-23
+     - 414ea0b, release 1.0 (make signoff, clean clone)
+     - partition
+     - GDS; whole sign-off run: SIGNOFF OPEN, 27 passed, open: clocks
+     - +12.5 (sign-off)
+     - 0
+     - +0.4 at SS, +3.1 at FF (sign-off)
+     - 0
+     - 0 router violations; routing, lvs, drc pass
+     - 30,351 at synthesis
+     - ``release_1_0.rst``
+   * - quad-27
+     - 414ea0b, release 1.0 (make signoff, clean clone), on pipe-23's views
+     - top
+     - GDS; whole sign-off run (see the record)
+     - setup met at SS (sign-off)
+     - 0
+     - -6.4 at FF, 6 endpoints (sign-off)
+     - 0
+     - 15 router markers; 4 shorts in lvs
+     - 14,862 at synthesis
+     - ``release_1_0.rst``

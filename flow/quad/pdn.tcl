@@ -188,29 +188,34 @@ close $stream
 # M9 straps, four pairs in the 25 um between landing columns, 1.9 um clear of them
 # on either side. they are drawn here because pdngen cuts its own straps wherever they
 # pass near a landing.
-# A strap is drawn only where the M8 straps run under its whole width: the
-# one at x 678.2 um, past their east end, was left with no via and cut off
-# from the grid (sign-off grid check, run quad-25).
-set m8_left [$die xMax]
-set m8_right [$die xMin]
+# A strap is drawn only where the M8 straps of its own net run under its
+# whole width: the VDD strap at x 678.2 um, past the east end of the VDD M8
+# straps (675.4 um; VSS reaches 680.2 um), had no via and was cut off from
+# the grid (sign-off grid check, runs quad-25 and quad-27).
+set m8_extent [dict create]
 foreach net_name {VDD VSS} {
+  set left [$die xMax]
+  set right [$die xMin]
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
-      set m8_left [expr {min($m8_left, [$box xMin])}]
-      set m8_right [expr {max($m8_right, [$box xMax])}]
+      set left [expr {min($left, [$box xMin])}]
+      set right [expr {max($right, [$box xMax])}]
     }
   }
-}
-if {$m8_right <= $m8_left} {
-  error "no M8 strap found under the M9 straps"
+  if {$right <= $left} {
+    error "no $net_name strap found on M8 under the M9 straps"
+  }
+  dict set m8_extent $net_name [list $left $right]
 }
 for {set column [expr {$first_bump - 45.0}]} {$column < $die_width} {set column [expr {$column + 45.0}]} {
   for {set k 0} {$k < 8} {incr k} {
     set left [expr {$column + 11.9 + 2.8 * $k}]
     if {$left < 0 || $left + 1.6 > $die_width} continue
+    set net_name [expr {$k % 2 ? "VSS" : "VDD"}]
+    set net [$block findNet $net_name]
+    lassign [dict get $m8_extent $net_name] m8_left m8_right
     if {round($left * $dbu) < $m8_left || round(($left + 1.6) * $dbu) > $m8_right} continue
-    set net [$block findNet [expr {$k % 2 ? "VSS" : "VDD"}]]
     odb::dbSBox_create [lindex [$net getSWires] 0] $m9 [expr {round($left * $dbu)}] 0 \
       [expr {round(($left + 1.6) * $dbu)}] [$die yMax] STRIPE
   }
