@@ -224,7 +224,7 @@ clean-pipe:
 # checks. Every step runs even when an earlier one fails, and the target fails
 # when any did.
 SIGNOFF_CHECKS := scan-flush-pipe scan-flush-quad four-state-pipe four-state-quad \
-	check-targets clock-report-pipe clock-report-quad flat-timing ir-sum \
+	check-targets clock-report-pipe clock-report-quad flat-timing \
 	test-top-connectivity top-connectivity test-scan-static scan-static \
 	bist-gls bist-fault-rtl bist-fault-gls test-bist-check
 
@@ -235,7 +235,9 @@ layouts: final-pipe final-quad views-quad
 # The top's sign-off runs beside the partition's and then beside the
 # project's own checks, each level's run on 8 cores, since the top's run
 # (about 40 minutes) would otherwise follow the partition's (about 15) and
-# the checks (about 30). The sign-off command's lvs check grows
+# the checks (about 30). The IR sum reads both levels' sign-off reports,
+# so it runs once the top's run has ended (in release 1.0 it ran while the
+# top's run was going and found no report). The sign-off command's lvs check grows
 # past the machine's 48 GB on the top and the kernel then stops the whole
 # run, so the top's run has an address-space limit of 24 GB per process:
 # the check then fails in place with a MemoryError, which the command lists
@@ -256,6 +258,8 @@ signoff: layouts views
 	done; \
 	wait; cat build/signoff-quad.log; \
 	if [ "$$(cat build/signoff-results-quad 2>/dev/null)" = 0 ]; then echo "telemetry_quad passed" >> build/signoff-results; \
-	else echo "telemetry_quad failed" >> build/signoff-results; fi
+	else echo "telemetry_quad failed" >> build/signoff-results; fi; \
+	if $(MAKE) --no-print-directory ir-sum; then echo "ir-sum passed" >> build/signoff-results; \
+	else echo "ir-sum failed" >> build/signoff-results; fi
 	@cat build/signoff-results
 	@! grep -q ' failed$$' build/signoff-results

@@ -262,8 +262,14 @@ proc draw_bus {instance pattern side} {
     # the supply pins are tied here, since global_connect passes over a cell
     # that is marked do-not-touch (ODB-0383): in run quad-25 all 8,992 port
     # buffers were left on no supply net (sign-off grid check)
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
+    # as special connections, as global_connect makes them: plain ones put
+    # the supply nets in the DEF's NETS section too, where the top's
+    # connectivity check stopped on "net VDD appears twice" (release 1.0)
+    foreach supply {VDD VSS} {
+      set iterm [$buffer findITerm $supply]
+      $iterm connect [$block findNet $supply]
+      $iterm setSpecial
+    }
     $buffer setDoNotTouch 1
     set row_y [place_buffer $buffer $pin_offset $x $north]
     set pin_x [expr {[lindex [$buffer getLocation] 0] + $pin_offset}]
