@@ -232,12 +232,12 @@ SIGNOFF_CHECKS := scan-flush-pipe scan-flush-quad four-state-pipe four-state-qua
 # the partition's TT view is read by the top's sign-off, though no stage needs it
 layouts: final-pipe final-quad views-quad
 
-# The top's sign-off runs beside the partition's and then beside the
-# project's own checks, each level's run on 8 cores, since the top's run
-# (about 40 minutes) would otherwise follow the partition's (about 15) and
-# the checks (about 30). The IR sum reads both levels' sign-off reports,
-# so it runs once the top's run has ended (in release 1.0 it ran while the
-# top's run was going and found no report). The sign-off command's lvs check grows
+# The partition's sign-off runs first, since the top's levels check reads
+# its finished report (run side by side in release 1.0, the top's levels
+# check found no judged partition GDS). The top's run (about 40 minutes)
+# then runs beside the project's own checks (about 30), each on 8 cores.
+# The IR sum reads both levels' reports, so it runs once the top's run has
+# ended (in release 1.0 it ran while the top's run was going). The sign-off command's lvs check grows
 # past the machine's 48 GB on the top and the kernel then stops the whole
 # run, so the top's run has an address-space limit of 24 GB per process:
 # the check then fails in place with a MemoryError, which the command lists
@@ -247,11 +247,11 @@ SIGNOFF_MEMORY_telemetry_quad := 25165824
 
 signoff: layouts views
 	@rm -f build/signoff-results build/signoff-results-*
-	@(ulimit -v $(SIGNOFF_MEMORY_telemetry_quad) && signoff run signoff/telemetry_quad.toml -j 8 --record \
-		> build/signoff-quad.log 2>&1; echo $$? > build/signoff-results-quad) & \
-	if (ulimit -v $(SIGNOFF_MEMORY_telemetry_pipe) && signoff run signoff/telemetry_pipe.toml -j 8 --record); then \
+	@if (ulimit -v $(SIGNOFF_MEMORY_telemetry_pipe) && signoff run signoff/telemetry_pipe.toml -j 8 --record); then \
 		echo "telemetry_pipe passed" >> build/signoff-results; \
 	else echo "telemetry_pipe failed" >> build/signoff-results; fi; \
+	(ulimit -v $(SIGNOFF_MEMORY_telemetry_quad) && signoff run signoff/telemetry_quad.toml -j 8 --record \
+		> build/signoff-quad.log 2>&1; echo $$? > build/signoff-results-quad) & \
 	for check in $(SIGNOFF_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check; then echo "$$check passed" >> build/signoff-results; \
 		else echo "$$check failed" >> build/signoff-results; fi; \
