@@ -12,7 +12,7 @@ on, and how the hand-off views are built and what they leave out.
 
 Figures marked with a run name were measured on the final databases of runs
 pipe-18 and quad-15 (see the runs table). The views will be rebuilt from the
-final databases of closure, and the figures measured again on them.
+rebuilt the views from its final databases; the figures here were not measured again on them.
 
 Connections
 -----------

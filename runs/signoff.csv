@@ -8,7 +8,7 @@ telemetry_pipe,core_area_um2,13127.6
 telemetry_pipe,die_area_um2,13671.9
 telemetry_pipe,excepted_endpoints,0
 telemetry_pipe,exceptions,4
-telemetry_pipe,hold_slack_ns,-0.000653
+telemetry_pipe,hold_slack_ns,0.000409
 telemetry_pipe,period_ns,0.8888
 telemetry_pipe,power_mw,40.3452
 telemetry_pipe,setup_slack_ns,0.012542
@@ -19,16 +19,16 @@ telemetry_quad,bench_cycles,3975
 telemetry_quad,bench_throughput_gbps,576
 telemetry_quad,bench_window_end_ns,2217.8
 telemetry_quad,bench_window_start_ns,797
-telemetry_quad,cell_area_um2,4931.15
+telemetry_quad,cell_area_um2,5081.6
 telemetry_quad,core_area_um2,155013
 telemetry_quad,die_area_um2,155098
 telemetry_quad,excepted_endpoints,346
 telemetry_quad,exceptions,14
-telemetry_quad,hold_slack_ns,-0.03702
+telemetry_quad,hold_slack_ns,-0.006398
 telemetry_quad,max_delays_ns,4.8888
 telemetry_quad,period_ns,0.8888
-telemetry_quad,power_mw,325.902
-telemetry_quad,setup_slack_ns,-0.06876
+telemetry_quad,power_mw,3.11012
+telemetry_quad,setup_slack_ns,0.006857
 telemetry_quad,synth_cells,14862
 telemetry_quad,timed_endpoints,40740
-telemetry_quad,wire_length_um,920795
+telemetry_quad,wire_length_um,921036
