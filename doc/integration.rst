@@ -11,8 +11,9 @@ specification. This page gives what the chip must provide, what it can rely
 on, and how the hand-off views are built and what they leave out.
 
 Figures marked with a run name were measured on the final databases of runs
-pipe-18 and quad-15 (see the runs table). The views will be rebuilt from the
-rebuilt the views from its final databases; the figures here were not measured again on them.
+pipe-18 and quad-15 (see the runs table). Release 1.0 (runs pipe-23 and
+quad-27) rebuilt the views from its final databases; the figures here were
+not measured again on them.
 
 Connections
 -----------
