@@ -47,7 +47,7 @@ top run quad-27) unless the line names another run.
 | port register spread | 5% of the period (44.4 ps) | partition 20.7 ps at SS; top 74.0 ps at SS | pipe-23; quad-27 |
 | clock-pin slew | 60 ps at TT | partition 83.4 ps on 9 pins; top passes | pipe-23; quad-27 |
 | routing, DRC, LVS | no violation beyond a stock block's | partition: all pass; top: 15 router markers, 10 DRC markers, 4 shorts, all beside column 0's tap | pipe-23; quad-27 |
-| static IR drop | 3% per rail at 1.25 times peak | partition VDD 0.71%, VSS 0.74% (pipe-23); top not measured in the release (its VDD grid was not in one piece), 0.55% per rail on quad-15; estimates, since the macros have typical views only and no power model | sign-off ir; `runs/ir_peak.rst` |
+| static IR drop | 3% per rail at 1.25 times peak | partition VDD 0.71%, VSS 0.74% (pipe-23); top not measured in the release (its VDD grid was not in one piece), 0.55% per rail on quad-15 (commit fc97ff8); estimates, since the macros have typical views only and no power model | sign-off ir; `runs/ir_peak.rst` |
 | SLVT share | at most 28% of cells | top 16.4%, whole block 4.4% | `make check-targets` |
 | partition route time | detailed route within 1 hour on 8 threads | 61 minutes, 0 violations | pipe-23 |
 | `make signoff` from nothing | within about five hours | 2 h 45.6 min | release 1.0 |
