@@ -69,6 +69,8 @@ module pipe_edit
 
   // new header fields
   logic [5:0]  growth;
+  logic        length_wraps;
+  logic [5:0]  length_delta;
   logic [5:0]  ce_delta;
   logic [5:0]  marked_growth;
   logic        plain_carry;
@@ -88,17 +90,21 @@ module pipe_edit
   assign growth = insert ? {words, 2'b00} : 6'd0;
 
   // RFC 1624 with both 16-bit edits folded into one small addend. Setting CE
-  // raises ECT(1) by 2 and ECT(0) by 1. The marked and unmarked sums are both
-  // formed so that the late mark decision only selects.
+  // raises ECT(1) by 2 and ECT(0) by 1. The total-length word changes by the
+  // growth, or, when the 16-bit field wraps, by the growth less 0x10000, which
+  // is the growth less 1 in one's complement. The marked and unmarked sums are
+  // both formed so that the late mark decision only selects.
+  assign length_wraps = total_length > (16'hFFFF - {10'd0, growth});
+  assign length_delta = growth - {5'd0, length_wraps};
   assign ce_delta = {4'd0, ~tos[1:0]};
-  assign marked_growth = growth + ce_delta;
+  assign marked_growth = length_delta + ce_delta;
 
   // end-around carry
   pipe_carry_out #(
     .WIDTH(16)
   ) u_plain_carry (
     .a(~checksum),
-    .b({10'd0, growth}),
+    .b({10'd0, length_delta}),
     .carry_in(1'b0),
     .carry_out(plain_carry)
   );
@@ -107,7 +113,7 @@ module pipe_edit
     .WIDTH(16)
   ) u_plain_sum (
     .a(~checksum),
-    .b({10'd0, growth}),
+    .b({10'd0, length_delta}),
     .carry_in(plain_carry),
     .sum(plain_sum)
   );

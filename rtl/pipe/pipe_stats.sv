@@ -242,8 +242,13 @@ module pipe_stats
   logic [2:0]   stage3_writes;
   logic [6:0]   stage3_queue;
 
-  assign plain_ect = (stage1_ethertype == 16'h0800) & (stage1_version == 4'd4) & (stage1_ecn[1] ^ stage1_ecn[0]);
-  assign tagged_ect = (stage1_ethertype == 16'h8100) & (stage1_inner_ethertype == 16'h0800) & (stage1_inner_version == 4'd4) & (stage1_inner_ecn[1] ^ stage1_inner_ecn[0]);
+  // A packet is IPv4 only when len holds the whole 20-byte header after the
+  // Ethernet header (14 bytes, or 18 with a VLAN tag); bytes of the first beat
+  // at and above len are not part of the packet.
+  assign plain_ect = (stage1_ethertype == 16'h0800) & (stage1_version == 4'd4) & (stage1_ecn[1] ^ stage1_ecn[0])
+                   & (stage1_length >= 14'd34);
+  assign tagged_ect = (stage1_ethertype == 16'h8100) & (stage1_inner_ethertype == 16'h0800) & (stage1_inner_version == 4'd4) & (stage1_inner_ecn[1] ^ stage1_inner_ecn[0])
+                    & (stage1_length >= 14'd38);
   assign ecn_capable = plain_ect | tagged_ect;
 
   clock_gate u_stage2_gate (
@@ -612,7 +617,19 @@ module pipe_stats
   end
 
   // results and reports
+  // The report is built one cycle after stage 5, from the partition's copy of
+  // the core time, which lags the top's by one cycle: its report time is then
+  // the core time 5 cycles after the first beat's handshake, the same cycle as
+  // the egress time of the metadata.
   logic         report_push;
+  logic         report_clk;
+  logic         report_valid;
+  logic [6:0]   report_queue;
+  logic [15:0]  report_depth;
+  logic [15:0]  report_average;
+  logic [13:0]  report_length;
+  logic         report_mark;
+  logic [31:0]  report_ingress;
   logic [31:0]  report_time;
   logic [31:0]  time_difference;
   logic [31:0]  hop_latency;
@@ -629,22 +646,46 @@ module pipe_stats
   );
 
   assign report_push = stage5_valid & stage5_packet & stage5_sample;
+
+  clock_gate u_report_gate (
+    .clk(clk),
+    .enable(report_push),
+    .scan_en(scan_en),
+    .gclk(report_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      report_valid <= 1'b0;
+    else
+      report_valid <= report_push;
+  end
+
+  always_ff @(posedge report_clk) begin
+    report_queue <= stage5_queue;
+    report_depth <= stage5_depth;
+    report_average <= stage5_average;
+    report_length <= stage5_length;
+    report_mark <= mark_counted;
+    report_ingress <= stage5_ingress;
+  end
+
   assign report_time = time_valid ? time_ns[31:0] : 32'd0;
   pipe_adder #(.WIDTH(32)) u_hop_adder (
     .a(time_ns[31:0]),
-    .b(~stage5_ingress),
+    .b(~report_ingress),
     .carry_in(1'b1),
     .sum(time_difference)
   );
 
   assign hop_latency = time_valid ? time_difference : 32'd0;
-  assign report = {pipe_id, stage5_queue, stage5_depth, stage5_average, hop_latency, report_time, stage5_length, mark_counted, 7'd0};
+  assign report = {pipe_id, report_queue, report_depth, report_average, hop_latency, report_time, report_length, report_mark, 7'd0};
 
   pipe_reports u_reports (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .push(report_push),
+    .push(report_valid),
     .report(report),
     .rpt_valid(rpt_valid),
     .rpt_ready(rpt_ready),

@@ -3,6 +3,7 @@ module quad_cfg_decoder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        next_rst_n,
   input  logic        scan_en,
 
   // CPU-port request stream
@@ -41,10 +42,10 @@ module quad_cfg_decoder
   input  logic [63:0] rsp_rdata
 );
 
-  // The partitions end their memory initialization 130 cycles after this
-  // reset (column reset register, partition reset register, 128 cycles).
-  // Ready rises two cycles later as a margin.
-  localparam logic [7:0] INIT_CYCLES = 8'd132;
+  // The partitions leave reset in the same cycle as this decoder and end
+  // their memory initialization 128 cycles later. Ready rises two cycles
+  // later as a margin.
+  localparam logic [7:0] INIT_CYCLES = 8'd130;
 
   typedef enum logic [2:0] {
     COLLECT,
@@ -155,13 +156,21 @@ module quad_cfg_decoder
       init_count <= '0;
       init_done <= 1'b0;
       busy <= 1'b0;
-      cfg_in_ready <= 1'b0;
     end else begin
       if (!init_done) begin
         init_count <= init_count + 8'd1;
       end
       init_done <= init_done_next;
       busy <= busy_next;
+    end
+  end
+
+  // Ready and the response valid take the reset a cycle ahead, so that they
+  // are low from the sixth edge after rst_n falls.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !next_rst_n) begin
+      cfg_in_ready <= 1'b0;
+    end else begin
       cfg_in_ready <= init_done_next && !busy_next;
     end
   end
@@ -352,7 +361,7 @@ module quad_cfg_decoder
 
   // response words
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !next_rst_n) begin
       cfg_out_valid <= 1'b0;
       cfg_out_sop <= 1'b0;
       cfg_out_eop <= 1'b0;

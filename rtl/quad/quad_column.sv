@@ -2,14 +2,15 @@ module quad_column #(
   parameter int COLUMN = 0
 ) (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        scan_en,
 
-  // reset and time toward the partitions
+  // reset and time toward the partitions, and the reset of this column's
+  // spine units, which they take in the same cycle as the partitions
   input  logic        core_reset_n,
   input  logic [63:0] time_ns,
   input  logic        time_valid,
   output logic        pipe_rst_n,
+  output logic        spine_rst_n,
   output logic [63:0] pipe_time_ns,
   output logic        pipe_time_valid,
 
@@ -63,8 +64,14 @@ module quad_column #(
     pipe_time_ns <= time_ns;
   end
 
+  // the spine's copy, one register after the partitions' (each partition
+  // registers its reset port once more)
   (* keep *) always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    spine_rst_n <= pipe_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!spine_rst_n) begin
       pipe_time_valid <= 1'b0;
     end else begin
       pipe_time_valid <= time_valid;
@@ -73,7 +80,7 @@ module quad_column #(
 
   // request register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!spine_rst_n) begin
       north_req_valid <= 1'b0;
       south_req_valid <= 1'b0;
       east_req_valid <= 1'b0;
@@ -104,7 +111,7 @@ module quad_column #(
   assign rsp_any = north_rsp_valid || south_rsp_valid || east_rsp_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!spine_rst_n) begin
       rsp_valid <= 1'b0;
     end else begin
       rsp_valid <= rsp_any;

@@ -1,6 +1,7 @@
 module quad_export_packer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         next_rst_n,
   input  logic         scan_en,
   input  logic [15:0]  flush_cycles,
 
@@ -104,9 +105,11 @@ module quad_export_packer (
 
     assign fill = write_slot == 1'(s);
 
-    // a slot is never completed and sent in the same cycle
+    // A slot is never completed and sent in the same cycle. The full flags
+    // take the reset a cycle ahead, so that exp_valid is low from the sixth
+    // edge after rst_n falls.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n || !next_rst_n) begin
         slot_full[s] <= 1'b0;
         slot_count[s] <= '0;
       end else if (complete && fill) begin

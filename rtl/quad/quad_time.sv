@@ -16,6 +16,7 @@ module quad_time (
   logic        toggle_sync;
   logic        toggle_seen;
   logic        tod_running;
+  logic [1:0]  tod_running_before;
   logic        capture;
   logic        captured;
   logic [63:0] sample;
@@ -57,8 +58,19 @@ module quad_time (
     toggle_seen <= toggle_sync;
   end
 
+  // The time-sync side clears its toggle under its reset without taking a
+  // sample, on the edge at which the reset ends at the latest, and the two
+  // synchronizers can pass changes made on one edge one cycle apart. A toggle
+  // change is therefore captured only once tod_running has been high for the
+  // two cycles before, so one that came from the reset is passed over, while
+  // the first sample taken after the reset, at least one tod_clk period
+  // later, is captured.
+  always_ff @(posedge clk) begin
+    tod_running_before <= {tod_running_before[0], tod_running};
+  end
+
   assign ack_toggle = toggle_seen;
-  assign capture = rst_n && tod_running && (toggle_sync != toggle_seen);
+  assign capture = rst_n && tod_running && (&tod_running_before) && (toggle_sync != toggle_seen);
 
   // captured sample
   // The sample and the base below are loaded through an enable on the free

@@ -177,6 +177,7 @@ module telemetry_quad (
 );
 
   logic         core_reset_n;
+  logic         next_reset_n;
   logic [3:0]   column_core_reset_n;
   logic         tod_reset_n;
 
@@ -189,6 +190,7 @@ module telemetry_quad (
 
   // columns, index c for column c
   logic [3:0]   column_rst_n;
+  logic [3:0]   column_spine_rst_n;
   logic [63:0]  column_time_ns [4];
   logic [3:0]   column_time_valid;
 
@@ -249,6 +251,7 @@ module telemetry_quad (
     .tod_clk(tod_clk),
     .tod_rst_n(tod_rst_n),
     .core_reset_n(core_reset_n),
+    .next_reset_n(next_reset_n),
     .column_reset_n(column_core_reset_n),
     .tod_reset_n(tod_reset_n)
   );
@@ -279,6 +282,7 @@ module telemetry_quad (
   quad_cfg_decoder u_cfg_decoder (
     .clk(clk),
     .rst_n(core_reset_n),
+    .next_rst_n(next_reset_n),
     .scan_en(scan_en),
     .cfg_in_valid(cfg_in_valid),
     .cfg_in_ready(cfg_in_ready),
@@ -330,12 +334,12 @@ module telemetry_quad (
   // spine columns, west to east
   quad_column #(.COLUMN(0)) u_column0 (
     .clk(clk),
-    .rst_n(column_core_reset_n[0]),
     .scan_en(scan_en),
     .core_reset_n(column_core_reset_n[0]),
     .time_ns(time_ns),
     .time_valid(time_valid),
     .pipe_rst_n(column_rst_n[0]),
+    .spine_rst_n(column_spine_rst_n[0]),
     .pipe_time_ns(column_time_ns[0]),
     .pipe_time_valid(column_time_valid[0]),
     .req_valid(req_valid),
@@ -368,12 +372,12 @@ module telemetry_quad (
 
   quad_column #(.COLUMN(1)) u_column1 (
     .clk(clk),
-    .rst_n(column_core_reset_n[1]),
     .scan_en(scan_en),
     .core_reset_n(column_core_reset_n[1]),
     .time_ns(time_ns),
     .time_valid(time_valid),
     .pipe_rst_n(column_rst_n[1]),
+    .spine_rst_n(column_spine_rst_n[1]),
     .pipe_time_ns(column_time_ns[1]),
     .pipe_time_valid(column_time_valid[1]),
     .req_valid(east_req_valid[0]),
@@ -406,12 +410,12 @@ module telemetry_quad (
 
   quad_column #(.COLUMN(2)) u_column2 (
     .clk(clk),
-    .rst_n(column_core_reset_n[2]),
     .scan_en(scan_en),
     .core_reset_n(column_core_reset_n[2]),
     .time_ns(time_ns),
     .time_valid(time_valid),
     .pipe_rst_n(column_rst_n[2]),
+    .spine_rst_n(column_spine_rst_n[2]),
     .pipe_time_ns(column_time_ns[2]),
     .pipe_time_valid(column_time_valid[2]),
     .req_valid(east_req_valid[1]),
@@ -444,12 +448,12 @@ module telemetry_quad (
 
   quad_column #(.COLUMN(3)) u_column3 (
     .clk(clk),
-    .rst_n(column_core_reset_n[3]),
     .scan_en(scan_en),
     .core_reset_n(column_core_reset_n[3]),
     .time_ns(time_ns),
     .time_valid(time_valid),
     .pipe_rst_n(column_rst_n[3]),
+    .spine_rst_n(column_spine_rst_n[3]),
     .pipe_time_ns(column_time_ns[3]),
     .pipe_time_valid(column_time_valid[3]),
     .req_valid(east_req_valid[2]),
@@ -483,7 +487,7 @@ module telemetry_quad (
   // report spine, east to west
   quad_report_node #(.COLUMN(3)) u_node3 (
     .clk(clk),
-    .rst_n(column_core_reset_n[3]),
+    .rst_n(column_spine_rst_n[3]),
     .scan_en(scan_en),
     .north_valid(rpt_valid[3]),
     .north_ready(rpt_ready[3]),
@@ -501,7 +505,7 @@ module telemetry_quad (
 
   quad_report_node #(.COLUMN(2)) u_node2 (
     .clk(clk),
-    .rst_n(column_core_reset_n[2]),
+    .rst_n(column_spine_rst_n[2]),
     .scan_en(scan_en),
     .north_valid(rpt_valid[2]),
     .north_ready(rpt_ready[2]),
@@ -519,7 +523,7 @@ module telemetry_quad (
 
   quad_report_node #(.COLUMN(1)) u_node1 (
     .clk(clk),
-    .rst_n(column_core_reset_n[1]),
+    .rst_n(column_spine_rst_n[1]),
     .scan_en(scan_en),
     .north_valid(rpt_valid[1]),
     .north_ready(rpt_ready[1]),
@@ -537,7 +541,7 @@ module telemetry_quad (
 
   quad_report_node #(.COLUMN(0)) u_node0 (
     .clk(clk),
-    .rst_n(column_core_reset_n[0]),
+    .rst_n(column_spine_rst_n[0]),
     .scan_en(scan_en),
     .north_valid(rpt_valid[0]),
     .north_ready(rpt_ready[0]),
@@ -568,6 +572,7 @@ module telemetry_quad (
   quad_export_packer u_export_packer (
     .clk(clk),
     .rst_n(core_reset_n),
+    .next_rst_n(next_reset_n),
     .scan_en(scan_en),
     .flush_cycles(export_flush),
     .report_valid(report_valid),
