@@ -213,9 +213,9 @@ Each partition runs a March C- test of its four memories when its ``BIST``
 register (space 0, address 0x05 of targets 0 to 7) is written with 1 in bit
 0. The partition holds its input ready low, lets the accepted packets
 finish their statistics, runs the test and ends with the initialization of
-a reset. Reading ``BIST`` gives running (bit 0), done (bit 1) and one pass
-bit for each memory in bits 7:4 (``u_stat_depth``, ``u_stat_bytes``,
-``u_stat_count``, ``u_profile``). ``STATUS`` (address 0x06) shows BIST
+a reset. Reading ``BIST`` gives running (bit 0), done (bit 1) and the pass
+bits of ``u_stat_depth`` (4), ``u_stat_bytes`` (5), ``u_stat_count`` (6) and
+``u_profile`` (7). ``STATUS`` (address 0x06) shows BIST
 running in bit 1. A memory access during the test is answered with status 4
 (busy). While ``test_mode`` is 1 the memories are not enabled.
 

@@ -25,34 +25,41 @@ Clocks and resets
      - core clock, 1.125 GHz (888.8 ps). Every port except ``tod_ns`` is
        sampled and driven on its rising edge.
    * - ``rst_n``
-     - core reset, asynchronous assertion, active low. Synchronized at the
-       top by a two-stage synchronizer and then registered once more before
-       it reaches the partitions.
+     - core reset, active low, asynchronous to ``clk``. Synchronized at the
+       top by a two-stage synchronizer (`Core reset`_).
    * - ``tod_clk``
      - time-sync clock, 250 MHz, asynchronous to ``clk``.
    * - ``tod_rst_n``
-     - time-sync reset, asynchronous assertion, active low, synchronized in
-       the ``tod_clk`` domain. It resets the ``tod_clk`` domain only.
+     - time-sync reset, active low, asynchronous to ``tod_clk``. It resets
+       the ``tod_clk`` domain only (`Time-sync reset`_).
+
+A pulse of either reset that spans no rising edge of its clock may be
+missed.
 
 Core reset
 ~~~~~~~~~~
 
 The raw ``rst_n`` is sampled by the synchronizer, so the reset takes effect
-a few cycles after it falls. From the sixth rising edge of ``clk`` after
-``rst_n`` falls until it has risen again and initialization has ended, the
-ports are held as listed below. A transfer accepted before that edge is lost
-in the reset. While the synchronized core reset is asserted, every
-core-domain register of the top and of the partitions takes its reset
-value. Packets in flight are
-dropped. A packet that was leaving on a MAC port when the reset was asserted
-ends without its last beat (``mac<n>_eop`` is never given for it). The
-configuration operation in progress is abandoned without a response.
+a few cycles after it falls. Each partition takes the synchronized reset
+through its column's copy, the column's register toward its partitions and
+its own reset port register. Every spine unit (report nodes, report queue,
+export packer, configuration decoder and column registers) takes it in the
+same cycle as the partitions, which is the sixth rising edge of ``clk``
+after ``rst_n`` falls. For this the top's own copy is loaded two stages
+after the synchronizer, and each column makes its spine copy from its
+partitions' reset register. Every core register of the top and of the
+partitions therefore takes its reset value in the same cycle, and nothing
+that a partition held before a reset is taken after it. The port registers
+behind ``cfg_in_ready``, ``cfg_out_valid`` and ``exp_valid``, like those
+behind ``tm<n>_ready`` and ``mac<n>_valid`` in the partitions, take the
+reset one cycle earlier, so that they are low from the sixth edge.
 
-The synchronized core reset leaves the synchronizer in five equal registers,
-one for the top's own units and one for each spine column with its report
-node, all loaded from the same synchronizer stage. They change in the same
-cycle, so the copies behave as one reset; each lies beside the loads it
-drives.
+From that edge until ``rst_n`` has risen again and initialization has ended,
+the ports are held as listed below. A transfer accepted before that edge is
+lost in the reset. Packets in flight are dropped. A packet that was leaving
+on a MAC port when the reset was asserted ends without its last beat
+(``mac<n>_eop`` is never given for it). The configuration operation in
+progress is abandoned without a response.
 
 After the reset is released, each partition initializes its four memories.
 Initialization takes 128 cycles and writes the reset value (zero) of every
@@ -92,6 +99,10 @@ first cycle in which the core domain sees the reset until the first sample
 taken after the reset ends. Timestamps and hop latencies taken while time is
 not valid are zero. A reset of either side of the time crossing leaves the
 crossing ready for the next sample.
+
+``tod_rst_n`` passes a synchronizer on ``tod_clk``, so the ``tod_clk``
+domain can take a sample on the first three rising edges after it falls, and
+such a sample can make time valid.
 
 Top ports
 ---------
@@ -255,6 +266,7 @@ A packet is 1 to 16383 bytes long and takes ``ceil(len / 64)`` beats. Byte
 ``64 * k + i`` of the packet is byte ``i`` of beat ``k``. The traffic
 manager gives ``len``, ``queue``, ``qdepth``, ``port`` and ``ts`` with the
 first beat and marks the last beat with ``eop``, consistently with ``len``.
+Bytes of the last beat at and above ``len`` are ignored.
 The partition passes every packet in order, one beat per cycle when the MAC
 is ready. Its output has the same bytes, except for the edits below.
 
@@ -297,8 +309,10 @@ big-endian. With ``L`` the Ethernet header length (14, or 18 with a tag):
 The metadata header's first byte holds the version in bits 7:4 (2) and the
 exceeded flag in bit 2.
 
-A packet is ECN-capable when it is IPv4 and its ECN field is ECT(0) (10) or
-ECT(1) (01). A packet is a telemetry packet when all of these hold:
+A packet is IPv4 only when it holds the whole 20-byte IPv4 header, so
+``len`` is at least ``L + 20``. A packet is ECN-capable when it is IPv4 and
+its ECN field is ECT(0) (10) or ECT(1) (01). A packet is a telemetry packet
+when all of these hold:
 
 - ``CONTROL.insert_enable`` is 1,
 - it is IPv4 with IHL 5, protocol 17, MF 0 and fragment offset 0,
@@ -387,9 +401,10 @@ metadata continues into the second beat where it crosses the end of the
 first. The output packet has ``len + N`` bytes. When that takes one beat
 more than the input packet, the partition sends one extra beat, and its
 ``in_ready`` is low for exactly one cycle for that packet. For a packet of
-one or two beats this is the second cycle after its first beat's handshake,
-and for a longer packet the cycle after its last beat's handshake, so the
-gap never falls inside a packet. This is the only input stall caused by
+one beat this is the second cycle after its handshake, which can fall inside
+the next packet, and for a longer packet the cycle after its last beat's
+handshake. While the MAC holds the pipeline, the stall can fall on a cycle
+in which ``in_ready`` is low anyway. This is the only input stall caused by
 insertion. A packet with a hop count of 0 that also asks for too much counts
 once, in ``TELEMETRY_HOP_LIMIT``.
 
@@ -403,7 +418,8 @@ The marking decision is taken from the queue's profile and the average
 depth after this packet's update (`Statistics`_), with ``A`` the integer part
 of the new average:
 
-- no mark if ``mark_enable`` is 0 or ``A < min_threshold``,
+- no mark if ``mark_enable`` is 0, or if ``A < min_threshold`` while
+  ``min_threshold`` is below ``max_threshold``,
 - a mark if ``A >= max_threshold``,
 - otherwise a mark if ``R < P``, where
   ``P = min(65535, (A - min_threshold) * slope)`` and ``R`` is bits 31:16 of
@@ -436,8 +452,8 @@ Latency and throughput
 
 Latency is counted from the cycle of a first beat's handshake on ``in_*`` to
 the cycle in which it is first valid on ``out_*``. With the MAC always ready
-it is 9 cycles when the pipeline is empty, and at most 10 with back-to-back
-packets that all need an extra beat. The traffic manager assumes at most 11.
+it is 9 cycles when the pipeline is empty and at most 10 otherwise. The
+traffic manager assumes at most 11.
 A pipeline accepts one beat per cycle and sends one beat per cycle, so its
 throughput is 512 bits times 1.125 GHz (576 Gb/s), less the one-cycle stalls
 for extra beats, configuration slots (`Configuration slots`_) and
@@ -586,10 +602,12 @@ Time of day
 ``tod_ns`` is sampled in the ``tod_clk`` domain and moved into the core
 domain by a toggle handshake through two-stage synchronizers. The core time
 advances by one cycle time (8/9 ns, kept with 16 fraction bits) in every
-cycle, never moves more than 16 ns ahead of the last sample, and takes a
-sample's value when the sample is ahead of it. So it never goes backwards.
-It stays valid until a reset of either domain. Each partition receives the
-core time through the same number of register stages.
+cycle, stops 16 ns ahead of the last sample, and takes a sample's value
+when the sample is ahead of it. It stays valid, and never goes backwards,
+until a reset of either domain. After such a reset, time restarts from the
+first sample, even when that is behind the time before the reset. Each
+partition receives the core time through the same number of register
+stages.
 
 Configuration
 -------------
@@ -646,6 +664,8 @@ Word 1 holds the read data, or zero for a write or an error.
    * - 5
      - timeout: no answer within ``CFG_TIMEOUT`` cycles
 
+When several statuses apply, the lowest is given.
+
 A word that arrives outside a packet (no ``cfg_in_sop`` after the end of the
 last packet) is discarded. A word with ``cfg_in_sop`` in the middle of a
 packet ends that packet, which is answered as malformed, and then starts a
@@ -660,16 +680,19 @@ neither. A partition's answer counts when it arrives within ``CFG_TIMEOUT``
 cycles after the request leaves the decoder. For a register access to a
 partition in column ``c`` this round trip is ``4 + 2c`` cycles, and the
 first response word is offered on ``cfg_out_*`` ``9 + 2c`` cycles after the
-request's last word was accepted. A ``CFG_TIMEOUT`` below ``4 + 2c`` times
-such an access out. After a timeout, the next
-partition request waits until the late answer has been discarded, or for 64
-cycles. A write to a read-only register changes nothing and is answered with
-status 0.
+request's last word was accepted. A request whose first word cuts another
+packet is answered after that packet's answer. A ``CFG_TIMEOUT`` below
+``4 + 2c`` times such an access out. A request that times out still takes
+effect in the partition, so a read-clear that times out loses the value it
+cleared. After a timeout, the next partition request waits until the late
+answer has been discarded, or for 64 cycles.
 
 Read-clear returns the value and clears it. On ``u_stat_depth`` it clears
 the watermark only, on ``u_stat_bytes`` the byte counter and on
-``u_stat_count`` both counters. Operation 0 is malformed (status 1). On a register that is not a counter and on the profile
-it acts as a read.
+``u_stat_count`` both counters. Operation 0 is malformed (status 1). On a
+register that is not a counter and on the profile it acts as a read. A write
+to a read-only or read-clear register changes nothing and is answered with
+status 0.
 
 Top registers (target 8, space 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -761,8 +784,8 @@ Partition registers (space 0)
      - RW
      - 0
      - write 1 to bit 0 to start. Read: running (0), done (1), pass bits of
-       ``u_stat_depth``, ``u_stat_bytes``, ``u_stat_count``, ``u_profile``
-       (7:4)
+       ``u_stat_depth`` (4), ``u_stat_bytes`` (5), ``u_stat_count`` (6),
+       ``u_profile`` (7)
    * - 0x06
      - ``STATUS``
      - RO
@@ -815,11 +838,15 @@ Configuration slots
 ~~~~~~~~~~~~~~~~~~~
 
 A memory access takes a slot in the statistics pipeline in a cycle in which
-no first beat is accepted. An access that has waited 16 cycles holds
-``in_ready`` low for one cycle to force a slot. When the partition accepts a
-first beat in every cycle, the forced slot of a memory access to a partition
-in column ``c`` is the cycle ``23 + c`` cycles after the request's last word
-was accepted on ``cfg_in_*``. Every access, from a packet or from configuration, takes effect in the order
+no first beat is accepted. A memory access to a partition in column ``c``
+reaches its statistics pipeline ``6 + c`` cycles after the request's last
+word is accepted. If a first beat is accepted in each of its first 16
+cycles there, ``in_ready`` is low in its 18th cycle, even when the 17th had
+no first beat and gave the access its slot. When the partition accepts a
+first beat in every cycle, the forced slot is therefore the cycle ``23 + c``
+cycles after the request's last word was accepted on ``cfg_in_*``.
+
+Every access, from a packet or from configuration, takes effect in the order
 of its slot:
 
 - a configuration write and a packet of the same queue: the packet accepted
@@ -840,14 +867,15 @@ Memory test
 -----------
 
 A write of 1 to bit 0 of ``BIST`` starts a March C- test of the partition's
-four memories at once. The partition holds ``in_ready`` low, waits until the
-last accepted packet has written its statistics back, and then runs these
+four memories at once. A start sets ``running`` and every pass bit and
+clears ``done``. The partition holds ``in_ready`` low, waits until the last
+accepted packet has written its statistics back, and then runs these
 elements over all 128 addresses, with all-zero and all-one words:
 up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0).
 Any mismatch clears the memory's pass bit. The test ends with the same
-initialization as a reset, with ``in_ready`` still low, and then sets
-``done``. A start while the test runs is ignored. Packets already accepted
-leave normally during the test.
+initialization as a reset, with ``in_ready`` low and ``running`` still set,
+and then clears ``running`` and sets ``done``. A start while the test runs
+is ignored. Packets already accepted leave normally during the test.
 
 The elements make ten accesses per address. ``u_profile`` is single-port,
 so each access takes its own cycle in every memory, and the elements take

@@ -87,10 +87,10 @@ reaches the edit stage.
    * - 5
      - metadata assembled
      - LFSR compare, mark decision, packet and mark counters written back,
-       result queued, report built
+       result queued
    * - 6
      - edit: ECN CE, IPv4 checksum, lengths, telemetry header
-     - result popped
+     - result popped, report built
    * - 7
      - insertion rotate, merge with the overflow register, extra beat
      -
@@ -99,10 +99,11 @@ reaches the edit stage.
      -
 
 A first beat leaves 9 cycles after its handshake. The extra-beat flag is
-computed from the input register in the cycle after the handshake, so input
-ready is low in the second cycle after it. With every packet overflowing the
-sustained latency is at most 10 cycles, against the traffic manager's limit
-of 11. One more register stage can be added for timing.
+computed from the input register in the cycle after the handshake, so for a
+packet of one beat input ready is low in the second cycle after it. With
+every packet overflowing the sustained latency is at most 10 cycles, against
+the traffic manager's limit of 11. One more register stage can be added for
+timing.
 
 The loop from the EWMA result through the same-queue bypass to the next EWMA
 input closes in one cycle, so back-to-back packets of one queue each see the

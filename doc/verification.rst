@@ -430,18 +430,12 @@ memory, and each must fail.
 Choices where the specification is silent
 -----------------------------------------
 
-- A frame is parsed as IPv4 only when it holds a whole 20-byte header.
-- Input bytes past ``len`` in the last beat are arbitrary, and the output
-  bytes past ``mac<n>_bytes`` must still be zero.
 - The hop latency is the egress time less the ingress time as inserted, so it
   is the egress time itself when the ingress time was not valid.
 - A memory access is taken to time out when ``CFG_TIMEOUT`` is 1 and never
   when it is at least 24 cycles above the register round trip.
-- A finished BIST reads 0xF2: done and the four pass bits.
 - ``tod_ns`` only jumps forward, since the core time never goes backwards.
   It may advance more slowly than real time.
-- The latency bound of 10 cycles is applied to every packet that met no MAC
-  backpressure, not only to back-to-back packets that all need an extra beat.
 - An input stall means a cycle with ``tm<n>_ready`` low, whether or not a beat
   is offered in it.
 - An offset of ``tm<n>_ts`` from core time is kept within ``2^31 - 2^20`` ns
