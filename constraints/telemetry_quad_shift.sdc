@@ -9,8 +9,15 @@ set_clock_uncertainty -setup 27 [get_clocks tod_clk]
 set_clock_uncertainty -hold 8 [get_clocks tod_clk]
 
 # test controls
-# The tester holds scan_en and test_mode high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds scan_en and test_mode high for the whole shift. scan_en is
+# held at the scan flops' SE pins rather than at the port, because held at
+# the port it also reaches the clock gates' SE pins, and OpenSTA then passes
+# no clock through the gates and leaves the registers behind them untimed.
+# A netlist from before the scan swap has no scan flop and nothing to hold.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+if {[llength $scan_enables] > 0} {
+  set_case_analysis 1 $scan_enables
+}
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] telemetry_quad_ports.sdc]
@@ -25,3 +32,5 @@ set_input_delay {*}$tod_outside -max 4000 $tod_scan_in
 set_input_delay {*}$tod_outside -min 0 $tod_scan_in
 set_output_delay {*}$tod_outside -max 4000 $tod_scan_out
 set_output_delay {*}$tod_outside -min 0 $tod_scan_out
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]

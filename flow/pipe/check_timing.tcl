@@ -7,13 +7,6 @@ set checkpoint [expr {[info exists ::env(CHECKPOINT)] ? $::env(CHECKPOINT) : "$b
 read_db $checkpoint
 load_settings
 
-# Registers behind a clock gate whose enable is held at 1 receive no clock in
-# OpenSTA, so in mode shift only the names are checked.
-if {[string match *shift* $sdc_file]} {
-    puts "$sdc_file: names pass"
-    exit
-}
-
 tee -variable report -quiet {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
 if {[string trim $report] ne ""} {
     puts $report
