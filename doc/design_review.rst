@@ -175,11 +175,11 @@ Second review
        one of the three spare cycles is left, and an added stage would
        break the 11-cycle limit.
      - high
-     - For packets of one or two beats the flag is taken from the input
-       register in the cycle after the handshake, so ready falls one cycle
-       earlier. Longer packets take their low cycle after their last beat,
-       so the gap never falls inside a packet. Latency is at most 10, which
-       leaves one cycle for a timing stage.
+     - For a packet of one beat the flag is taken from the input register
+       in the cycle after the handshake, so ready falls one cycle earlier,
+       which can be inside the next packet. Longer packets take their low
+       cycle after their last beat. Latency is at most 10, which leaves one
+       cycle for a timing stage.
      - Latency asserted at most 11 in every run. ``insert`` sustains
        overflow at every length.
    * - S4

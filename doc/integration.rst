@@ -130,10 +130,13 @@ Resets
 
 Both resets are asynchronous inputs, active low, that the block
 synchronizes (``quad_reset``). ``rst_n`` goes only to the first stage of a
-two-stage synchronizer. Its output is registered in five copies, one for the
-top's own units and one for each spine column, and each column registers its
-copy once more for the two partitions beside it, which take it on their own
-``rst_n`` as a synchronous reset. ``tod_rst_n`` has a two-stage synchronizer
+two-stage synchronizer. Its output is registered in one copy for each spine
+column, and each column registers its copy once more for the two partitions
+beside it, which register it again on their own ``rst_n`` and take it as a
+synchronous reset. The top's own units and each column's spine units take
+the reset in the same cycle as the partitions, from a copy loaded two
+stages after the synchronizer and from a register after the column's
+partition register. ``tod_rst_n`` has a two-stage synchronizer
 and one register of its own in the ``tod_clk`` domain, and resets that
 domain only. The constraints bound each raw reset by one period of its
 receiving clock and do not check hold on it.
