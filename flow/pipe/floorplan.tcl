@@ -46,6 +46,11 @@ set rows [expr {int(($height - 2 * $margin) / $row_height)}]
 set core_top [expr {$margin + $rows * $row_height}]
 set core_height [expr {$rows * $row_height}]
 set width [expr {0.432 * ceil(($core_target / $core_height + 2 * $margin) / 0.432)}]
+# The outline may not pass the specification's 13,700 um2. The report stage
+# and the IPv4 length checks took the cells to 5,152.6 um2 at this stage
+# (5,085.6 before), which at 48% asks for 149.904 um, so the width is held
+# to the outline and the starting utilization comes out at 48.4%.
+set width [expr {min($width, 0.432 * floor(13700.0 / $height / 0.432))}]
 set core_right [expr {$width - $margin}]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
