@@ -200,6 +200,9 @@ module pipe_stats
   end
 
   // The low 32 bits of the ingress time equal in_ts, so T0 itself is not kept.
+  // Whether time was valid at ingress is taken in stage 2, a cycle after the
+  // handshake, where the partition's copy of the core time is the one of the
+  // handshake cycle, as for the metadata's ingress time.
   always_ff @(posedge stage1_clk) begin
     stage1_packet <= desc_valid;
     stage1_target <= desc_valid ? 4'd0 : access_target;
@@ -208,7 +211,7 @@ module pipe_stats
     stage1_queue <= desc_valid ? desc_queue : access_address;
     stage1_depth <= desc_qdepth;
     stage1_length <= desc_len;
-    stage1_ingress <= time_valid ? desc_ts : 32'd0;
+    stage1_ingress <= desc_ts;
     stage1_random <= random;
     stage1_ethertype <= {desc_header[7:0], desc_header[15:8]};
     stage1_version <= desc_header[23:20];
@@ -275,7 +278,7 @@ module pipe_stats
     stage2_queue <= stage1_queue;
     stage2_depth <= stage1_depth;
     stage2_length <= stage1_length;
-    stage2_ingress <= stage1_ingress;
+    stage2_ingress <= time_valid ? stage1_ingress : 32'd0;
     stage2_random <= stage1_random;
     stage2_ecn_capable <= ecn_capable;
     stage2_depth_from_update <= stage2_valid & stage2_writes[0] & (stage2_queue == stage1_queue);
