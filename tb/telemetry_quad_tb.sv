@@ -9,6 +9,7 @@ module telemetry_quad_tb;
   localparam int INIT_CYCLES = 128;
   localparam int RESET_GRACE = 5;
   localparam int TIME_SETTLE = 200;
+  localparam int STEP_BACK_SLACK = 16;
   localparam logic [127:0] REPORT_TIME_MASK = {42'd0, 64'hFFFF_FFFF_FFFF_FFFF, 22'd0};
 
   // clocks, resets and time
@@ -256,6 +257,10 @@ module telemetry_quad_tb;
   bit tod_set_pending;
   logic [63:0] tod_step;
   int jump_cycle;
+  bit jump_back;
+  bit tod_clock_on = 0;
+  int tod_start_cycle;
+  bit tod_held_start;
 
   int core_assert_cycle;
   int core_release_cycle;
@@ -294,6 +299,15 @@ module telemetry_quad_tb;
   int  hs_cycle [PIPES][MAX_SEQ];
   logic [63:0] ingress_y [PIPES][MAX_SEQ];
 
+  // egress and report times of one packet, compared once both have been seen
+  bit  egress_seen [PIPES][MAX_SEQ];
+  logic [31:0] egress_time [PIPES][MAX_SEQ];
+  logic [31:0] egress_hop [PIPES][MAX_SEQ];
+  bit  report_seen [PIPES][MAX_SEQ];
+  logic [31:0] report_time_of [PIPES][MAX_SEQ];
+  logic [31:0] report_hop_of [PIPES][MAX_SEQ];
+  int  times_compared;
+
   logic         next_valid [PIPES];
   logic [511:0] next_data [PIPES];
   logic         next_sop [PIPES];
@@ -329,6 +343,7 @@ module telemetry_quad_tb;
   bit  mon_exact [PIPES];
   int  mon_beat [PIPES];
   int  mon_first [PIPES];
+  bit  mon_on_time [PIPES];
   logic [1023:0] mon_buffer [PIPES];
   bit  mon_waiting [PIPES];
   logic [511:0] mon_last_data [PIPES];
@@ -491,18 +506,30 @@ module telemetry_quad_tb;
         || overlaps(low, high, tod_assert_cycle, tod_release_cycle + TIME_SETTLE);
   endfunction
 
+  // A reset held from power-up acts only once tod_clk runs, so the same grace follows the clock's start.
   function automatic bit time_invalid(int low, int high);
-    return tod_assert_cycle >= 0 && low >= tod_assert_cycle + 24 && high <= tod_release_cycle;
+    return tod_assert_cycle >= 0 && low >= tod_assert_cycle + 24 && high <= tod_release_cycle
+        && !overlaps(low, high, tod_start_cycle, tod_start_cycle + 23);
   endfunction
 
   function automatic logic [63:0] time_lower(int at);
-    if (at >= jump_cycle && at < jump_cycle + 100 && jump_cycle > 0)
+    if (!jump_back && at >= jump_cycle && at < jump_cycle + 100 && jump_cycle > 0)
       return tod_at[jump_cycle - 1] - 64'(TIME_BEHIND);
     return tod_at[at] - 64'(TIME_BEHIND);
   endfunction
 
+  // A time taken just before the core saw a time-sync reset can still be in flight when the source
+  // steps back, so the old upper bound holds for a few cycles after such a step.
   function automatic logic [63:0] time_upper(int at);
+    if (jump_back && at >= jump_cycle && at < jump_cycle + STEP_BACK_SLACK && jump_cycle > 0)
+      return tod_at[jump_cycle - 1] + 64'(TIME_AHEAD);
     return tod_at[at] + 64'(TIME_AHEAD);
+  endfunction
+
+  // Times taken until shortly after a time-sync release can still be on the old sample, so they are
+  // not ordered against those that follow.
+  function automatic bit before_release(int taken);
+    return taken < tod_release_cycle + STEP_BACK_SLACK && cycle >= tod_release_cycle;
   endfunction
 
   function automatic bit in_window(logic [63:0] value, logic [63:0] low, logic [63:0] high);
@@ -584,6 +611,8 @@ module telemetry_quad_tb;
       cut_after_reset[p] = 0;
       last_seq[p] = seq;
       hs_cycle[p][seq] = cycle;
+      egress_seen[p][seq] = 0;
+      report_seen[p][seq] = 0;
       if (acc_wr[p] - acc_rd[p] >= FIFO_DEPTH) begin
         fail("Packets", $sformatf("pipe %0d holds more than %0d packets", p, FIFO_DEPTH));
         return;
@@ -802,7 +831,7 @@ module telemetry_quad_tb;
         fail("Time-sync reset", $sformatf("%s: egress time %0d while time is not valid", where, egress));
       else if (!(egress == 0 && uncertain) && !in_window(egress, low, high))
         fail("Time of day", $sformatf("%s: egress time %0d outside [%0d, %0d] from the tod_ns driven", where, egress, low, high));
-      if (egress != 0) begin
+      if (egress != 0 && !before_release(hs + 5)) begin
         if (egress < last_egress[p])
           fail("Time of day", $sformatf("%s: egress time %0d is before the previous one %0d", where, egress, last_egress[p]));
         last_egress[p] = egress;
@@ -813,7 +842,7 @@ module telemetry_quad_tb;
       hop = 32'(field_of(mon_buffer[p], int'(r.off_hop), 4));
       if (invalid) begin
         if (hop != 0) fail("Time-sync reset", $sformatf("%s: hop latency %0d while time is not valid", where, hop));
-      end else if (uncertain && (hop == 0 || (egress != 0 && hop == egress[31:0]))) begin
+      end else if (uncertain && (hop == 0 || (egress != 0 && hop == egress[31:0]) || (egress == 0 && in_window32(hop, low, high)))) begin
       end else if (egress != 0) begin
         if (hop != egress[31:0] - ingress[31:0])
           fail("Metadata", $sformatf("%s: hop latency %0d, expected egress %0d minus ingress %0d", where, hop, egress, ingress));
@@ -821,6 +850,32 @@ module telemetry_quad_tb;
         fail("Metadata", $sformatf("%s: hop latency %0d outside [%0d, %0d]", where, hop, low - y, high - y));
       end
     end
+  endfunction
+
+  // The report time and the egress time are both the core time 5 cycles after the handshake when
+  // stage 5 was not held, so they must agree to the nanosecond.
+  function automatic void compare_report_time(int p, int seq);
+    if (!egress_seen[p][seq] || !report_seen[p][seq]) return;
+    times_compared++;
+    if (report_time_of[p][seq] != egress_time[p][seq])
+      fail("Reports", $sformatf("pipe %0d report of packet %0d: time %0d, the packet's egress time %0d (low 32 bits, both 5 cycles after the handshake)",
+                                p, seq, report_time_of[p][seq], egress_time[p][seq]));
+    else if (report_hop_of[p][seq] != egress_hop[p][seq])
+      fail("Reports", $sformatf("pipe %0d report of packet %0d: hop latency %0d, the packet's %0d (its egress time less its ingress time)",
+                                p, seq, report_hop_of[p][seq], egress_hop[p][seq]));
+  endfunction
+
+  function automatic void record_egress(int p, packet_rec_t r, int seq);
+    logic [31:0] egress;
+    if (!mon_on_time[p] || int'(r.off_egress) == NONE_OFFSET) return;
+    egress = 32'(field_of(mon_buffer[p], int'(r.off_egress), 8));
+    egress_time[p][seq] = egress;
+    if (int'(r.off_hop) != NONE_OFFSET) egress_hop[p][seq] = 32'(field_of(mon_buffer[p], int'(r.off_hop), 4));
+    else if (egress == 0) egress_hop[p][seq] = 0;
+    else if (int'(r.off_ingress) != NONE_OFFSET) egress_hop[p][seq] = egress - 32'(field_of(mon_buffer[p], int'(r.off_ingress), 8));
+    else return;
+    egress_seen[p][seq] = 1;
+    compare_report_time(p, seq);
   endfunction
 
   function automatic void monitor_pipe(int p);
@@ -867,6 +922,7 @@ module telemetry_quad_tb;
       end
       latency = cycle - acc_hs[p][index];
       clean = mac_low_cycle[p] < acc_hs[p][index] && acc_hs[p][index] > core_release_cycle + INIT_CYCLES;
+      mon_on_time[p] = clean && latency == LATENCY_EMPTY;
       if (clean) begin
         latency_count++;
         if (latency > latency_max) latency_max = latency;
@@ -905,6 +961,7 @@ module telemetry_quad_tb;
     mon_beat[p]++;
     if (mac_eop[p] || mon_beat[p] >= beats_for(mon_b[p] ? int'(r.out_len_b) : int'(r.out_len_a))) begin
       check_times(p, r, seq, acc_hs[p][index], mon_first[p]);
+      record_egress(p, r, seq);
       if (r.split == 15) begin
         queue = queue_for(r, acc_rep[p][index]);
         lfsr_packets[p][queue]++;
@@ -970,15 +1027,21 @@ module telemetry_quad_tb;
                                   p, seq, report_time, low[31:0], high[31:0]));
       end else begin
         full_time = low + 64'(report_time - low[31:0]);
-        if (full_time < last_report_time[p])
-          fail("Time of day", $sformatf("pipe %0d report of packet %0d: time %0d is before the previous report's %0d",
-                                        p, seq, full_time, last_report_time[p]));
-        last_report_time[p] = full_time;
+        if (!before_release(hs + 5)) begin
+          if (full_time < last_report_time[p])
+            fail("Time of day", $sformatf("pipe %0d report of packet %0d: time %0d is before the previous report's %0d",
+                                          p, seq, full_time, last_report_time[p]));
+          last_report_time[p] = full_time;
+        end
       end
-      if (hop != report_time - ingress_y[p][seq][31:0])
+      if (hop != report_time - ingress_y[p][seq][31:0] && !(uncertain && hop == report_time))
         fail("Reports", $sformatf("pipe %0d report of packet %0d: hop latency %0d, expected %0d", p, seq, hop,
                                   report_time - ingress_y[p][seq][31:0]));
     end
+    report_time_of[p][seq] = report_time;
+    report_hop_of[p][seq] = hop;
+    report_seen[p][seq] = 1;
+    compare_report_time(p, seq);
 
     if (lane == 0 && flush_check && beat_count < 4) begin
       if (cycle - hs < flush_cycles + 1)
@@ -1046,7 +1109,7 @@ module telemetry_quad_tb;
     bit initializing;
     string during;
     held = !rst_n && reset_edges > RESET_GRACE;
-    initializing = rst_n && cycle < core_release_cycle + INIT_CYCLES;
+    initializing = rst_n && cycle < core_release_cycle + INIT_CYCLES && cycle >= core_assert_cycle + RESET_GRACE;
     if (!held && !initializing) return;
     during = held ? $sformatf("reset (rising edge %0d after rst_n fell)", reset_edges)
                   : $sformatf("initialization (%0d cycles after rst_n rose)", cycle - core_release_cycle);
@@ -1062,7 +1125,7 @@ module telemetry_quad_tb;
   function automatic void check_ready_rise();
     int since;
     logic [31:0] value;
-    if (!rst_n) begin
+    if (!rst_n || cycle < core_assert_cycle + RESET_GRACE) begin
       for (int p = 0; p < PIPES; p++) tm_ready_seen[p] = 0;
       cfg_ready_seen = 0;
       return;
@@ -1192,7 +1255,7 @@ module telemetry_quad_tb;
       monitor_responses();
       monitor_export();
     end
-    if (!rst_n && reset_edges == RESET_GRACE) clear_after_reset();
+    if (cycle == core_assert_cycle + RESET_GRACE - 1) clear_after_reset();
 
     for (int p = 0; p < PIPES; p++) begin
       mac_random[p] = step_random(mac_random[p]);
@@ -1229,6 +1292,7 @@ module telemetry_quad_tb;
       tod_ns <= tod_set_value;
       tod_set_pending <= 0;
       jump_cycle <= cycle;
+      jump_back <= tod_set_value < tod_ns;
     end else begin
       tod_ns <= tod_ns + tod_step;
     end
@@ -1556,6 +1620,8 @@ module telemetry_quad_tb;
              responses_checked);
     $display("first-beat latency: maximum %0d cycles over %0d packets without MAC backpressure (limit %0d)",
              latency_max, latency_count, LATENCY_LIMIT);
+    if (times_compared > 0)
+      $display("reports: %0d report times compared with the egress time of their packet", times_compared);
     if (exact_packets > 0)
       $display("marking: %0d decisions checked against the LFSR state, %0d of them with R equal to P, %0d sent for a chosen R",
                exact_packets, exact_equal, waited_packets);
@@ -1674,7 +1740,15 @@ module telemetry_quad_tb;
           automatic int p = int'(s.a);
           wait (tm_ready[p] && cycle > core_release_cycle);
         end
-        SC_REPORT_MODE: drop_mode = s.a != 0;
+        SC_REPORT_MODE: begin
+          // reports still expected when drops end were dropped
+          if (drop_mode && s.a == 0)
+            for (int p = 0; p < PIPES; p++) begin
+              skipped[p] += rep_wr[p] - rep_rd[p];
+              rep_rd[p] = rep_wr[p];
+            end
+          drop_mode = s.a != 0;
+        end
         SC_RATE_CHECK: rate_check(int'(s.a), int'(s.b));
         SC_EXPORT_DRAIN: wait_reports(int'(s.a));
         SC_TOD_SET: if (i > 1) begin
@@ -1697,6 +1771,15 @@ module telemetry_quad_tb;
         SC_TOD_RATE: begin
           @(negedge tod_clk);
           tod_step = 64'(s.a);
+        end
+        SC_TOD_START: begin
+          tod_clock_on = 1;
+          tod_start_cycle = cycle;
+          repeat (int'(s.a)) @(posedge tod_clk);
+          @(negedge tod_clk);
+          tod_rst_n = 1;
+          tod_release_cycle = cycle;
+          forget_times();
         end
         SC_STALL_CHECK: begin
           if (s.a != 0) begin
@@ -1738,9 +1821,11 @@ module telemetry_quad_tb;
     reports_checked = 0;
     responses_checked = 0;
     jump_cycle = 0;
+    jump_back = 0;
     core_assert_cycle = 0;
     core_release_cycle = 1 << 30;
     tod_assert_cycle = -1000000;
+    tod_start_cycle = -1000000;
     tod_release_cycle = -1000000;
     reset_count = 0;
     reset_edges = 0;
@@ -1776,6 +1861,7 @@ module telemetry_quad_tb;
     latency_max = 0;
     latency_count = 0;
     exact_packets = 0;
+    times_compared = 0;
     exact_equal = 0;
     waited_packets = 0;
     cfg_ready_seen = 0;
@@ -1843,6 +1929,7 @@ module telemetry_quad_tb;
       test_requested[p] = 0;
       test_low_cycle[p] = -1;
       mon_beat[p] = 0;
+      mon_on_time[p] = 0;
       rep_rd[p] = 0;
       rep_wr[p] = 0;
       rep_ptr[p] = 0;
@@ -1851,6 +1938,8 @@ module telemetry_quad_tb;
       for (int s = 0; s < MAX_SEQ; s++) begin
         hs_cycle[p][s] = -1;
         ingress_y[p][s] = '0;
+        egress_seen[p][s] = 0;
+        report_seen[p][s] = 0;
       end
     end
     clear_after_reset();
@@ -1895,13 +1984,22 @@ module telemetry_quad_tb;
     $display("run %s: %0d packet records, %0d beats, %0d reports, %0d configuration records, %0d script steps",
              test_name, packet_count, beat_count, report_count, cfg_count, script_count);
     if (script_at(1).op == SC_TOD_SET) tod_ns = script_at(1).d;
+    tod_held_start = 0;
+    for (int i = 1; i <= script_count; i++) if (script_at(i).op == SC_TOD_START) tod_held_start = 1;
 
     // reset both domains at the start
     reset_request_cycles = 10;
     reset_request = 1;
-    repeat (3) @(posedge tod_clk);
-    @(negedge tod_clk);
-    tod_rst_n = 1;
+    if (tod_held_start) begin
+      // tod_clk stays still from power-up and tod_rst_n low until the script starts it
+      tod_assert_cycle = 0;
+      tod_release_cycle = 1 << 30;
+    end else begin
+      tod_clock_on = 1;
+      repeat (3) @(posedge tod_clk);
+      @(negedge tod_clk);
+      tod_rst_n = 1;
+    end
     wait (reset_hold == 0 && !reset_request);
     @(posedge clk);
     run_script();
@@ -1913,6 +2011,9 @@ module telemetry_quad_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  initial forever #2.0 tod_clk = ~tod_clk;
+  initial begin
+    wait (tod_clock_on);
+    forever #2.0 tod_clk = ~tod_clk;
+  end
 
 endmodule

@@ -154,7 +154,8 @@ package telemetry_tb_pkg;
     SC_WRAP_CHECK   = 8'd22,
     SC_TOD_WAIT     = 8'd23,
     SC_STALL_CHECK  = 8'd24,
-    SC_TOD_RATE     = 8'd25
+    SC_TOD_RATE     = 8'd25,
+    SC_TOD_START    = 8'd26
   } script_op_t;
 
   typedef struct packed {
