@@ -95,7 +95,7 @@ def section(name):
 # frames
 def frame(length, seed, vlan=False, ecn=2, ethertype=0x0800, version=4, ihl=5, protocol=17,
           dport=TELEMETRY_PORT, mf=0, fragment=0, shim_type=1, md_version=2, hops=8,
-          bitmap=0, checksum_zero=False):
+          bitmap=0, checksum_zero=False, total_length=None, checksum=None):
     rng = random.Random(seed)
     data = bytearray(rng.getrandbits(8) for _ in range(max(length, 128)))
     data[0:6] = bytes([0x02, 0x00, 0x00, 0x00, 0x00, seed & 0xFF])
@@ -111,7 +111,7 @@ def frame(length, seed, vlan=False, ecn=2, ethertype=0x0800, version=4, ihl=5, p
     ip = header
     data[ip] = (version << 4) | ihl
     data[ip + 1] = (rng.getrandbits(6) << 2) | ecn
-    data[ip + 2:ip + 4] = (length - header).to_bytes(2, "big")
+    data[ip + 2:ip + 4] = (length - header if total_length is None else total_length).to_bytes(2, "big")
     data[ip + 6:ip + 8] = ((mf << 13) | fragment).to_bytes(2, "big")
     data[ip + 8] = 64
     data[ip + 9] = protocol
@@ -127,14 +127,16 @@ def frame(length, seed, vlan=False, ecn=2, ethertype=0x0800, version=4, ihl=5, p
                                                bitmap >> 8, bitmap & 0xFF, 0, 0])
     data[ip + 10:ip + 12] = b"\x00\x00"
     if checksum_zero:
-        # tune the identification so that the header checksum comes out as 0x0000
+        checksum = 0
+    if checksum is not None:
+        # tune the identification so that the header checksum comes out as asked
         data[ip + 4:ip + 6] = b"\x00\x00"
         partial = (~ipv4_checksum(data[ip:ip + 4 * ihl])) & 0xFFFF
-        ident = (0xFFFF - partial) % 0xFFFF
+        ident = ((~checksum & 0xFFFF) - partial) % 0xFFFF
         data[ip + 4:ip + 6] = ident.to_bytes(2, "big")
     data[ip + 10:ip + 12] = ipv4_checksum(data[ip:ip + 4 * ihl]).to_bytes(2, "big")
-    if checksum_zero:
-        assert data[ip + 10:ip + 12] == b"\x00\x00"
+    if checksum is not None:
+        assert int.from_bytes(data[ip + 10:ip + 12], "big") == checksum
     return bytes(data[:length])
 
 
@@ -148,21 +150,24 @@ def plain(length, seed, **options):
     return frame(length, seed, **options)
 
 
-def beats_of(data, junk_seed=None):
+def beats_of(data, junk_seed=None, tail=b""):
     count = max(1, (len(data) + 63) // 64)
     padded = bytearray(data) + bytes(64 * count - len(data))
     if junk_seed is not None:
         rng = random.Random(junk_seed)
         for index in range(len(data), 64 * count):
             padded[index] = rng.getrandbits(8)
+    tail = tail[:64 * count - len(data)]
+    padded[len(data):len(data) + len(tail)] = tail
     return tuple(int.from_bytes(padded[64 * k:64 * k + 64], "little") for k in range(count))
 
 
 class Spec:
     def __init__(self, data, queue=0, qdepth=0, port=0, count=1, gap=0, beat_gap=0,
                  queue_span=1, qdepth_step=0, ts_delay=100, rate_class=0, junk=False, aim=0,
-                 wait_random=None):
+                 wait_random=None, tail=b""):
         self.data = data
+        self.tail = tail
         self.queue = queue
         self.qdepth = qdepth
         self.port = port
@@ -468,7 +473,7 @@ class Run:
         return self.pool[beats]
 
     def _emit(self, pipe, spec, outcomes, splits):
-        input_beat = self._beats(beats_of(spec.data, 0x5A5A if spec.junk else None))
+        input_beat = self._beats(beats_of(spec.data, 0x5A5A if spec.junk else None, spec.tail))
         exact = spec.rate_class == CODES["RATE_EXACT"]
         aimed = spec.rate_class == CODES["RATE_AIMED"]
         runs = []
@@ -782,6 +787,26 @@ def run_reset_core():
         run.read(pipe, SPACE_DEPTH + pipe % 4, 17 * pipe, section_name="Core reset")
         run.read(TARGET_TOP, SPACE_REGS, TOP_TIME_STATUS, section_name="Core reset")
         run.op("SC_CFG_JOIN")
+
+    # rst_n low across one edge and across two, with the spine full of sampled reports
+    sampled = {40: pack_profile(0, 0, 0, 0, 1, 0)}
+    for edges in (1, 2):
+        setup(run, range(PIPES), control=0, profiles=sampled, switch=False)
+        run.op("SC_REPORT_MODE", a=1)
+        first = run.traffic({pipe: [Spec(plain(64, seed_of(46, pipe, edges), ecn=0), queue=40,
+                                         qdepth=1000 + 200 * pipe, qdepth_step=1, count=150)]
+                             for pipe in range(PIPES)})
+        run.trigger(0, first[0] + 100)
+        run.core_reset(cycles=edges)
+        # nothing is offered until the partitions have taken the reset
+        run.wait_cycles(8)
+        setup(run, range(PIPES), control=0, profiles=sampled, switch=False)
+        run.traffic({pipe: [Spec(plain(64, seed_of(47, pipe, edges), ecn=0), queue=40,
+                                 qdepth=10 + 20 * pipe, qdepth_step=1, count=20, gap=2)]
+                     for pipe in range(PIPES)})
+        run.drain()
+        run.op("SC_EXPORT_DRAIN", a=300)
+        run.op("SC_REPORT_MODE", a=0)
     run.end()
     return run
 
@@ -791,6 +816,22 @@ def run_reset_tod():
     profiles = {3: pack_profile(0, 0, 0, 1, 4, 0), 4: mark_profile(12, 0)}
     setup(run, range(PIPES), profiles=profiles)
     check_info(run)
+
+    # tod_clk still from power-up with tod_rst_n low, then started with tod_rst_n still low
+    run.cfg_begin()
+    run.quad.time_valid = False
+    run.read(TARGET_TOP, SPACE_REGS, TOP_TIME_STATUS, section_name="Time-sync reset")
+    run.read(TARGET_TOP, SPACE_REGS, TOP_TIME_NOW, section_name="Time-sync reset")
+    run.quad.time_valid = True
+    run.traffic({pipe: time_traffic(pipe, 49, 12, gap=3) for pipe in range(PIPES)})
+    run.wait_cycles(40)
+    run.op("SC_TOD_START", a=6)
+    run.drain()
+    run.op("SC_TOD_WAIT", a=200)
+    run.cfg_begin()
+    run.read(TARGET_TOP, SPACE_REGS, TOP_TIME_STATUS, section_name="Time-sync reset")
+    run.read(TARGET_TOP, SPACE_REGS, TOP_TIME_NOW, check="time", section_name="Time-sync reset")
+
     traffic = {}
     for pipe in range(PIPES):
         specs = []
@@ -874,8 +915,38 @@ def run_reset_tod():
     run.op("SC_EXPORT_DRAIN", a=400)
     readback(run, range(PIPES), (3, 4), spaces=(SPACE_DEPTH, SPACE_COUNT),
              counters=(REG_TELEMETRY_INSERTED,), reports=True)
+
+    # one-edge time-sync pulses at many phases, the source stepping back 50 ms at each release
+    setup(run, range(PIPES), profiles={5: pack_profile(0, 0, 0, 1, 1, 0)})
+    run.traffic({pipe: pulse_traffic(pipe, 57) for pipe in range(PIPES)})
+    for index in range(PULSES):
+        run.op("SC_TOD_RESET", a=1, d=-STEP_BACK_NS)
+        run.wait_cycles(90 + 13 * index % 47)
+        run.cfg_begin()
+        run.read(TARGET_TOP, SPACE_REGS, TOP_TIME_STATUS, section_name="Time-sync reset")
+        run.read(TARGET_TOP, SPACE_REGS, TOP_TIME_NOW, check="time", section_name="Time-sync reset")
+    run.drain()
+    run.op("SC_EXPORT_DRAIN", a=400)
+    readback(run, range(PIPES), (5,), spaces=(SPACE_DEPTH, SPACE_COUNT),
+             counters=(REG_TELEMETRY_INSERTED,), reports=True)
     run.end()
     return run
+
+
+PULSES = 24
+STEP_BACK_NS = 50_000_000
+
+
+def pulse_traffic(pipe, seed):
+    # long enough to outlast the pulses, and spaced so that every report leaves
+    specs = []
+    for index in range(6):
+        n = (16, 20, 24)[(index + pipe) % 3]
+        data = telemetry((100, 130, 180)[index % 3], seed_of(seed, pipe, index),
+                         bitmap=TIME_BITMAPS[n], vlan=index % 2 == 0, ecn=2)
+        specs.append(Spec(data, queue=5, qdepth=20 + 40 * index, qdepth_step=1,
+                          port=0x540 + pipe, count=80, gap=9 + pipe % 2))
+    return specs
 
 
 def time_traffic(pipe, seed, count, gap=0):
@@ -1064,6 +1135,23 @@ def run_insert():
         run.drain()
         run.op("SC_WRAP_CHECK", d=wrap)
 
+    # every total length that wraps when N is added, marked or not, with and without a tag
+    traffic = {}
+    for pipe in range(PIPES):
+        n = (4, 8, 12, 16)[pipe % 4]
+        specs = []
+        for total in range(0x10000 - n - 1, 0x10000):
+            for marked in (False, True):
+                for vlan in (False, True):
+                    data = telemetry(100, seed_of(78, pipe, total & 0xFF, 2 * marked + vlan),
+                                     bitmap=WRAP_BITMAPS[n], vlan=vlan, ecn=2 if marked else 0,
+                                     total_length=total)
+                    specs.append(Spec(data, queue=2 if marked else 3, qdepth=9,
+                                      port=0x6F0 + pipe, gap=total % 2))
+        traffic[pipe] = specs
+    run.traffic(traffic)
+    run.drain()
+
     run.op("SC_STALL_CHECK", a=0)
     readback(run, range(PIPES), (2, 3, 4), spaces=(SPACE_COUNT, SPACE_BYTES),
              counters=(REG_TELEMETRY_INSERTED, REG_PACKETS_OTHER))
@@ -1071,9 +1159,13 @@ def run_insert():
     return run
 
 
+WRAP_BITMAPS = {4: 0x1000, 8: 0x0800, 12: 0x2800, 16: 0x9800}
+
+
 def run_exceptions():
     run = Run("exceptions")
-    profiles = {1: mark_profile(1, 0), 2: pack_profile(0, 0, 0, 0, 0, 0)}
+    profiles = {1: mark_profile(1, 0), 2: pack_profile(0, 0, 0, 0, 0, 0),
+                3: pack_profile(0, 0, 0, 0, 1, 1)}
     setup(run, range(6), profiles=profiles)
     setup(run, (6, 7), control=0, profiles=profiles)
     check_info(run)
@@ -1122,12 +1214,22 @@ def run_exceptions():
                               junk=True, gap=index % 3))
         specs.append(Spec(plain(1, seed_of(81, pipe)), queue=2, qdepth=1, junk=True))
         specs.append(Spec(plain(13, seed_of(82, pipe)), queue=2, qdepth=1, junk=True))
+
+        # frames cut short of a whole IPv4 header while the beat reads on as IPv4 with ECT(0),
+        # on a queue that marks and samples every packet, up to the first length that holds it
+        for vlan in (False, True):
+            header = 18 if vlan else 14
+            whole = plain(64, seed_of(83, pipe, vlan), vlan=vlan, ecn=2)
+            for length in range(1, header + 21):
+                specs.append(Spec(whole[:length], tail=whole[length:], queue=3, qdepth=2,
+                                  port=0x740 + pipe, gap=10))
         traffic[pipe] = specs
     run.op("SC_STALL_CHECK", a=1)
     run.traffic(traffic)
     run.drain()
     run.op("SC_STALL_CHECK", a=0)
-    readback(run, range(PIPES), (1,), spaces=(SPACE_COUNT, SPACE_BYTES))
+    run.op("SC_EXPORT_DRAIN", a=400)
+    readback(run, range(PIPES), (1, 3), spaces=(SPACE_COUNT, SPACE_BYTES), reports=True)
     run.end()
     return run
 
@@ -1513,6 +1615,25 @@ def run_reports():
     run.drain()
     run.op("SC_EXPORT_DRAIN", a=300)
     run.op("SC_FAIRNESS", a=20)
+    run.cfg_begin()
+    for pipe in range(PIPES):
+        read_reports(run, pipe)
+
+    # every packet sampled with both times inserted, spaced so that none waits
+    setup(run, range(PIPES), profiles={21: pack_profile(0, 0, 0, 0, 1, 0)})
+    run.op("SC_REPORT_MODE", a=0)
+    traffic = {}
+    for pipe in range(PIPES):
+        specs = []
+        for index in range(8):
+            data = telemetry((100, 90, 130, 200)[index % 4], seed_of(121, pipe, index),
+                             bitmap=TIME_BITMAPS[16], vlan=index % 2 == 1, ecn=index % 3)
+            specs.append(Spec(data, queue=21, qdepth=30 + 16 * index, qdepth_step=1,
+                              port=0x880 + pipe, count=16, gap=12 + pipe % 3))
+        traffic[pipe] = specs
+    run.traffic(traffic)
+    run.drain()
+    run.op("SC_EXPORT_DRAIN", a=300)
     run.cfg_begin()
     for pipe in range(PIPES):
         read_reports(run, pipe)

@@ -732,6 +732,13 @@ def self_test():
     # RFC 1624 section 4 example: HC 0xDD2F, m 0x5555 to 0x3285
     assert checksum_update(0xDD2F, [0x5555], [0x3285]) == 0x0000
 
+    # a total length that wraps as 4 bytes are inserted, 0xFFFC to 0x0000
+    assert checksum_update(0xF244, [0xFFFC], [0x0000]) == 0xF241
+    wrapped = bytearray(build_ipv4(total_length=0xFFFC, ecn=0))
+    update = checksum_update(int.from_bytes(wrapped[10:12], "big"), [0xFFFC], [0x0000])
+    wrapped[2:4] = b"\x00\x00"
+    assert update == ipv4_checksum(wrapped), hex(update)
+
     # EWMA step: depth 100 cells from an average of 0 with weight 3 gives 3200 / 256
     assert ewma(0, 100, 3) == 3200
     assert ewma(3200, 0, 3) == 2800
