@@ -248,10 +248,18 @@ Each run is named by its ``+test`` plusarg. All twelve together take about
        gaps, two beats, only the last beat, none, and just after the first
        beat, followed by one-beat and multi-beat packets. Eight short resets
        each offer a memory read of another partition in the first cycle
-       that ``cfg_in_ready`` is high, then read ``TIME_STATUS``
+       that ``cfg_in_ready`` is high, then read ``TIME_STATUS``. Last,
+       ``rst_n`` is low across exactly one rising edge and then across two,
+       while every pipeline runs at full rate with every packet sampled and
+       ``exp_ready`` is high. ``exp_valid`` must stay low from the sixth edge
+       to the end of initialization, no report made before the reset may
+       leave, and the ready rises keep their 134 and 135 cycles
      - R4, R5, Core reset
    * - ``reset_tod``
-     - a time-sync reset in mid-traffic with time fields and reports,
+     - ``tod_clk`` still and ``tod_rst_n`` low from power-up while traffic
+       runs, then the clock started with the reset still held, during which
+       every time must be zero or a value that ``tod_ns`` held. Then
+       a time-sync reset in mid-traffic with time fields and reports,
        ``TIME_STATUS``, ``TIME_NOW`` and partition ``STATUS`` during and
        after it, a jump of ``tod_ns`` sampled after the release. Then a core
        reset alone, a core reset inside a time-sync reset, and a time-sync
@@ -261,7 +269,11 @@ Each run is named by its ``+test`` plusarg. All twelve together take about
        every pipeline sends one-beat packets with egress times and
        ``TIME_NOW`` is read back to back. Core time reaches its 16 ns lead,
        and each new sample arrives behind it but ahead of the one before.
-       Traffic goes on after the step returns to 4
+       Traffic goes on after the step returns to 4. Last, 24 pulses of
+       ``tod_rst_n`` low across exactly one rising edge of ``tod_clk``,
+       spaced unevenly so that they meet ``clk`` at many phases, with
+       ``tod_ns`` stepping back 50 ms at each release. Egress times, report
+       times and ``TIME_NOW`` must come from samples taken after the release
      - Time-sync reset, Time of day
    * - ``queues``
      - one queue in consecutive cycles with every packet marked, ECT(0),
@@ -277,14 +289,22 @@ Each run is named by its ``+test`` plusarg. All twelve together take about
        bitmap bits 15 to 10 that fits 16 bytes (39 sets), so each field
        follows each other one, and ingress times on both sides of the wraps
        into upper halves 0x55555556 and 0xAAAAAAAB, so that the upper half
-       taken on a borrow or a carry has every bit at 0 and at 1
+       taken on a borrow or a carry has every bit at 0 and at 1. Last, every
+       IPv4 total length from ``0x10000 - N`` to 0xFFFF and the one below,
+       for N of 4, 8, 12 and 16, marked and not, with and without a tag, so
+       that the total length wraps and the checksum update must follow it
      - R2, R3, Metadata
    * - ``exceptions``
      - remaining hop count 0, fields this build lacks, reserved bitmap bits,
        an empty bitmap, first, middle and last fragments (marked, no
        metadata), IHL 6, TCP, other ports, shim and version mismatches,
        short packets, IPv6 and ARP, CE, a header checksum of 0x0000, insertion
-       disabled, junk past the last valid byte
+       disabled, junk past the last valid byte. Then packets of 1 to
+       ``L + 20`` bytes, with and without a tag, whose beat reads on past
+       ``len`` as ethertype 0x0800, 0x45 and ECT(0), on a queue that always
+       marks and samples every packet. Only the last length holds a whole
+       IPv4 header, and the others must pass unchanged with report bit 7
+       clear, no mark counted and a count in ``PACKETS_OTHER``
      - Parsing, Metadata, Marking
    * - ``collisions``
      - a profile write and a statistics write against packets of the same
@@ -319,7 +339,12 @@ Each run is named by its ``+test`` plusarg. All twelve together take about
      - R7, Marking
    * - ``reports``
      - all eight pipelines sampling every packet at back-to-back load,
-       delivered and dropped counts per pipeline
+       delivered and dropped counts per pipeline. Then telemetry packets with
+       bitmap 0x0C00, every one sampled, spaced so that none waits. A report
+       whose packet left 9 cycles after its handshake without MAC
+       backpressure must carry exactly that packet's egress time, and its
+       hop latency must equal the egress time less the ingress time. This
+       comparison is made in every run
      - R8, Reports
    * - ``export``
      - partial beats after ``EXPORT_FLUSH``, single-report beats at a flush
@@ -331,6 +356,12 @@ Each run is named by its ``+test`` plusarg. All twelve together take about
        alone and all seven are read after it, every counter in turn on
        pipeline 0 and one on each other pipeline
      - Reports, Export, Partition registers
+
+On the present RTL, ``reset_tod`` fails in five reports, and the other
+eleven runs pass. Each of those packets was accepted as time became valid
+again after a one-edge pulse. Its metadata carries a valid ingress time,
+while its report's hop latency equals the report time, as it would for an
+ingress time of zero.
 
 Running
 -------
@@ -345,6 +376,12 @@ response checked, ``+max_errors=<n>`` changes the stop after 20 errors, and
 last line is ``BENCH PASS``. A failure names the specification's section. A
 watchdog ends every run after 40,000 cycles.
 
+The bench sets no register of the design, so the start of ``reset_tod`` with
+``tod_clk`` held meets whatever state the ``tod_clk`` domain powers up in. To
+try random states on RTL, build with ``--x-initial unique`` and run with
+``+verilator+rand+reset+2`` and ``+verilator+seed+<n>``. The netlist
+simulations of the sign-off start from random states in any case.
+
 Mutants
 -------
 
@@ -352,16 +389,29 @@ The sign-off command draws mutants of the RTL and runs the bench on each. In
 its draw on commit d32b642 with the stretch of slow ``tod_ns`` in
 ``reset_tod``, every mutant of the whole draw is caught, and one of the 20
 control mutants survives: ``rst_n && tod_running`` stuck at 1 in
-``u_time.capture``, which lets a sample be loaded during a core reset or
-while the time-sync reset is held. No output can show it. A sample loaded
-in a core reset is loaded again by the next capture before it reaches the
-base, and ``captured`` is held at 0 in reset. A capture taken with
-``tod_running`` low reaches ``apply`` only if ``tod_running`` rises in the
-very next cycle, but the toggle and the time-sync reset are both
-``tod_clk`` registers and cross through equal synchronizers, so the core
-sees both change in the same cycle. Only two synchronizers that resolve a
-one-period ``tod_rst_n`` pulse one cycle apart could separate the two
-designs, and the bench does not model that.
+``u_time.capture``. The draw has not been repeated on the present RTL, whose
+bench does not pass in full.
+
+The time-sync side clears its toggle under its reset without taking a
+sample. For a ``tod_rst_n`` pulse across one ``tod_clk`` edge, and from some
+power-up states, that change of the toggle reaches the core in the same
+cycle in which ``tod_running`` rises again, because the two cross through
+equal synchronizers. A capture that looks only at ``tod_running`` in its own
+cycle then loads the held sample, which is older than the reset. The one-edge
+pulses of ``reset_tod`` show this as time on the epoch before the step, and
+the held start of ``tod_clk`` shows it from random states as a time that
+``tod_ns`` never held.
+
+``u_time.capture`` now also needs ``tod_running`` high in the two cycles
+before. With that term, ``rst_n && tod_running`` stuck at 1 was caught
+neither by ``reset_core`` nor by ``reset_tod``, from a zero start and, in
+``reset_tod``, from eight random starts, and it may be redundant. A capture in a core reset is loaded again
+by the next capture before it reaches the base, and ``captured`` is held at
+0 in reset. A capture with ``tod_running`` low but high in the two cycles
+before can only fall in the first cycle of a time-sync reset, and it does
+not reach the base because ``diff_valid`` needs ``tod_running`` in the next
+cycle, while the synchronized reset stays low for at least one ``tod_clk``
+period.
 
 Netlist checks of the project
 -----------------------------
