@@ -357,12 +357,6 @@ Each run is named by its ``+test`` plusarg. All twelve together take about
        pipeline 0 and one on each other pipeline
      - Reports, Export, Partition registers
 
-On the present RTL, ``reset_tod`` fails in five reports, and the other
-eleven runs pass. Each of those packets was accepted as time became valid
-again after a one-edge pulse. Its metadata carries a valid ingress time,
-while its report's hop latency equals the report time, as it would for an
-ingress time of zero.
-
 Running
 -------
 
@@ -389,8 +383,7 @@ The sign-off command draws mutants of the RTL and runs the bench on each. In
 its draw on commit d32b642 with the stretch of slow ``tod_ns`` in
 ``reset_tod``, every mutant of the whole draw is caught, and one of the 20
 control mutants survives: ``rst_n && tod_running`` stuck at 1 in
-``u_time.capture``. The draw has not been repeated on the present RTL, whose
-bench does not pass in full.
+``u_time.capture``. The draw has not been repeated on the present RTL.
 
 The time-sync side clears its toggle under its reset without taking a
 sample. For a ``tod_rst_n`` pulse across one ``tod_clk`` edge, and from some
