@@ -127,13 +127,17 @@ taken between the handshake and the first output cycle, and the report time 5
 cycles after the handshake. The hop latency must equal the egress time less
 the ingress time when both are in the packet, and the report's hop latency
 its report time less the ingress time. For 100 cycles after a jump of
-``tod_ns`` the lower bound is taken from before the jump.
+``tod_ns`` the lower bound is taken from before the jump, and for 16 cycles
+after a step back the upper bound is. Where time may have become valid
+between ingress and the report (around a release of ``tod_rst_n``), a
+report's hop latency may also equal its report time.
 
 Time must never decrease. The egress times of a pipeline, the report times of
 a pipeline in the order of its reports, and successive reads of ``TIME_NOW``
 are each compared with the one before. The comparison starts again after a
 core reset and after the release of ``tod_rst_n``, because time restarts from
-a new sample then.
+a new sample then. Values taken in the 16 cycles after a release are not
+ordered against those before it.
 
 A time value may be zero when its cycles fall between the assertion of
 ``rst_n`` and the first cycle in which ``tm<n>_ready`` is high again, or
@@ -204,9 +208,9 @@ Core reset
 
 From the sixth rising edge after ``rst_n`` falls until 128 cycles after it
 rises, ``tm<n>_ready`` and ``cfg_in_ready`` must be low, and so must
-``mac<n>_valid``, ``cfg_out_valid`` and ``exp_valid``. Five edges are allowed
-for the reset to pass the synchronizer, the top's registers and the
-partitions' registered ports. Beats that leave in those edges are still checked. The
+``mac<n>_valid``, ``cfg_out_valid`` and ``exp_valid``. Five edges, counted
+from the fall of ``rst_n``, are allowed for the reset to pass the
+synchronizer, the top's registers and the partitions' registered ports. Beats that leave in those edges are still checked. The
 expectations of packets and reports in flight are then dropped. Every
 ``tm<n>_ready`` and ``cfg_in_ready`` must then rise in exactly the cycle that
 the specification gives, counted from the first rising edge at which the bench
