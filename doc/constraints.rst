@@ -27,7 +27,7 @@ Modes
    * - ``shift``
      - ``telemetry_pipe_shift.sdc``
      - 10 ns
-     - 1 by case analysis
+     - 1 by case analysis (``scan_en`` at the scan flops' ``SE`` pins)
 
 Both modes source ``telemetry_pipe_ports.sdc``, which holds the drivers,
 loads, derates and port budgets. Every clock has 27 ps of setup and 8 ps of
@@ -35,7 +35,12 @@ hold uncertainty. Cell and net delays are derated by 5% early and late, and
 the macros by 10% because they have a typical view only.
 
 The case analysis on ``scan_en`` and ``test_mode`` is the only exception.
-There is no false path, multicycle path or disabled arc.
+There is no false path, multicycle path or disabled arc. In mode ``shift``
+``scan_en`` is held at the scan flops' ``SE`` pins and not at the port,
+because at the port it would also reach the clock gates' ``SE`` pins, and
+OpenSTA passes no clock through a gate whose ``SE`` is held at 1. The port
+then has the scan inputs' budget of 4000 ps, which times it into the clock
+gates and the logic that it reaches.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -176,7 +181,7 @@ Modes
      - ``telemetry_quad_shift.sdc``
      - 10 ns
      - 10 ns
-     - 1 by case analysis
+     - 1 by case analysis (``scan_en`` at the scan flops' ``SE`` pins)
 
 Both modes source ``telemetry_quad_ports.sdc``, which holds the port groups,
 drivers, loads, derates, exceptions and the budgets of the mission ports. The
@@ -233,6 +238,10 @@ the share that the partition's own budget leaves (see Partition).
    * - test, mode ``shift``
      - ``scan_in``, ``scan_out`` (chain 34 on ``tod_clk``)
      - ``clk``, ``tod_clk``
+     - 4000 ps
+   * - test, mode ``shift``
+     - ``scan_en``
+     - ``clk``
      - 4000 ps
 
 The time source sits outside the quadrant and gets half of the ``tod_clk``
