@@ -40,6 +40,21 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
 source flow/clock_leaves.tcl
 move_leaf_buffers 5.0
 
+# wide leaves
+# A leaf of the tree's own levels can still take registers far apart: in
+# run pipe-27, 9 registers of u_stats' stage 1 over 42 um, driven from one
+# end, came to 150.8 ps of slew at SS on the global route's parasitics. A
+# leaf whose registers spread over more than 30 um is split in two, up to
+# three times.
+for {set round 0} {$round < 3} {incr round} {
+    set wide [wide_clock_leaves 30.0]
+    puts "clock leaves over 30 um, round $round: [llength $wide]"
+    if {[llength $wide] == 0} break
+    foreach net $wide {
+        split_clock_leaf $net 2
+    }
+}
+
 # registers on inner nets of the tree
 # The tree builder leaves a register now and then on a net that drives a
 # level of buffers, and the global router gives the clock layers only to nets

@@ -171,7 +171,7 @@ set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
   -clk_nets [concat [lmap net $roots {$net getName}] [lmap net $gate_roots {$net getName}] $gated \
                [list [$tod_net getName]]] \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
   -distance_between_buffers 60 -repair_clock_nets -apply_ndr none
 foreach inst $held {
   lassign [$inst getLocation] x y
@@ -190,16 +190,58 @@ move_leaf_buffers 5.0
 # Some leaves that the tree builder leaves drive registers strung along
 # the spine: in a trial on run quad-25's placement, 6 registers of
 # u_column3 over 140 um on one BUFx12 (75.7 ps at SS on the far ones,
-# where the sign-off allows 60 ps at TT). A leaf whose registers spread
-# over more than 50 um is split in two, up to three times.
+# where the sign-off allows 60 ps at TT). With leaves of 12 registers
+# within 25 um, a leaf of the tree's own levels still took 3 registers of
+# u_column3 over 48 um (66.9 ps at SS on the global route's parasitics,
+# in a trial on the partition of run pipe-27). A leaf whose registers
+# spread over more than 30 um is split in two, up to three times.
 for {set round 0} {$round < 3} {incr round} {
-  set wide [wide_clock_leaves 50.0]
-  puts "clock leaves over 50 um, round $round: [llength $wide]"
+  set wide [wide_clock_leaves 30.0]
+  puts "clock leaves over 30 um, round $round: [llength $wide]"
   if {[llength $wide] == 0} break
   foreach net $wide {
     split_clock_leaf $net 2
   }
 }
+
+# registers on inner nets of the tree
+# The global router gives the clock layers only to nets that clock no
+# register, so a leaf routes on M2 and M3, and so does an inner net of the
+# tree that the tree builder leaves a register on. Such a register gets a
+# buffer of its own beside it, as in the partition.
+set own_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set own_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} continue
+    if {[string match *DF* [$master getName]]} {
+      lappend registers $iterm
+    } else {
+      incr buffers
+    }
+  }
+  if {$buffers < 2 || [llength $registers] == 0} continue
+  foreach iterm $registers {
+    set buffer [odb::dbInst_create $block $own_master clkbuf_own_$own_buffers]
+    set leaf [odb::dbNet_create $block clknet_own_$own_buffers]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    $iterm disconnect
+    $iterm connect $leaf
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "[[$iterm getInst] getName] on its own buffer clkbuf_own_$own_buffers, off [$net getName] ($buffers buffers)"
+    incr own_buffers
+  }
+}
+puts "registers taken off inner tree nets: $own_buffers"
 
 # register tree delay
 # The partitions' registers sit a tree's insertion delay inside their clock

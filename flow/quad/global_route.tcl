@@ -104,27 +104,33 @@ repair_timing -setup -setup_margin 30 -repair_tns 100
 # u_column2.rsp_rdata[52] to u_column3.rsp_rdata[45]/SI, whose capture
 # register (column 3, gated) was clocked 77 ps after the launch register
 # (column 2) at FF, came out at -5.8 ps. A scan input whose capture clock
-# arrives more than 30 ps after its launch clock at SS keeps the functional
-# margin. Scan hops from a partition's output are left out, since the
-# partition's clock pin is not its registers' clock.
+# arrives more than 30 ps after its launch clock keeps the functional
+# margin. The skew is taken from the hold check itself, at the corner that
+# sets it: measured at SS, the hop of run quad-31 below had its clocks 15 ps
+# apart, against 75 ps at FF, where it missed. Scan hops from a partition's output
+# are left out, since the partition's clock pin is not its registers' clock.
 proc late_capture_scan_pins {scan_pins margin} {
   # the path ends are read first: a clock arrival asked for in between
   # sends the timer over the paths again and the path ends are freed
   set hops {}
   foreach path_end [find_timing_paths -path_delay min -to $scan_pins -group_path_count 1000000 \
                       -endpoint_path_count 1 -slack_max $margin] {
-    # the start point is the launch register's output pin
-    lappend hops [list [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]] \
-                    [get_full_name [get_property $path_end endpoint]] \
-                    [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]]
+    # the start point is the launch register's output pin, or a scan port
+    set start [get_property $path_end startpoint]
+    if {[$start is_top_level_port]} continue
+    if {[[[sta::sta_to_db_inst [$start instance]] getMaster] isBlock]} continue
+    # the required time less the hold time is the capture clock, late and
+    # less the common path's pessimism, plus the 8 ps of hold uncertainty
+    lappend hops [list [get_full_name [$start instance]] [get_full_name [get_property $path_end endpoint]] \
+                    [sta::time_sta_ui [expr {[$path_end data_required_time] - [$path_end margin]}]]]
   }
   set names {}
   foreach hop $hops {
-    lassign $hop launch_cell end_name capture_cell
+    lassign $hop launch_cell end_name capture
     set launch [get_pins -quiet $launch_cell/CLK]
     if {[llength $launch] == 0} continue
-    set capture [get_pins $capture_cell/CLK]
-    set skew [expr {[get_property $capture arrival_max_rise] - [get_property $launch arrival_max_rise]}]
+    # the earliest launch clock over the corners is the one at FF
+    set skew [expr {$capture - 8.0 - [get_property $launch arrival_min_rise]}]
     if {$skew > 30.0} {
       dict set names $end_name [format %.1f $skew]
     }
@@ -139,7 +145,7 @@ proc repair_hold {margin scan_margin} {
   set late [late_capture_scan_pins $scan_pins $margin]
   puts "scan inputs with a capture clock over 30 ps after the launch clock, under $margin ps of hold: [dict size $late]"
   dict for {name skew} $late {
-    puts "  $name: capture $skew ps after launch at SS"
+    puts "  $name: capture $skew ps after launch"
   }
   set held [lmap pin $scan_pins {expr {[dict exists $late [get_full_name $pin]] ? [continue] : $pin}}]
   set_false_path -hold -to $held
