@@ -19,6 +19,8 @@ set_case_analysis 1 [get_ports test_mode]
 source [file join [file dirname [info script]] telemetry_pipe_ports.sdc]
 
 # scan enable
-# The tester settles scan_en between shifts, as it drives the chains.
+# The tester settles scan_en between shifts, as it drives the chains, and
+# it reaches the partition from the spine like the other spine inputs.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports scan_en]
 set_input_delay {*}$outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

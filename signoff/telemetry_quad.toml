@@ -68,6 +68,14 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# In mode shift scan_en is held at the scan flops' SE pins, not at the
+# port, so that the clock gates pass the clock, and the tester settles it
+# between shifts like the chains.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 # The mission ports keep their budgets in mode shift, where they carry nothing.
 [[timing.port]]
 name = "tm*"
