@@ -33,9 +33,10 @@ Outline
 The outline is derived from the synthesized area with the scan flops
 swapped in, at a starting utilization of 48% with the macros counted. The
 height ``H`` is the value with ``H + 16`` a multiple of 12 um (80, 92, 104,
-...) that is nearest the 3:2 outline, and the width then gives 48%. The core
-is inset 1.08 um at the sides and the bottom, and its top falls on a whole
-number of 270 nm rows.
+...) that is nearest the 3:2 outline, and the width then gives 48%, but
+never more than the width that keeps the outline within the
+specification's 13,700 um2. The core is inset 1.08 um at the sides and the
+bottom, and its top falls on a whole number of 270 nm rows.
 
 .. list-table::
    :header-rows: 1
@@ -43,22 +44,25 @@ number of 270 nm rows.
    * - quantity
      - value
    * - cells, flops, clock gates at synthesis
-     - 30,351, 8,881, 41
+     - 30,713, 8,968, 42
    * - cell area with scan flops
-     - 5,086 um2
+     - 5,137 um2
    * - macro area (LEF)
      - 1,204 um2
    * - core area at 48%
-     - 13,103 um2
+     - 13,210 um2
    * - outline (die)
-     - 148.608 by 92.000 um
+     - 148.608 by 92.000 um (13,672 um2)
    * - core
-     - 146.448 by 89.640 um, 332 rows
+     - 146.448 by 89.640 um (13,128 um2), 332 rows, 48.4%
 
-The figures are from the synthesis of the RTL at commit a5ecb3e, and the
-outline follows the RTL at every run. The measured area is about the
-estimate of 6,000 um2 (4,800 of cells and 1,204 of macros), so the height is
-the planned 92 um, and the width gives the 48%.
+The figures are from the synthesis of the RTL at commit f6c5d36 (run
+pipe-28), and the outline follows the RTL at every run. The measured area
+is about the estimate of 6,000 um2 (4,800 of cells and 1,204 of macros), so
+the height is the planned 92 um. At 48% the width would be 149.904 um and
+the outline 13,791 um2, so the width is held to 148.608 um and the
+partition starts at 48.4%. The RTL of commit a5ecb3e (30,351 cells,
+5,086 um2 with scan flops) gave 148.608 um at 47.9%.
 
 Macros
 ~~~~~~
@@ -340,6 +344,13 @@ beside it, so that the inner net clocks no register (3 registers in run
 pipe-24). On pipe-23's floorplan and stages, global route read a worst
 clock-pin slew of 103.0 ps at SS with 37 pins over 60 ps; run pipe-24 read
 61.9 ps with 1 pin over 60.
+A leaf of the tree builder's own levels can still take registers far
+apart (in run pipe-27, 9 registers of ``u_stats.stage1_clk`` over 42 um,
+driven from one end, at 150.8 ps of slew at SS on global-route
+parasitics), so every leaf whose registers spread over more than 30 um is
+split in two, up to three times (9, 7 and 2 leaves in run pipe-28). Run
+pipe-28 still read 109.6 ps on ``u_stats.stage1_random[15]``, on a split
+leaf of 4 registers over 28 um whose wire runs beside the macros.
 Each macro then gets a BUFx12 beside its clock pins, driven from the parent
 of the nearest register leaf, so the macro sees about a leaf's latency.
 
@@ -378,7 +389,7 @@ A harder derating of M2 to M4 (0.5, 0.4 and 0.3), meant to move wire off
 M2, where most of the detailed router's first-pass markers were, left the
 global route unfinished after 40 minutes (run pipe-7), so every layer stays
 at 0.25. Detailed routing starts only from a global route with no overflow
-and setup within 20 ps of closing. It makes four router passes. On 12
+and setup within 40 ps of closing (run pipe-28 was routed from -39.4 ps). It makes four router passes. On 12
 threads the first three took 25, 35 and 30 minutes and left 25,621, 9,352
 and 8,317 markers (run pipe-11), so a clean route needs more passes than
 one working session holds beside the top's runs. At global
@@ -831,7 +842,10 @@ registers. The column's clock gates hang from a second root buffer beside
 it, so that a gated register's clock passes the gate and its branch in
 place of the register tree, not after it. The west column's registers join
 column 0. The tree builder then builds the trees below each root and below
-every clock gate, and leaves the trunk and H-tree as drawn. The tree builder
+every clock gate, with clusters of at most 12 registers within 25 um as in
+the partition, and leaves the trunk and H-tree as drawn. A register that
+it leaves on an inner net of the tree gets a BUFx4 of its own, also as in
+the partition. The tree builder
 moves the driver of each net that it is given to the middle of that net's
 tree, which put the column roots up to 100 um from their taps in run
 quad-25 and made the decoder's clock 170 ps late; the roots are therefore
@@ -844,7 +858,10 @@ registers over 80 um) left its leaf buffers at one end; in quad-23 it moved
 82 leaf buffers, by up to 37.9 um. A leaf whose registers still spread over
 more than 50 um (a leaf of 6 registers over 140 um of the spine in quad-25)
 is split in two, up to three times, the copy on the same parent at the far
-half's median (``split_clock_leaf``).
+half's median (``split_clock_leaf``). Since run quad-33 the split starts
+at 30 um: a level leaf of column 3 took 2 registers beside its buffer and
+one 48 um away (66.9 ps at SS on global-route parasitics in a trial on
+pipe-27, 44.3 ps worst on every clock pin with the split).
 
 The partitions' registers sit a tree's insertion delay inside their clock
 pins, and the spine's budgets count from the partitions' mean register clock
@@ -933,7 +950,7 @@ hold from this stage to the sign-off than 10 ps: in run quad-29 the hop
 from ``u_column2.rsp_rdata[52]`` to ``u_column3.rsp_rdata[45]``, whose
 capture register was clocked 77 ps after the launch register at FF, ended
 at -5.8 ps. A scan input whose capture clock arrives more than 30 ps after
-its launch clock at SS, and whose hold is under the functional margin, is
+its launch clock, and whose hold is under the functional margin, is
 therefore left in the functional round (65 and 15 such hops in the two
 rounds of a trial on release 1.0's partition views, 57 more hold
 buffers). The repair leaves a few endpoints under its margin (RSZ-0064);
@@ -951,8 +968,13 @@ after its launch register at FF, 48 ps of that on one leaf of
 clock is more than 30 ps after its launch clock is given a buffer under
 20 ps as well (39 buffers in quad-31). That hop still missed by 4.35 ps in
 quad-31: on that stage's global route it kept 12.3 ps at FF, and its two
-clocks lie only 15 ps apart at SS, where the criterion measures them,
-against 75 ps at FF, where hold is checked. Slew keeps a margin of 25% at this stage (26
+clocks lie only 15 ps apart at SS, where the criterion then measured them,
+against 75 ps at FF, where hold is checked. Since run quad-33 the skew is
+read from the hold check itself, at the corner that sets it: the required
+time less the hold time and the 8 ps of hold uncertainty (the capture
+clock, less the common path's pessimism) against the launch clock's
+earliest arrival. In a trial on pipe-27's tree stage this flagged 147
+hops under 30 ps of hold, where the measure at SS had flagged 43. Slew keeps a margin of 25% at this stage (26
 pins of the export packer were over the limit at SS in release 1.0 after
 15%). This is stage ``6_1_global_route``. Setup is repaired to a margin of 30 ps there, since
 the export outputs and ``u_time`` came out up to 45 ps below the stage's

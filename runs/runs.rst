@@ -604,3 +604,47 @@ and DRC are given where the run reached the stage that measures them.
      - 0 router markers after 18 passes; routing, lvs, drc pass
      - 27,237 at placement
      - ``tenth_closure_pass.rst``
+   * - pipe-25
+     - dac3fb9 (repaired RTL, pipe-24's flow)
+     - partition
+     - global route, stopped: the floorplan asked for 149.904 um at 48% (13,791 um2, over the 13,700 of the outline)
+     - -5.6 (tree stage)
+     - -5.6
+     - +5.6 (tree stage)
+     - not run
+     - not run
+     - 30,878 at synthesis
+     - ``repairs_layout.rst``
+   * - pipe-26
+     - 77adfda (width held to the outline)
+     - partition
+     - global route, stopped when the bench found the report's ingress-valid fault (f6c5d36)
+     - +1.25 (tree stage)
+     - 0
+     - -2.3 (tree stage)
+     - not run
+     - not run
+     - 30,878 at synthesis
+     - ``repairs_layout.rst``
+   * - pipe-27
+     - f6c5d36
+     - partition
+     - global route; detailed route stopped after minutes for a leaf at 150.8 ps of clock-pin slew
+     - -13.1 (global route)
+     - -21.4
+     - -6.8 (global route)
+     - 0
+     - clock-pin slew at SS 150.8 ps, 4 pins > 60 (global route)
+     - 30,713 at synthesis
+     - ``repairs_layout.rst``
+   * - quad-32 trials
+     - f6c5d36's top flow, then 493e1d2's, on pipe-27's tree-stage database
+     - top
+     - global route, four times (no detailed route); the second stopped, its skew test having flagged 4,335 scan hops
+     - -36.9, -23.4, -33.5 (global route)
+     - not read
+     - -10.7, -11.9, -11.9 (global route, at partition pins of the tree-stage views)
+     - 0
+     - clock-pin slew at SS 66.9, 66.9, 44.3 ps; port-register spread 39.1, 29.4, 28.5 ps (global route)
+     - 14,913 at synthesis
+     - ``repairs_layout.rst``
