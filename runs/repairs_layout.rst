@@ -103,3 +103,34 @@ and wide leaves split from 30 um (493e1d2)       -33.5       -11.9       44.3 ps
 - Setup at global route moves by about 10 ps between trials, on paths
   that the ECO and the extracted route have recovered before (quad-31:
   +6.6 ps at sign-off).
+
+Partition run pipe-28: route and ECO
+------------------------------------
+
+The detailed route took 6,682 s (111.4 minutes; pipe-24: 99.5) and ended
+with 0 violations after 30 passes::
+
+  23386. 6682. 6302. 3791. 3426. 3211. 2962. 2832. 2738. 2707. 1024. 813.
+  767. 705. 681. 635. 614. 1402. 540. 524. 411. 370. 344. 339. 330. 572. 10.
+  9. 9. 0.
+
+On the route's own extraction the ECO stage read::
+
+  before ECO: worst setup slack -41.9 ps, 16 endpoints; worst hold slack 0.1 ps, 0 endpoints; 28 slew violations
+  ECO: 39 cells change flavour (2 for slew, 4 for hold, the rest for setup), 0 other changes left out
+  after ECO: worst setup slack 7.4 ps, 0 endpoints; worst hold slack 4.2 ps, 0 endpoints; 28 slew violations
+
+The ECO with new cells for the 28 slew violations then met DRT-1231 on
+packet output stubs (``out_data[501]``, ``[190]``, ``[411]``) and took up
+16 and 94 packet nets to route them again. It had not ended when this
+record was written, nor had the partition's sign-off or the top's layout
+on it.
+
+Not run
+-------
+
+- The partition's and the top's sign-off runs on the repaired RTL, the
+  top's layout on pipe-28, and the project's netlist checks (scan flush,
+  four-state, memory test on netlists, flat timing, clock reports, IR sum,
+  connectivity).
+- A clean-clone ``make signoff``.

@@ -17,72 +17,86 @@ registers in dark blue, logic in light blue, the graded packet stubs on the
 west and east edges. The top (680.256 by 228 um) is in
 `doc/images/telemetry_quad_route.png` (run quad-31).
 
-**Status: the partition is signed off; the top is not.** The partition
-(run pipe-24, flow of commit 61c6351) gives SIGNOFF PASS with 28 checks
-passing. The top (run quad-31, flow of commit 109fb91, on pipe-24) gives
-SIGNOFF FAIL with 25 checks passing: routing and levels pass and are
-listed as failed only because their pending rows were still in place when
-it ran (the rows are now removed); slack and clocks are open. Both runs
-were built in one build folder that started empty,
-with the partition's tree and global-route stages and the top's stages from
-global route run again as the flow changed (`runs/tenth_closure_pass.rst`);
-no clean-clone `make signoff` was run on these commits. Release 1.0 (tag
-`v1.0`, commit 414ea0b, runs pipe-23 and quad-27, `runs/release_1_0.rst`)
-is the last release; no release has been made since.
+**Status: the repaired RTL is not signed off at either level.** The RTL
+repairs of commits dac3fb9 and f6c5d36 (time crossing, short core reset,
+report time, IPv4 total-length wrap, short IPv4 headers) and the mode-shift
+constraints of caa521a and ec766d1 pass the bench (16 of 16 items), mutants
+and coverage at both levels, and CI. Their partition, run pipe-28 (flow of
+commit 3219b84), is routed with 0 violations after 30 router passes; its
+ECO, its sign-off run and the top's layout on it had not ended when this
+was written (`runs/repairs_layout.rst`). The last sign-off runs are of the
+RTL before the repairs: the partition (run pipe-24, flow of 61c6351) gave
+SIGNOFF PASS with 28 checks passing, and the top (run quad-31, flow of
+109fb91) SIGNOFF FAIL with 25 passing, open on slack and clocks
+(`runs/tenth_closure_pass.rst`). No clean-clone `make signoff` was run on
+these commits. Release 1.0 (tag `v1.0`, commit 414ea0b, runs pipe-23 and
+quad-27, `runs/release_1_0.rst`) is the last release.
 
 ## Targets and results
 
-Partition figures are from run pipe-24 and top figures from run quad-31
-(on pipe-24), each from its sign-off run, unless the line names another
-run.
+Layout figures are from run pipe-24 and run quad-31 (on pipe-24), each
+from its sign-off run and of the RTL before the repairs, unless the line
+names another run. Figures of run pipe-28 are of the repaired RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 888.8 ps at SS; hold at SS, TT, FF | setup +3.4 ps at SS; hold +8.3 ps at FF: every timing item passes | pipe-24 (61c6351) |
 | clock, top | 888.8 ps at SS; hold at SS, TT, FF | setup +6.6 ps at SS; hold -4.3 ps at FF on 1 endpoint (a scan hop between columns 2 and 3) | quad-31 (109fb91) |
-| flat timing, both levels | no violation | func: setup -19.2 ps at SS (packet inputs into the partitions' input stage), hold -9.0 ps at FF (decoder inputs); shift passes | quad-31 (109fb91) with pipe-24 (61c6351) |
+| flat timing, both levels | no violation | func: setup -19.2 ps at SS (packet inputs into the partitions' input stage), hold -9.0 ps at FF (decoder inputs); shift not measured with the constraints that time the gated registers | quad-31 (109fb91) with pipe-24 (61c6351) |
 | throughput | 576 Gb/s per pipeline, one beat a cycle | 576.00 Gb/s | sign-off bench, pipe-24 (61c6351) and quad-31 (109fb91) |
 | first-beat latency | at most 11 cycles | 9 idle, 10 with every packet overflowing | bench runs `workload`, `insert`, commit a5ecb3e |
 | partition outline | at most 13,700 um2 | 13,672 um2 (148.608 x 92 um) | pipe-24 (61c6351) |
 | top outline | at most 160,000 um2 | 155,098 um2 (680.256 x 228 um) | quad-31 (109fb91) |
-| partition size | about 26,000 cells | 30,351 at synthesis | pipe-24 (61c6351) |
+| partition size | about 26,000 cells | 30,713 at synthesis | pipe-28 (3219b84) |
 | top size | about 14,000 cells | 14,862 at synthesis | quad-31 (109fb91) |
-| starting utilization | 48% in the partition | 47.91% | `make check-targets`, pipe-16, commit 145371e |
+| starting utilization | 48% in the partition | 48.4% at the outline's 13,672 um2 (48% would need 13,791 um2, over the outline) | pipe-28 (3219b84) |
 | port register spread | 5% of the period (44.4 ps) | partition 31.3 ps; top 54.6 ps at SS, 49.4 at TT, 46.2 at FF | pipe-24 (61c6351); quad-31 (109fb91) |
 | clock-pin slew | 60 ps at TT | partition 51.7 ps; top 62.3 ps on 1 of 4,779 pins | pipe-24 (61c6351); quad-31 (109fb91) |
 | routing, DRC, LVS | no violation beyond a stock block's | both levels: routing, DRC and LVS pass (0 router markers) | pipe-24 (61c6351); quad-31 (109fb91) |
 | static IR drop | 3% per rail at 1.25 times peak | partition VDD 0.71%, VSS 0.75%; top VDD 0.78%, VSS 0.82%; sum at 1.25 times peak 1.87% and 1.97%; estimates, since the macros have typical views only and no power model | sign-off ir, pipe-24 (61c6351) and quad-31 (109fb91); `make ir-sum` |
 | SLVT share | at most 28% of cells | top 18.7%, partition 3.2%, whole block 4.5% | `make check-targets`, quad-31 (109fb91) with pipe-24 (61c6351) |
-| partition route time | detailed route within 1 hour on 8 threads | 99.5 minutes, 0 violations after 28 passes (pipe-23: 61 minutes) | pipe-24 (61c6351) |
+| partition route time | detailed route within 1 hour on 8 threads | 111.4 minutes, 0 violations after 30 passes (pipe-24: 99.5, pipe-23: 61) | pipe-28 (3219b84) |
 | `make signoff` from nothing | within about five hours | 2 h 45.6 min; not measured again | release 1.0 |
-| coverage | 90% of lines and branches | partition 99.5% and 99.6%; top 100.0% and 99.5% | sign-off, pipe-24 (61c6351); quad-31 (109fb91) |
-| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | sign-off, pipe-24 (61c6351); quad-31 (109fb91) |
+| coverage | 90% of lines and branches | partition 99.5% and 99.6%; top 100.0% and 99.5% | `signoff run --only ...coverage` in CI, commit ec766d1 |
+| mutants | 85% of 30, 70% of 20 in control | 100% of the draw and of the control mutants at both levels | `signoff run --only ...mutants` in CI, commit ec766d1 |
 | gate-level simulation, BIST | bench on the final netlists; march test over all 32 macros | every sign-off run passes; `make bist-gls`, `bist-fault-rtl` and `bist-fault-gls` pass | pipe-24 (61c6351) with quad-31 (109fb91) |
 | scan | every register in a chain, flushed on the final netlists | all chains flush (`make scan-flush-pipe scan-flush-quad`) | pipe-24 (61c6351), quad-31 (109fb91) |
 | four-state after reset | no control output unknown | `make four-state-pipe four-state-quad` pass | pipe-24 (61c6351), quad-31 (109fb91) |
 
 ## Signed off and open
 
-Signed off: the partition, `telemetry_pipe` (SIGNOFF PASS, run pipe-24).
-The top gives SIGNOFF FAIL; each open item has a row in `signoff/pending`:
+Nothing of the repaired RTL is signed off. The partition of the RTL before
+the repairs (run pipe-24) gave SIGNOFF PASS; the top of that RTL gives
+SIGNOFF FAIL. Each open item of the last sign-off runs has a row in
+`signoff/pending`:
 
-- Top slack: hold -4.3 ps at FF on one scan hop, from
+- Repaired RTL: the partition (pipe-28) is routed and its sign-off and the
+  top's layout had not run when this was written. Its global route ended
+  at -39.4 ps of setup on packet inputs behind four hold buffers
+  (`in_data[493]` into `u_input.stage_fields[580]`, whose register is
+  clocked 38 ps before the port registers' mean, from which the input
+  budget counts) and read 109.6 ps of clock-pin slew at SS on
+  `u_stats.stage1_random[15]`; after the route and the flavour swaps the
+  flow read +7.4 ps of setup, +4.2 ps of hold and 28 slew violations, which
+  its ECO with new cells was mending.
+- Top slack (quad-31): hold -4.3 ps at FF on one scan hop, from
   `u_column2.rsp_rdata[52]` to `u_column3.rsp_rdata[45]`, whose capture
-  register is clocked 75 ps after its launch register at FF. Three fixes
-  tried (scan margin of 10 ps; functional margin and a buffer for hops
-  with a late capture clock, measured at SS; a buffer under 20 ps for
-  such hops); the test measures the two clocks at SS, where they lie 15 ps
-  apart, so it passes over this hop.
-- Top clocks: port registers 54.6 ps from their mean at SS (the decoder's
-  gated registers) against 44.4 ps, and one clock pin at 62.3 ps of slew at
-  TT against 60 (quad-29: 109.9 ps on the export packer's registers).
+  register is clocked 75 ps after its launch register at FF. The flow now
+  measures such hops at the hold check's own corner (493e1d2); not yet run
+  to the end.
+- Top clocks (quad-31): port registers 54.6 ps from their mean at SS (the
+  decoder's gated registers) against 44.4 ps, and one clock pin at 62.3 ps
+  of slew at TT against 60. The top's tree now has clusters of 12
+  registers within 25 um and splits leaves over 30 um (44.3 ps worst and a
+  28.5 ps spread at SS on a trial's global route); not yet run to the end.
 - Flat timing: in mode func -19.2 ps setup at SS on the packet inputs into
   the partitions' input stage, and -9.0 ps hold at FF into the decoder
-  (quad-31 with pipe-24). Flat, the mean clock arrival counts the
-  partitions' registers too.
-- The partition's detailed route took 99.5 minutes, past the hour of the
-  routability review (more clock nets since the smaller clock clusters of
-  pipe-24).
+  (quad-31 with pipe-24). Mode shift has not been measured with the
+  constraints that hold `scan_en` at the scan flops: its earlier pass held
+  it at the port, which stopped the clock at every clock gate, so it timed
+  the ungated registers alone.
+- The partition's detailed route took 111.4 minutes in pipe-28, past the
+  hour of the routability review.
 
 ## Building and testing
 
