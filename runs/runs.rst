@@ -648,3 +648,14 @@ and DRC are given where the run reached the stage that measures them.
      - clock-pin slew at SS 66.9, 66.9, 44.3 ps; port-register spread 39.1, 29.4, 28.5 ps (global route)
      - 14,913 at synthesis
      - ``repairs_layout.rst``
+   * - pipe-28
+     - 3219b84 (placement of pipe-27)
+     - partition
+     - detailed route and flavour swaps; ECO with new cells, sign-off not ended when recorded
+     - -39.4 (global route), +7.4 (flow's ECO)
+     - -79.0 (global route)
+     - +3.9 (global route), +4.2 (flow's ECO)
+     - 0
+     - 0 router violations after 30 passes (111.4 min); 28 slew violations before the ECO with new cells
+     - 30,713 at synthesis
+     - ``repairs_layout.rst``
