@@ -120,17 +120,47 @@ On the route's own extraction the ECO stage read::
   ECO: 39 cells change flavour (2 for slew, 4 for hold, the rest for setup), 0 other changes left out
   after ECO: worst setup slack 7.4 ps, 0 endpoints; worst hold slack 4.2 ps, 0 endpoints; 28 slew violations
 
-The ECO with new cells for the 28 slew violations then met DRT-1231 on
-packet output stubs (``out_data[501]``, ``[190]``, ``[411]``) and took up
-16 and 94 packet nets to route them again. It had not ended when this
-record was written, nor had the partition's sign-off or the top's layout
-on it.
+The ECO with new cells (6 cells for the slew violations) then met
+DRT-1231 on packet output stubs (``out_data[501]``, ``[190]``, ``[411]``),
+took up 16 and then 94 packet nets each time and routed again, and ended
+with 120 router markers after 4,289 s, so the swapped database was passed
+on. Its fallback copies ``6_eco.odb`` with that file's date, older than
+the stage's stamp, so the next ``make`` ran the ECO route again; the copy
+was given the stamp's date by hand.
+
+Sign-off of pipe-28 (``signoff run signoff/telemetry_pipe.toml -j 8
+--record``): SIGNOFF FAIL, 24 passed, failed ir, slack, clocks and
+electrical::
+
+  fail hold/func/FF: -0.001676 ns (at least 0), in_data[466] to u_input.skid_fields[553]$_DFF_P_/D; 1 of 18291 endpoints miss
+  fail slew/func/TT: 93.963 ps (at most 60), u_stats.stage1_random[15]$_DFF_P_/CLK; 1 of 8968 pins over
+  fail slew/func/FF: 28 pins over; worst u_stats.u_reports.rpt_data[8]$_DFF_P_/SE 0.3418 ns (at most 0.32)
+  fail drop/VDD: 0.81157 % (at most 0.8), 5.68 mV at clkbuf_macro_3 (39.204, 88.83)
+  fail drop/VSS: 0.82829 % (at most 0.8), 5.8 mV at clkbuf_macro_1 (81.594, 88.56)
+  figures: synth_cells=30713 die_area_um2=13672 core_area_um2=13128 setup_slack_ns=0.009115 hold_slack_ns=-0.001676
+
+=====================  ==================  ==================
+sign-off               pipe-24 (old RTL)   pipe-28
+=====================  ==================  ==================
+result                 PASS, 28 passed     FAIL, 24 passed
+setup at SS            +3.4 ps             +9.1 ps
+hold at FF             +8.3 ps             -1.7 ps (1 endpoint)
+clock-pin slew at TT   51.7 ps             94.0 ps (1 pin)
+signal slew            passes              28 pins at FF
+IR drop VDD / VSS      0.71 / 0.75%        0.81 / 0.83%
+detailed route         99.5 min            111.4 min
+=====================  ==================  ==================
+
+The hold miss, the slew on the scan-enable branch and one of the clock
+pins are what the ECO with new cells mends when its route ends clean; the
+clock pin's leaf is a split leaf of 4 registers over 28 um beside the
+macros, under the 30 um at which leaves are split. The IR drop rose at the
+macros' clock buffers on the macro row's top edge.
 
 Not run
 -------
 
-- The partition's and the top's sign-off runs on the repaired RTL, the
-  top's layout on pipe-28, and the project's netlist checks (scan flush,
+- The top's layout on pipe-28 and its sign-off, and the project's netlist checks (scan flush,
   four-state, memory test on netlists, flat timing, clock reports, IR sum,
   connectivity).
 - A clean-clone ``make signoff``.

@@ -651,11 +651,11 @@ and DRC are given where the run reached the stage that measures them.
    * - pipe-28
      - 3219b84 (placement of pipe-27)
      - partition
-     - detailed route and flavour swaps; ECO with new cells, sign-off not ended when recorded
-     - -39.4 (global route), +7.4 (flow's ECO)
-     - -79.0 (global route)
-     - +3.9 (global route), +4.2 (flow's ECO)
+     - GDS; whole sign-off run: SIGNOFF FAIL, 24 passed; open: slack, clocks, electrical, ir
+     - +9.1 (sign-off)
      - 0
-     - 0 router violations after 30 passes (111.4 min); 28 slew violations before the ECO with new cells
+     - -1.7 at FF, 1 endpoint (sign-off)
+     - 0
+     - 0 router violations after 30 passes (111.4 min); ECO with new cells left out (120 markers); routing, lvs, drc pass; clock-pin slew 94.0 ps at TT
      - 30,713 at synthesis
      - ``repairs_layout.rst``

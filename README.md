@@ -22,9 +22,12 @@ repairs of commits dac3fb9 and f6c5d36 (time crossing, short core reset,
 report time, IPv4 total-length wrap, short IPv4 headers) and the mode-shift
 constraints of caa521a and ec766d1 pass the bench (16 of 16 items), mutants
 and coverage at both levels, and CI. Their partition, run pipe-28 (flow of
-commit 3219b84), is routed with 0 violations after 30 router passes; its
-ECO, its sign-off run and the top's layout on it had not ended when this
-was written (`runs/repairs_layout.rst`). The last sign-off runs are of the
+commit 3219b84), is routed with 0 violations after 30 router passes and
+gives SIGNOFF FAIL with 24 checks passing: hold -1.7 ps at FF on one packet
+input, one clock pin at 94.0 ps of slew at TT, slew on 28 pins of the
+scan-enable net and IR drop of 0.81% and 0.83% against 0.8%. The top's
+layout on it had not ended when this was written
+(`runs/repairs_layout.rst`). The last sign-off runs are of the
 RTL before the repairs: the partition (run pipe-24, flow of 61c6351) gave
 SIGNOFF PASS with 28 checks passing, and the top (run quad-31, flow of
 109fb91) SIGNOFF FAIL with 25 passing, open on slack and clocks
@@ -48,6 +51,7 @@ names another run. Figures of run pipe-28 are of the repaired RTL.
 | partition outline | at most 13,700 um2 | 13,672 um2 (148.608 x 92 um) | pipe-24 (61c6351) |
 | top outline | at most 160,000 um2 | 155,098 um2 (680.256 x 228 um) | quad-31 (109fb91) |
 | partition size | about 26,000 cells | 30,713 at synthesis | pipe-28 (3219b84) |
+| partition, repaired RTL | SIGNOFF PASS | SIGNOFF FAIL, 24 passed: setup +9.1 ps, hold -1.7 ps at FF on 1 endpoint, clock-pin slew 94.0 ps at TT on 1 pin, signal slew on 28 pins, IR 0.81% / 0.83% | pipe-28 (3219b84) |
 | top size | about 14,000 cells | 14,862 at synthesis | quad-31 (109fb91) |
 | starting utilization | 48% in the partition | 48.4% at the outline's 13,672 um2 (48% would need 13,791 um2, over the outline) | pipe-28 (3219b84) |
 | port register spread | 5% of the period (44.4 ps) | partition 31.3 ps; top 54.6 ps at SS, 49.4 at TT, 46.2 at FF | pipe-24 (61c6351); quad-31 (109fb91) |
@@ -70,15 +74,19 @@ the repairs (run pipe-24) gave SIGNOFF PASS; the top of that RTL gives
 SIGNOFF FAIL. Each open item of the last sign-off runs has a row in
 `signoff/pending`:
 
-- Repaired RTL: the partition (pipe-28) is routed and its sign-off and the
-  top's layout had not run when this was written. Its global route ended
+- Partition of the repaired RTL (pipe-28), SIGNOFF FAIL with 24 passed:
+  slack (hold -1.7 ps at FF, `in_data[466]` to `u_input.skid_fields[553]`;
+  setup +9.1 ps), clocks (94.0 ps at TT on `u_stats.stage1_random[15]`),
+  electrical (28 pins of the scan-enable net over 320 ps at FF) and ir
+  (0.81% and 0.83% against 0.8%, at the macros' clock buffers). The ECO with
+  new cells, which mends the first three, ended with 120 router markers
+  after its DRT-1231 retries and was left out. Its global route ended
   at -39.4 ps of setup on packet inputs behind four hold buffers
   (`in_data[493]` into `u_input.stage_fields[580]`, whose register is
   clocked 38 ps before the port registers' mean, from which the input
   budget counts) and read 109.6 ps of clock-pin slew at SS on
   `u_stats.stage1_random[15]`; after the route and the flavour swaps the
-  flow read +7.4 ps of setup, +4.2 ps of hold and 28 slew violations, which
-  its ECO with new cells was mending.
+  flow read +7.4 ps of setup, +4.2 ps of hold and 28 slew violations.
 - Top slack (quad-31): hold -4.3 ps at FF on one scan hop, from
   `u_column2.rsp_rdata[52]` to `u_column3.rsp_rdata[45]`, whose capture
   register is clocked 75 ps after its launch register at FF. The flow now
