@@ -12,7 +12,7 @@ export packer and time-of-day synchronization.
 
 <img src="doc/images/telemetry_pipe_route.png" alt="routed partition" width="420">
 
-The routed partition, 148.608 by 92 um (run pipe-24): macros in green,
+The routed partition, 148.608 by 92 um (run pipe-28, repaired RTL): macros in green,
 registers in dark blue, logic in light blue, the graded packet stubs on the
 west and east edges. The top (680.256 by 228 um) is in
 `doc/images/telemetry_quad_route.png` (run quad-31).
