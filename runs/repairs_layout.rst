@@ -157,10 +157,57 @@ clock pin's leaf is a split leaf of 4 registers over 28 um beside the
 macros, under the 30 um at which leaves are split. The IR drop rose at the
 macros' clock buffers on the macro row's top edge.
 
+Top run quad-33
+---------------
+
+Flow of 493e1d2 on pipe-28's views. Stage times: floorplan 11 s, grid 71
+s, buses 86 s, placement 186 s, tree 151 s, global route 407 s, detailed
+route 1,487 s, ECO 118 s, final 64 s. The tree stage read a port-register
+spread of 22.2 ps and a worst clock-pin slew of 38.2 ps at SS (leaves over
+30 um: 8, then 4, then 0). The global route ended without overflow at
+-22.7 ps setup and +5.6 ps hold with 3,854 hold buffers; 146 scan hops with
+a late capture clock kept the functional margin and 8 scan inputs got a
+buffer of their own. The detailed route ended with 0 violations; the ECO's
+flavour swaps took setup from -22.5 to +5.8 ps, hold +7.0 ps.
+
+The sign-off ran without drc, lvs, bench, mutants, coverage and gatesim
+(``--only``, ``build/signoff/quad-part``), since its whole run takes about
+45 minutes. A first attempt failed most checks for want of the
+partition's TT view, which ``make final-quad`` does not write (``make
+views-quad`` does). Slack misses one endpoint in mode shift::
+
+  fail setup/shift/SS: -5.6698 ns (at least 0), scan_en to u_tod_sample.u_sample_gate.u_icg/SE; 1 of 15658 endpoints miss
+
+Mode func passes at SS, TT and FF, so the scan hop that missed hold in
+quad-31 is closed. The path's required time is 813.8 ps at SS, that of the
+launch edge of ``tod_clk``, and its arrival carries 1.8 ns of the
+scan-enable tree; held at the port before caa521a, ``scan_en`` was a
+constant and the path did not exist. Its cause was not found in this pass.
+
+Project checks
+--------------
+
+Run one after another beside the sign-off run: check-targets, both clock
+reports, views (with their read-back checks), scan-flush-pipe and
+scan-flush-quad, four-state at both levels, top-connectivity and its test,
+scan-static and its test, bist-gls, bist-fault-rtl, bist-fault-gls and
+test-bist-check pass. flat-timing fails::
+
+  FAIL flat func  SS  setup wns    -2.1 ps  tns      -3.8 ps  hold wns    16.0 ps  tns       0.0 ps
+  FAIL flat func  FF  setup wns   139.9 ps  tns       0.0 ps  hold wns    -6.4 ps  tns     -83.1 ps
+  FAIL flat shift SS  setup wns -5664.6 ps  tns  -23889.9 ps  hold wns    16.0 ps  tns       0.0 ps
+  FAIL flat shift FF  setup wns -4857.9 ps  tns   -4857.9 ps  hold wns    -6.4 ps  tns     -83.1 ps
+
+Mode shift is timed with every gated register clocked for the first time;
+its setup miss is the top's ``scan_en`` path above, and its hold miss is
+the func one (the partitions' ``u_output.out_sop`` and ``out_eop`` at FF).
+
 Not run
 -------
 
-- The top's layout on pipe-28 and its sign-off, and the project's netlist checks (scan flush,
-  four-state, memory test on netlists, flat timing, clock reports, IR sum,
-  connectivity).
+- The top's drc, lvs, bench, mutants, coverage and gatesim on quad-33 (the
+  bench, mutants and coverage pass in CI on the RTL). ``make ir-sum`` fails
+  because it reads the top's whole sign-off report, which was not written.
 - A clean-clone ``make signoff``.
+- The ECO stage's fallback copy keeps the old file date (see above); the
+  flow was not changed in this pass.

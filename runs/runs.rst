@@ -659,3 +659,14 @@ and DRC are given where the run reached the stage that measures them.
      - 0 router violations after 30 passes (111.4 min); ECO with new cells left out (120 markers); routing, lvs, drc pass; clock-pin slew 94.0 ps at TT
      - 30,713 at synthesis
      - ``repairs_layout.rst``
+   * - quad-33
+     - 493e1d2, on pipe-28's views
+     - top
+     - GDS; sign-off run without drc, lvs, bench, mutants, coverage, gatesim: slack fails on 1 endpoint (mode shift)
+     - +5.8 (flow's ECO); shift -5,669.8 at SS (sign-off)
+     - 0 in mode func
+     - passes at FF (sign-off)
+     - 0
+     - 0 router markers (1,487 s); routing passes
+     - 14,913 at synthesis
+     - ``repairs_layout.rst``

@@ -15,7 +15,7 @@ export packer and time-of-day synchronization.
 The routed partition, 148.608 by 92 um (run pipe-28, repaired RTL): macros in green,
 registers in dark blue, logic in light blue, the graded packet stubs on the
 west and east edges. The top (680.256 by 228 um) is in
-`doc/images/telemetry_quad_route.png` (run quad-31).
+`doc/images/telemetry_quad_route.png` (run quad-33).
 
 **Status: the repaired RTL is not signed off at either level.** The RTL
 repairs of commits dac3fb9 and f6c5d36 (time crossing, short core reset,
@@ -25,9 +25,11 @@ and coverage at both levels, and CI. Their partition, run pipe-28 (flow of
 commit 3219b84), is routed with 0 violations after 30 router passes and
 gives SIGNOFF FAIL with 24 checks passing: hold -1.7 ps at FF on one packet
 input, one clock pin at 94.0 ps of slew at TT, slew on 28 pins of the
-scan-enable net and IR drop of 0.81% and 0.83% against 0.8%. The top's
-layout on it had not ended when this was written
-(`runs/repairs_layout.rst`). The last sign-off runs are of the
+scan-enable net and IR drop of 0.81% and 0.83% against 0.8%. The top on
+it, run quad-33 (flow of 493e1d2), is routed with 0 violations; a sign-off
+run without drc, lvs, bench, mutants and coverage misses setup in mode shift
+on one path, `scan_en` into the `tod_clk` domain's clock gate, and passes
+mode func at every corner (`runs/repairs_layout.rst`). The last sign-off runs are of the
 RTL before the repairs: the partition (run pipe-24, flow of 61c6351) gave
 SIGNOFF PASS with 28 checks passing, and the top (run quad-31, flow of
 109fb91) SIGNOFF FAIL with 25 passing, open on slack and clocks
@@ -44,28 +46,28 @@ names another run. Figures of run pipe-28 are of the repaired RTL.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 888.8 ps at SS; hold at SS, TT, FF | setup +3.4 ps at SS; hold +8.3 ps at FF: every timing item passes | pipe-24 (61c6351) |
-| clock, top | 888.8 ps at SS; hold at SS, TT, FF | setup +6.6 ps at SS; hold -4.3 ps at FF on 1 endpoint (a scan hop between columns 2 and 3) | quad-31 (109fb91) |
-| flat timing, both levels | no violation | func: setup -19.2 ps at SS (packet inputs into the partitions' input stage), hold -9.0 ps at FF (decoder inputs); shift not measured with the constraints that time the gated registers | quad-31 (109fb91) with pipe-24 (61c6351) |
+| clock, top | 888.8 ps at SS; hold at SS, TT, FF | mode func passes at SS, TT and FF; mode shift misses setup by 5.67 ns at SS on 1 endpoint (`scan_en` into the `tod_clk` clock gate) | quad-33 (493e1d2), partial sign-off run |
+| flat timing, both levels | no violation | func: setup -2.1 ps at SS (`cfg_out_data[36]`, packet inputs), hold -6.4 ps at FF (the partitions' `out_sop`, `out_eop`); shift: setup -5,664.6 ps at SS (`scan_en` into the `tod_clk` clock gate), hold -6.4 ps at FF | `make flat-timing`, quad-33 with pipe-28 |
 | throughput | 576 Gb/s per pipeline, one beat a cycle | 576.00 Gb/s | sign-off bench, pipe-24 (61c6351) and quad-31 (109fb91) |
 | first-beat latency | at most 11 cycles | 9 idle, 10 with every packet overflowing | bench runs `workload`, `insert`, commit a5ecb3e |
 | partition outline | at most 13,700 um2 | 13,672 um2 (148.608 x 92 um) | pipe-24 (61c6351) |
 | top outline | at most 160,000 um2 | 155,098 um2 (680.256 x 228 um) | quad-31 (109fb91) |
 | partition size | about 26,000 cells | 30,713 at synthesis | pipe-28 (3219b84) |
 | partition, repaired RTL | SIGNOFF PASS | SIGNOFF FAIL, 24 passed: setup +9.1 ps, hold -1.7 ps at FF on 1 endpoint, clock-pin slew 94.0 ps at TT on 1 pin, signal slew on 28 pins, IR 0.81% / 0.83% | pipe-28 (3219b84) |
-| top size | about 14,000 cells | 14,862 at synthesis | quad-31 (109fb91) |
+| top size | about 14,000 cells | 14,913 at synthesis | quad-33 (493e1d2) |
 | starting utilization | 48% in the partition | 48.4% at the outline's 13,672 um2 (48% would need 13,791 um2, over the outline) | pipe-28 (3219b84) |
 | port register spread | 5% of the period (44.4 ps) | partition 31.3 ps; top 54.6 ps at SS, 49.4 at TT, 46.2 at FF | pipe-24 (61c6351); quad-31 (109fb91) |
 | clock-pin slew | 60 ps at TT | partition 51.7 ps; top 62.3 ps on 1 of 4,779 pins | pipe-24 (61c6351); quad-31 (109fb91) |
-| routing, DRC, LVS | no violation beyond a stock block's | both levels: routing, DRC and LVS pass (0 router markers) | pipe-24 (61c6351); quad-31 (109fb91) |
-| static IR drop | 3% per rail at 1.25 times peak | partition VDD 0.71%, VSS 0.75%; top VDD 0.78%, VSS 0.82%; sum at 1.25 times peak 1.87% and 1.97%; estimates, since the macros have typical views only and no power model | sign-off ir, pipe-24 (61c6351) and quad-31 (109fb91); `make ir-sum` |
+| routing, DRC, LVS | no violation beyond a stock block's | partition: routing, DRC and LVS pass; top: routing passes (0 router markers), DRC and LVS not run on quad-33 (pass on quad-31) | pipe-28 (3219b84); quad-33 (493e1d2) |
+| static IR drop | 3% per rail at 1.25 times peak | partition VDD 0.81%, VSS 0.83% (over its 0.8% share); the top's ir check passes; `make ir-sum` not measured (it reads the top's whole sign-off report); estimates, since the macros have typical views only and no power model | sign-off ir, pipe-28 (3219b84) and quad-33 (493e1d2) |
 | SLVT share | at most 28% of cells | top 18.7%, partition 3.2%, whole block 4.5% | `make check-targets`, quad-31 (109fb91) with pipe-24 (61c6351) |
 | partition route time | detailed route within 1 hour on 8 threads | 111.4 minutes, 0 violations after 30 passes (pipe-24: 99.5, pipe-23: 61) | pipe-28 (3219b84) |
 | `make signoff` from nothing | within about five hours | 2 h 45.6 min; not measured again | release 1.0 |
 | coverage | 90% of lines and branches | partition 99.5% and 99.6%; top 100.0% and 99.5% | `signoff run --only ...coverage` in CI, commit ec766d1 |
 | mutants | 85% of 30, 70% of 20 in control | 100% of the draw and of the control mutants at both levels | `signoff run --only ...mutants` in CI, commit ec766d1 |
-| gate-level simulation, BIST | bench on the final netlists; march test over all 32 macros | every sign-off run passes; `make bist-gls`, `bist-fault-rtl` and `bist-fault-gls` pass | pipe-24 (61c6351) with quad-31 (109fb91) |
-| scan | every register in a chain, flushed on the final netlists | all chains flush (`make scan-flush-pipe scan-flush-quad`) | pipe-24 (61c6351), quad-31 (109fb91) |
-| four-state after reset | no control output unknown | `make four-state-pipe four-state-quad` pass | pipe-24 (61c6351), quad-31 (109fb91) |
+| gate-level simulation, BIST | bench on the final netlists; march test over all 32 macros | partition's gatesim passes; `make bist-gls`, `bist-fault-rtl` and `bist-fault-gls` pass; the top's gatesim not run on quad-33 | pipe-28 (3219b84) with quad-33 (493e1d2) |
+| scan | every register in a chain, flushed on the final netlists | all chains flush (`make scan-flush-pipe scan-flush-quad`) | pipe-28 (3219b84), quad-33 (493e1d2) |
+| four-state after reset | no control output unknown | `make four-state-pipe four-state-quad` pass | pipe-28 (3219b84), quad-33 (493e1d2) |
 
 ## Signed off and open
 
@@ -87,22 +89,19 @@ SIGNOFF FAIL. Each open item of the last sign-off runs has a row in
   budget counts) and read 109.6 ps of clock-pin slew at SS on
   `u_stats.stage1_random[15]`; after the route and the flavour swaps the
   flow read +7.4 ps of setup, +4.2 ps of hold and 28 slew violations.
-- Top slack (quad-31): hold -4.3 ps at FF on one scan hop, from
-  `u_column2.rsp_rdata[52]` to `u_column3.rsp_rdata[45]`, whose capture
-  register is clocked 75 ps after its launch register at FF. The flow now
-  measures such hops at the hold check's own corner (493e1d2); not yet run
-  to the end.
-- Top clocks (quad-31): port registers 54.6 ps from their mean at SS (the
-  decoder's gated registers) against 44.4 ps, and one clock pin at 62.3 ps
-  of slew at TT against 60. The top's tree now has clusters of 12
-  registers within 25 um and splits leaves over 30 um (44.3 ps worst and a
-  28.5 ps spread at SS on a trial's global route); not yet run to the end.
-- Flat timing: in mode func -19.2 ps setup at SS on the packet inputs into
-  the partitions' input stage, and -9.0 ps hold at FF into the decoder
-  (quad-31 with pipe-24). Mode shift has not been measured with the
-  constraints that hold `scan_en` at the scan flops: its earlier pass held
-  it at the port, which stopped the clock at every clock gate, so it timed
-  the ungated registers alone.
+- Top of the repaired RTL (quad-33 on pipe-28), partial sign-off run
+  (without drc, lvs, bench, mutants, coverage and gatesim): slack misses
+  setup in mode shift by 5.67 ns at SS on one endpoint, `scan_en` into the
+  SE pin of `u_tod_sample.u_sample_gate`. Since `scan_en` left the case
+  analysis it is timed from `clk` into the `tod_clk` domain's gate, with a
+  required time of the launch's own edge; the cause was not found. Mode
+  func passes at SS, TT and FF, so quad-31's scan-hop hold miss is closed.
+  Routing, electrical, IR and the rest of the run pass; clocks is given in
+  `signoff/pending` as the run found it.
+- Flat timing (quad-33 with pipe-28): mode func -2.1 ps setup at SS and
+  -6.4 ps hold at FF (the partitions' `out_sop` and `out_eop`); mode shift,
+  now with every gated register clocked, -5,664.6 ps setup at SS on the
+  same `scan_en` path and -6.4 ps hold at FF.
 - The partition's detailed route took 111.4 minutes in pipe-28, past the
   hour of the routability review.
 
