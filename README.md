@@ -96,8 +96,10 @@ SIGNOFF FAIL. Each open item of the last sign-off runs has a row in
   analysis it is timed from `clk` into the `tod_clk` domain's gate, with a
   required time of the launch's own edge; the cause was not found. Mode
   func passes at SS, TT and FF, so quad-31's scan-hop hold miss is closed.
-  Routing, electrical, IR and the rest of the run pass; clocks is given in
-  `signoff/pending` as the run found it.
+  Routing, electrical, IR and the rest of the run pass. Its slack, clocks,
+  sdc, constrained, exceptions and levels checks had not ended when this
+  was written (the slack line above is from their progress output), so the
+  clocks row in `signoff/pending` is still quad-31's.
 - Flat timing (quad-33 with pipe-28): mode func -2.1 ps setup at SS and
   -6.4 ps hold at FF (the partitions' `out_sop` and `out_eop`); mode shift,
   now with every gated register clocked, -5,664.6 ps setup at SS on the
