@@ -179,9 +179,14 @@ views-quad`` does). Slack misses one endpoint in mode shift::
   fail setup/shift/SS: -5.6698 ns (at least 0), scan_en to u_tod_sample.u_sample_gate.u_icg/SE; 1 of 15658 endpoints miss
 
 Mode func passes at SS, TT and FF, so the scan hop that missed hold in
-quad-31 is closed. These lines are from the run's progress output: its
-slack, clocks, sdc, constrained, exceptions and levels checks had not
-ended when this record was written. The path's required time is 813.8 ps at SS, that of the
+quad-31 is closed. The run ended SIGNOFF FAIL with 18 passed; clocks
+misses on port skew::
+
+  fail port_skew/func/SS/clk: 0.048704 ns (at most 0.04444), u_cfg_decoder.cfg_out_data[51]$_SDFFCE_PP0P_/CLK at 0.6789, mean 0.6302; 115 of 1193 port registers over
+
+(46.6 ps at TT, 44.9 at FF; quad-31: 54.6 ps), clock-pin slew passes,
+levels fails because the partition fails, and goals reports no throughput
+figure because the bench was left out of this run. The path's required time is 813.8 ps at SS, that of the
 launch edge of ``tod_clk``, and its arrival carries 1.8 ns of the
 scan-enable tree; held at the port before caa521a, ``scan_en`` was a
 constant and the path did not exist. Its cause was not found in this pass.

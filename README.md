@@ -56,8 +56,8 @@ names another run. Figures of run pipe-28 are of the repaired RTL.
 | partition, repaired RTL | SIGNOFF PASS | SIGNOFF FAIL, 24 passed: setup +9.1 ps, hold -1.7 ps at FF on 1 endpoint, clock-pin slew 94.0 ps at TT on 1 pin, signal slew on 28 pins, IR 0.81% / 0.83% | pipe-28 (3219b84) |
 | top size | about 14,000 cells | 14,913 at synthesis | quad-33 (493e1d2) |
 | starting utilization | 48% in the partition | 48.4% at the outline's 13,672 um2 (48% would need 13,791 um2, over the outline) | pipe-28 (3219b84) |
-| port register spread | 5% of the period (44.4 ps) | partition 31.3 ps; top 54.6 ps at SS, 49.4 at TT, 46.2 at FF | pipe-24 (61c6351); quad-31 (109fb91) |
-| clock-pin slew | 60 ps at TT | partition 51.7 ps; top 62.3 ps on 1 of 4,779 pins | pipe-24 (61c6351); quad-31 (109fb91) |
+| port register spread | 5% of the period (44.4 ps) | partition passes; top 48.7 ps at SS, 46.6 at TT, 44.9 at FF | pipe-28 (3219b84); quad-33 (493e1d2), partial sign-off |
+| clock-pin slew | 60 ps at TT | partition 94.0 ps on 1 of 8,968 pins; top passes | pipe-28 (3219b84); quad-33 (493e1d2), partial sign-off |
 | routing, DRC, LVS | no violation beyond a stock block's | partition: routing, DRC and LVS pass; top: routing passes (0 router markers), DRC and LVS not run on quad-33 (pass on quad-31) | pipe-28 (3219b84); quad-33 (493e1d2) |
 | static IR drop | 3% per rail at 1.25 times peak | partition VDD 0.81%, VSS 0.83% (over its 0.8% share); the top's ir check passes; `make ir-sum` not measured (it reads the top's whole sign-off report); estimates, since the macros have typical views only and no power model | sign-off ir, pipe-28 (3219b84) and quad-33 (493e1d2) |
 | SLVT share | at most 28% of cells | top 18.7%, partition 3.2%, whole block 4.5% | `make check-targets`, quad-31 (109fb91) with pipe-24 (61c6351) |
@@ -96,10 +96,10 @@ SIGNOFF FAIL. Each open item of the last sign-off runs has a row in
   analysis it is timed from `clk` into the `tod_clk` domain's gate, with a
   required time of the launch's own edge; the cause was not found. Mode
   func passes at SS, TT and FF, so quad-31's scan-hop hold miss is closed.
-  Routing, electrical, IR and the rest of the run pass. Its slack, clocks,
-  sdc, constrained, exceptions and levels checks had not ended when this
-  was written (the slack line above is from their progress output), so the
-  clocks row in `signoff/pending` is still quad-31's.
+  Clocks misses on port skew: 48.7 ps at SS, 46.6 at TT, 44.9 at FF
+  against 44.4 (the decoder's `cfg_out_data` registers); clock-pin slew
+  passes. Levels fails because the partition fails. Routing, electrical,
+  IR, sdc and the rest of the run pass.
 - Flat timing (quad-33 with pipe-28): mode func -2.1 ps setup at SS and
   -6.4 ps hold at FF (the partitions' `out_sop` and `out_eop`); mode shift,
   now with every gated register clocked, -5,664.6 ps setup at SS on the
