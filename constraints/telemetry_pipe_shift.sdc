@@ -19,8 +19,11 @@ set_case_analysis 1 [get_ports test_mode]
 source [file join [file dirname [info script]] telemetry_pipe_ports.sdc]
 
 # scan enable
-# The tester settles scan_en between shifts, as it drives the chains, and
-# it reaches the partition from the spine like the other spine inputs.
+# The tester settles scan_en within 4,000 ps of the clock edge at the top's
+# port, as it drives the chains, and the top's own scan-enable tree brings
+# it to the partition's pin within 2,000 ps more (the constraints document,
+# scan enable), so the partition's budget is 6,000 ps and its own tree has
+# the rest of the 10 ns shift period.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports scan_en]
-set_input_delay {*}$outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$outside -max 6000 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -39,8 +39,23 @@ There is no false path, multicycle path or disabled arc. In mode ``shift``
 ``scan_en`` is held at the scan flops' ``SE`` pins and not at the port,
 because at the port it would also reach the clock gates' ``SE`` pins, and
 OpenSTA passes no clock through a gate whose ``SE`` is held at 1. The port
-then has the scan inputs' budget of 4000 ps, which times it into the clock
-gates and the logic that it reaches.
+is then timed into the clock gates and the logic that it reaches.
+
+Scan enable's budget is split between the levels. The tester settles
+``scan_en`` within 4,000 ps of the clock edge at the top's port (the top's
+budget, below), and the top's own scan-enable tree brings it to each
+partition's pin within 2,000 ps more, so the partition's input delay on
+``scan_en`` in mode ``shift`` is 6,000 ps and its own tree has the rest of
+the 10 ns period less the clock gates' setup time. Before this split the
+partition took 4,000 ps, the top's tree was given nothing, and the flat
+timing of runs quad-34 and pipe-28 missed by 766.9 ps at SS: 4.65 ns of the
+top's tree, a chain of 43 buffers along the top's own scan loads, and
+1.8 ns of the partition's. The partition's timing views carry this arc
+(``flow/quad/abstract.tcl`` moves the case analysis of mode ``func`` from
+the port to the scan flops' ``SE`` pins while it writes them), so the top's
+own sign-off times ``scan_en`` into the partitions in mode ``shift``, and
+the top's placement stage gives the partitions' pins a net of their own
+from the port buffer.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -811,7 +811,14 @@ and splits wires longer than 150 um, such as the scan nets between the west
 edge and the partitions. Both take their cells
 from the partition's list, without the kit's ``xp`` and ``x1p`` sizes. The
 case analysis on ``scan_en`` and ``test_mode`` is lifted during this repair,
-because both commands pass over constant nets. ``repair_timing -setup``
+because both commands pass over constant nets. Before the repair, the
+eight partitions' ``scan_en`` pins move to a net of their own
+(``scan_en_partitions``), driven from the port buffer by one buffer: on one
+net with the top's own scan flops and clock gates, the repair strung the
+net into a chain of 43 buffers along those loads, 4.65 ns from the port to
+the far partition at SS, against the 2,000 ps that the constraints document
+gives the top in mode ``shift`` (runs quad-34 and pipe-28). On its own net
+the repair buffers it as a tree along the spine. ``repair_timing -setup``
 follows. The packet nets and their port buffers are left alone (see Packet
 buses). Timing is reported at SS with the derates and
 uncertainty and ideal clocks, with the partitions timed by their SS view.
@@ -824,6 +831,10 @@ buffers to its port. Chains 0 to 31 run inside the partitions.
 
 The partition's views are written from its final database with its
 extracted parasitics, each timing view in an OpenROAD session of its own.
+They are written under the constraints of mode ``func`` with the case
+analysis moved from ``scan_en`` to the scan flops' ``SE`` pins, so that
+the views carry ``scan_en``'s setup and hold into the partition's clock
+gates for the top's mode ``shift``.
 The SS session also writes the mean clock arrival of the partition's
 registers (``telemetry_pipe_SS_latency.txt``), which the top's clock tree
 meets at its own registers.

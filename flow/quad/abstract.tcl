@@ -146,6 +146,23 @@ proc set_driving_cell {args} {}
 proc set_load {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(PIPE_SDC)
+# scan enable
+# The constraints of mode func hold scan_en at 0, and a view written so has
+# no arc for it: the top's own sign-off then left scan_en into the
+# partitions' clock gates untimed in mode shift, where flat timing missed by
+# 766.9 ps (runs quad-34 and pipe-28). The case is moved from the port to the
+# scan flops' SE pins, so that the view carries scan_en's setup and hold into
+# the partition's clock gates, as the partition's mode shift times it (which
+# holds the SE pins at 1 and leaves them untimed), while every other arc is
+# that of mode func. The top holds scan_en at 0 in mode func, where the arcs
+# carry a constant.
+unset_case_analysis [get_ports scan_en]
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
+                    -filter "lib_pin_name == SE"]
+if {[llength $scan_enables] == 0} {
+  error "no scan flop's SE pin to hold at 0"
+}
+set_case_analysis 0 $scan_enables
 set_propagated_clock [all_clocks]
 
 source $kit/setRC.tcl

@@ -168,6 +168,46 @@ estimate_parasitics -placement
 set_dont_touch [get_nets {tm*_* mac*_*}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
+
+# scan enable to the partitions
+# On one net with the top's own scan flops and clock gates, repair_design
+# strung the scan-enable net into a chain of 43 buffers along those loads,
+# 4.65 ns from the port to the far partition's pin at SS; with the
+# partition's own 1.8 ns and the port's 4,000 ps, scan_en then reached a
+# partition's clock gate 766.9 ps after the 10 ns shift period allows (flat
+# timing, runs quad-34 and pipe-28). The partitions' pins get a net of their
+# own from the port buffer, which the repair below buffers as an 8-pin tree
+# along the spine. The constraints document gives the top 2,000 ps from the
+# port to the partitions' pins.
+set se_port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set se_net ""
+foreach iterm [$se_port_buffer getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set se_net [$iterm getNet]
+  }
+}
+if {$se_net eq "" || $se_net eq "NULL"} {
+  error "no port buffer on scan_en"
+}
+set se_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set se_buffer [odb::dbInst_create $block $se_master scan_en_partitions]
+set se_partition_net [odb::dbNet_create $block scan_en_partitions]
+[$se_buffer findITerm A] connect $se_net
+[$se_buffer findITerm Y] connect $se_partition_net
+set moved 0
+foreach iterm [$se_net getITerms] {
+  if {[string match u_pipe* [[$iterm getInst] getName]]} {
+    $iterm disconnect
+    $iterm connect $se_partition_net
+    incr moved
+  }
+}
+if {$moved != 8} {
+  error "scan_en reaches $moved partitions, not 8"
+}
+$se_buffer setLocation {*}[$se_port_buffer getLocation]
+$se_buffer setPlacementStatus PLACED
+puts "scan_en: the 8 partitions' pins on a net of their own from [$se_port_buffer getName]"
 puts "export port buffers beside their ports: [place_output_cones $export_ports 1]"
 repair_design -max_wire_length 150 -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -70,6 +70,18 @@ proc set_driving_cell {args} {}
 proc set_load {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(QUAD_SDC)
+# scan enable
+# As in the partition's views, the case analysis of mode func moves from
+# scan_en to the scan flops' SE pins, so that the view carries scan_en's
+# setup and hold into the clock gates (the top's and, through their views,
+# the partitions') for mode shift, and every other arc is that of mode func.
+unset_case_analysis [get_ports scan_en]
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
+                    -filter "lib_pin_name == SE"]
+if {[llength $scan_enables] == 0} {
+  error "no scan flop's SE pin to hold at 0"
+}
+set_case_analysis 0 $scan_enables
 set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
 read_spef $::env(QUAD_SPEF)
