@@ -170,3 +170,36 @@ proc wide_clock_leaves {max_span} {
     }
     return $leaves
 }
+
+# The x of the middle of each of the core's M5 supply strap pairs, in
+# database units. The core's straps run the core's height; the macro
+# grid's stop at its macros and are left out.
+proc core_strap_pairs {} {
+    set block [ord::get_db_block]
+    set height [[$block getCoreArea] dy]
+    foreach name {VDD VSS} {
+        set xs($name) {}
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] < 0.9 * $height} continue
+                lappend xs($name) [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set centres {}
+    foreach power $xs(VDD) {
+        set best ""
+        foreach ground $xs(VSS) {
+            set gap [expr {abs(([lindex $ground 0] + [lindex $ground 1]) - ([lindex $power 0] + [lindex $power 1])) / 2}]
+            if {$best eq "" || $gap < [lindex $best 0]} {
+                set best [list $gap $ground]
+            }
+        }
+        set ground [lindex $best 1]
+        lappend centres [expr {(min([lindex $power 0], [lindex $ground 0]) + max([lindex $power 1], [lindex $ground 1])) / 2}]
+    }
+    if {[llength $centres] == 0} {
+        error "no core M5 strap found"
+    }
+    return $centres
+}

@@ -238,7 +238,8 @@ Not run
   netlists, clock reports, check-targets): quad-34 has quad-33's netlist
   but for 77 cells' flavours, and they passed on quad-33.
 
-The flow changes of run pipe-29 are kept as ``runs/patches/pipe-29.patch``
-(tree stage, global route stage and the strap-pair finder; written by
-``git diff`` of the trial's branch against d693008), outside the
-build and CI; it applies to the flow as of this record (``git apply``).
+The flow changes of run pipe-29 (tree stage, global route stage and the
+strap-pair finder) were kept as a patch outside the build and CI at
+9ea5e1c; they are in the flow from the commit that follows the scan
+enable's budget split (``runs/final_closure.rst``), and the patch file is
+gone.

@@ -147,9 +147,25 @@ set macros {}
 foreach iterm $macro_pins {
     dict lappend macros [[$iterm getInst] getName] $iterm
 }
+
+# The buffer stands on the core's M5 strap pair nearest its macro's clock
+# pins rather than at the pins. A macro clock buffer draws the most current
+# of any cell on its rail, and at the pins it stood at the end of a rail
+# segment beside the macro, 2.3 um from the segment's first strap: there the
+# rail dropped 5.7 mV, 0.81% of VDD and 0.83% of VSS, the partition's worst
+# (run pipe-28, clkbuf_macro_3 and clkbuf_macro_1, against 0.8%). The core's
+# straps run the core's height; the macro grid's stop at its macros.
+set strap_centres [core_strap_pairs]
+set macro_buffers {}
 set index 0
 dict for {name pins} $macros {
     lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set strap ""
+    foreach centre $strap_centres {
+        if {$strap eq "" || abs($centre - $pin_x) < abs($strap - $pin_x)} {
+            set strap $centre
+        }
+    }
     set best ""
     set best_distance 1e12
     foreach net $leaves {
@@ -175,9 +191,12 @@ dict for {name pins} $macros {
     foreach iterm $pins {
         $iterm connect $net
     }
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setLocation [expr {int($strap - [$macro_buffer getWidth] / 2)}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
-    puts "$name on clknet_macro_$index from [$parent getName]"
+    lappend macro_buffers [list $buffer $strap]
+    puts [format "%s on clknet_macro_%d from %s, on the strap pair at x %.2f um, %.2f um from its pins" \
+              $name $index [$parent getName] [expr {$strap / double([$block getDbUnitsPerMicron])}] \
+              [expr {abs($strap - $pin_x) / double([$block getDbUnitsPerMicron])}]]
     incr index
 }
 
@@ -302,6 +321,24 @@ while 1 {
 }
 puts "delay buffers taken out: $removed"
 
+# slow clock leaves
+# A clock leaf whose registers lie on both sides of a memory routes around
+# it on M2 and M3: in run pipe-28 a split leaf of 4 registers beside the
+# statistics memory, 28 um wide, came to 109.6 ps of clock-pin slew at SS
+# on the global route and 94.0 ps at TT routed, against 60. The block is
+# routed globally here (under a minute), and every leaf over 55 ps at SS on
+# that route's parasitics is split in two before the repair below. Split
+# in the global route stage itself, the repair that followed stopped with
+# EST-0104 (inconsistent parasitics state).
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+set slow_leaves [slow_clock_leaves 55.0]
+puts "clock leaves over 55 ps at SS on a global route: [llength $slow_leaves]"
+foreach net $slow_leaves {
+    split_clock_leaf $net 2
+}
+
 # timing repair
 # Hold is repaired at both corners with a margin, since the fakeram inputs
 # need about 50 ps of hold and extraction moves slack by a few ps.
@@ -313,6 +350,12 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach entry $macro_buffers {
+    lassign $entry buffer strap
+    set box [$buffer getBBox]
+    puts [format "%s legalized %.2f um from its strap pair" [$buffer getName] \
+              [expr {abs(([$box xMin] + [$box xMax]) / 2 - $strap) / double([$block getDbUnitsPerMicron])}]]
+}
 
 # clock tree at each corner
 estimate_parasitics -placement

@@ -29,6 +29,7 @@ puts "overflow after global route $overflow"
 
 # repair with global route parasitics
 estimate_parasitics -global_routing
+
 report_worst_slack -max
 report_worst_slack -min
 
@@ -39,9 +40,17 @@ report_worst_slack -min
 # the routed wires are longer than the global route's. Slew and
 # capacitance are therefore repaired with 15% and 10% margins, setup with
 # 10 ps and hold with 15 ps.
+# Case analysis holds scan_en and test_mode, and repair_design leaves such
+# nets alone, so the scan-enable net was repaired only on the placement's
+# wires in the tree stage: routed, 28 SE pins of u_stats.u_reports came to
+# 342 ps at FF against 320 (run pipe-28). The case is lifted for
+# repair_design in each round.
+#
 foreach round {1 2} {
     global_route -start_incremental
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 15 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin 10 -repair_tns 100
     repair_timing -hold -hold_margin 15 -max_buffer_percent 10
     detailed_placement
@@ -55,15 +64,23 @@ foreach round {1 2} {
     estimate_parasitics -global_routing
 }
 
-# a last setup round where the second round's route left a miss
+# a last round where the second round's route left a miss
 # The hold repair of the second round stops where setup would break on the
 # placement's wires, and the route that follows is longer: on the first
 # try of leaves of 12 registers, three packet inputs behind four or five
-# hold buffers came out at -33.0, -8.9 and -5.0 ps. Setup is repaired once
-# more on this route's parasitics, and the hold left is reported below.
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
+# hold buffers came out at -33.0, -8.9 and -5.0 ps. Setup was then repaired
+# once more on this route's parasitics, but hold was not, and the rerouted
+# nets take hold down again: run pipe-28 left this stage at +3.9 ps of hold
+# and the sign-off at -1.7 ps at FF, trial pipe-29 left it at -2.0 ps. The
+# round now runs where setup misses or hold is under 10 ps, and repairs
+# hold to the second round's 15 ps after setup; hold repair keeps setup.
+set last_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set last_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "after repair round 2: worst setup slack %.1f ps, hold %.1f ps" $last_setup $last_hold]
+if {$last_setup < 0.0 || $last_hold < 10.0} {
     global_route -start_incremental
     repair_timing -setup -setup_margin 10 -repair_tns 100
+    repair_timing -hold -hold_margin 15 -max_buffer_percent 10
     detailed_placement
     tee -variable route_log -quiet [list global_route -end_incremental -allow_congestion -verbose \
                                         -congestion_report_file $reports/6_route_congestion_repair.rpt]
@@ -71,7 +88,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
     if {[regexp {Total\s+\d+\s+\d+\s+\S+%} $route_log]} {
         set overflow [total_overflow $route_log]
     }
-    puts "overflow after the setup round $overflow"
+    puts "overflow after the last round $overflow"
     estimate_parasitics -global_routing
 }
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
