@@ -190,7 +190,7 @@ if {$se_net eq "" || $se_net eq "NULL"} {
   error "no port buffer on scan_en"
 }
 set se_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-set se_buffer [odb::dbInst_create $block $se_master scan_en_partitions]
+set se_buffer [odb::dbInst_create $block $se_master scan_en_partitions_buffer]
 set se_partition_net [odb::dbNet_create $block scan_en_partitions]
 [$se_buffer findITerm A] connect $se_net
 [$se_buffer findITerm Y] connect $se_partition_net
