@@ -190,7 +190,11 @@ Test
 
 Every flip-flop is on a scan chain, and the chains are stitched after
 placement. Shift runs at 100 MHz on ``clk`` and ``tod_clk`` with
-``scan_en`` and ``test_mode`` at 1.
+``scan_en`` and ``test_mode`` at 1. ``scan_en`` must settle at the top's
+port within 4,000 ps of the clock edge; inside, the top's tree has 2,000 ps
+to each partition and the partition the rest of the shift period (the
+top's sign-off of run quad-35: +3,266.7 ps of setup at SS on the
+partitions' ``scan_en`` pins).
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +285,11 @@ file:
 - For both levels, every port of the netlist must have a pin of the same
   direction in the abstract and a pin with a timing group in the model,
   unless a tie cell or the case analysis of mode ``func`` holds it. Such
-  ports are ``scan_en`` and ``test_mode`` at both levels and the
-  partition's ``rpt_data[6:0]``, which are zero by the report format.
+  ports are ``test_mode`` at both levels and the partition's
+  ``rpt_data[6:0]``, which are zero by the report format. ``scan_en`` is
+  held there too, but the models carry its setup and hold into the clock
+  gates for mode ``shift`` (written with mode ``func``'s case analysis on
+  the scan flops' ``SE`` pins rather than on the port).
 - Each netlist is linked by OpenSTA with the constraints of one mode (the
   one without supplies under ``func``, the one with supplies under
   ``shift``), and any name that the netlist or the constraints leave

@@ -703,3 +703,25 @@ and DRC are given where the run reached the stage that measures them.
      - 0 router markers; routing, drc and lvs pass
      - 14,913 at synthesis
      - ``closing_repairs.rst``
+   * - pipe-31
+     - 3378fc7 (tree stage copied from trial pipe-29, whose scripts equal 3378fc7's; placement of pipe-28)
+     - partition
+     - detailed route, stopped in pass 52 with 6 markers
+     - -23.3 (global route)
+     - -28.6 (global route)
+     - +10.7 (global route)
+     - 0
+     - 6 router markers from pass 36 to 52 (M2 end-of-line, M3 spacing); no routed database
+     - 30,713 at synthesis
+     - ``final_closure.rst``
+   * - quad-35
+     - c359a0f, on pipe-28's views
+     - top
+     - GDS; whole sign-off run: SIGNOFF OPEN, 28 passed; open: levels (the partition fails)
+     - +5.5 (sign-off); mode shift +628.8, ``scan_en`` into the partitions +3,266.7
+     - 0
+     - +1.6 at FF (sign-off)
+     - 0
+     - 0 router markers (2,066 s); routing, drc and lvs pass
+     - 14,913 at synthesis
+     - ``final_closure.rst``

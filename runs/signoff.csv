@@ -19,16 +19,16 @@ telemetry_quad,bench_cycles,3975
 telemetry_quad,bench_throughput_gbps,576
 telemetry_quad,bench_window_end_ns,2217.8
 telemetry_quad,bench_window_start_ns,797
-telemetry_quad,cell_area_um2,4698.77
+telemetry_quad,cell_area_um2,4702.66
 telemetry_quad,core_area_um2,155013
 telemetry_quad,die_area_um2,155098
 telemetry_quad,excepted_endpoints,349
 telemetry_quad,exceptions,15
-telemetry_quad,hold_slack_ns,0.006967
+telemetry_quad,hold_slack_ns,0.001576
 telemetry_quad,max_delays_ns,14.8888
 telemetry_quad,period_ns,0.8888
-telemetry_quad,power_mw,338.134
-telemetry_quad,setup_slack_ns,0.006255
+telemetry_quad,power_mw,338.139
+telemetry_quad,setup_slack_ns,0.005499
 telemetry_quad,synth_cells,14913
-telemetry_quad,timed_endpoints,40814
-telemetry_quad,wire_length_um,916403
+telemetry_quad,timed_endpoints,40822
+telemetry_quad,wire_length_um,916822

@@ -15,29 +15,31 @@ export packer and time-of-day synchronization.
 The routed partition, 148.608 by 92 um (run pipe-28, repaired RTL): macros in green,
 registers in dark blue, logic in light blue, the graded packet stubs on the
 west and east edges. The top (680.256 by 228 um) is in
-`doc/images/telemetry_quad_route.png` (run quad-33; run quad-34 has the
-same cells and wires, with other flavours on 77 of its cells).
+`doc/images/telemetry_quad_route.png` (run quad-35).
 
 **Status: the repaired RTL is not signed off at either level.** The RTL
 repairs of commits dac3fb9 and f6c5d36 (time crossing, short core reset,
 report time, IPv4 total-length wrap, short IPv4 headers) and the mode-shift
 constraints of caa521a and ec766d1 pass the bench (16 of 16 items), mutants
-and coverage at both levels, and CI. Their partition, run pipe-28 (flow of
-commit 3219b84), gives SIGNOFF FAIL with 24 checks passing: hold -1.7 ps at
-FF on one packet input, one clock pin at 94.0 ps of slew at TT, slew on 28
-pins of the scan-enable net and IR drop of 0.81% and 0.83% against 0.8%
-(`runs/repairs_layout.rst`). An ECO that mends those four on its routed
-database and routes the whole block again (run pipe-30, ECO stage of
-ee05dd4) routed with 0 violations but came out worse, with setup -86.6 ps,
-hold -24.0 ps and 86 pins over the slew limit, and was not kept
-(`runs/closing_repairs.rst`). The top on pipe-28, run quad-34 (flow of
-ee05dd4: the mode-shift bound on `scan_en` into the `tod_clk` domain and
-the ECO's faster clock buffers below late gates), passes every check of a
-whole sign-off run but levels, which is open because the partition fails
-(SIGNOFF OPEN, 28 passed). Mode shift and the port registers' spread, open on
-quad-33, pass. Release 1.0 (tag `v1.0`, commit 414ea0b, runs pipe-23 and
-quad-27, `runs/release_1_0.rst`) is the last release, and the last
-sign-off passes are of the RTL before the repairs: the partition, run
+and coverage at both levels, and CI. Their partition of record, run pipe-28
+(flow of commit 3219b84), gives SIGNOFF FAIL with 24 checks passing: hold
+-1.7 ps at FF on one packet input, one clock pin at 94.0 ps of slew at TT,
+slew on 28 pins of the scan-enable net and IR drop of 0.81% and 0.83%
+against 0.8% (`runs/repairs_layout.rst`). The partition flow of 3378fc7
+makes the mends of those four in its tree and global route stages; its run
+pipe-31 reached a global route at -23.3 ps of setup and +10.7 ps of hold
+with no clock pin over 60 ps, but its detailed route kept six markers from
+pass 36 to pass 52 and was stopped unfinished (`runs/final_closure.rst`).
+The top on pipe-28, run quad-35 (flow of c359a0f, with the shift budget of
+`scan_en` split between the levels), passes every check of a whole
+sign-off run but levels, which is open because the partition fails
+(SIGNOFF OPEN, 28 passed); its own sign-off now times `scan_en` into the
+partitions in mode shift (+3,266.7 ps at SS). Flat timing across both
+levels misses by -3.0 ps of setup and -6.8 ps of hold in mode func; in mode
+shift it passes setup at SS (+628.8 ps, where quad-34 missed by 766.9 ps on
+`scan_en`) and misses hold at FF by the same -6.8 ps. Release 1.0 (tag `v1.0`, commit 414ea0b, runs
+pipe-23 and quad-27, `runs/release_1_0.rst`) is the last release, and the
+last sign-off passes are of the RTL before the repairs: the partition, run
 pipe-24 (flow of 61c6351), gave SIGNOFF PASS with 28 checks passing
 (`runs/tenth_closure_pass.rst`). No clean-clone `make signoff` was run on
 these commits.
@@ -46,14 +48,14 @@ these commits.
 
 Layout figures are from run pipe-24 and run quad-31 (on pipe-24), each
 from its sign-off run and of the RTL before the repairs, unless the line
-names another run. Figures of runs pipe-28 and quad-34 (on pipe-28) are of
-the repaired RTL.
+names another run. Figures of runs pipe-28, quad-34 and quad-35 (both on
+pipe-28) are of the repaired RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 888.8 ps at SS; hold at SS, TT, FF | setup +3.4 ps at SS; hold +8.3 ps at FF: every timing item passes | pipe-24 (61c6351) |
-| clock, top | 888.8 ps at SS; hold at SS, TT, FF | every timing item passes in modes func and shift at SS, TT and FF: setup +6.3 ps at SS, hold +7.0 ps at FF | quad-34 (ee05dd4) on pipe-28 |
-| flat timing, both levels | no violation | func: setup -1.4 ps at SS (the partitions' packet inputs), hold -6.5 ps at FF (the partitions' `out_sop`, `out_eop` from `mac*_ready`); shift: setup -766.9 ps at SS (`scan_en` through the top's and the partition's scan-enable trees into the partitions' clock gates, which the partitions' mode-func views do not model), hold -6.5 ps at FF | `make flat-timing`, quad-34 with pipe-28 |
+| clock, top | 888.8 ps at SS; hold at SS, TT, FF | every timing item passes in modes func and shift at SS, TT and FF: setup +5.5 ps at SS, hold +1.6 ps at FF; mode shift +628.8 ps at SS, `scan_en` into the partitions +3,266.7 ps | quad-35 (c359a0f) on pipe-28 |
+| flat timing, both levels | no violation | func: setup -3.0 ps at SS (`u_pipe0`'s `rpt_valid` through the top's report logic into `u_pipe4`'s `rpt_ready` and its spare gate; the partitions' packet inputs -1.8 ps), hold -6.8 ps at FF (the partitions' `out_sop`, `out_eop` from `mac*_ready`); shift: setup +628.8 ps at SS (quad-34: -766.9 ps on `scan_en`), hold -6.8 ps at FF as in mode func | `make flat-timing`, quad-35 with pipe-28 |
 | throughput | 576 Gb/s per pipeline, one beat a cycle | 576.00 Gb/s | sign-off bench, pipe-24 (61c6351) and quad-31 (109fb91) |
 | first-beat latency | at most 11 cycles | 9 idle, 10 with every packet overflowing | bench runs `workload`, `insert`, commit a5ecb3e |
 | partition outline | at most 13,700 um2 | 13,672 um2 (148.608 x 92 um) | pipe-24 (61c6351) |
@@ -62,18 +64,18 @@ the repaired RTL.
 | partition, repaired RTL | SIGNOFF PASS | SIGNOFF FAIL, 24 passed: setup +9.1 ps, hold -1.7 ps at FF on 1 endpoint, clock-pin slew 94.0 ps at TT on 1 pin, signal slew on 28 pins, IR 0.81% / 0.83% | pipe-28 (3219b84) |
 | top size | about 14,000 cells | 14,913 at synthesis | quad-33 (493e1d2) |
 | starting utilization | 48% in the partition | 48.4% at the outline's 13,672 um2 (48% would need 13,791 um2, over the outline) | pipe-28 (3219b84) |
-| port register spread | 5% of the period (44.4 ps) | partition passes; top 39.0 ps at SS, 41.0 at TT, 41.9 at FF (quad-33: 48.7, 46.6, 44.9) | pipe-28 (3219b84); quad-34 (ee05dd4) |
-| clock-pin slew | 60 ps at TT | partition 94.0 ps on 1 of 8,968 pins; top passes (30.4 ps) | pipe-28 (3219b84); quad-34 (ee05dd4) |
-| routing, DRC, LVS | no violation beyond a stock block's | partition: routing, DRC and LVS pass; top: routing (0 router markers), DRC and LVS pass | pipe-28 (3219b84); quad-34 (ee05dd4) |
-| static IR drop | 3% per rail at 1.25 times peak | partition VDD 0.81%, VSS 0.83% (over its 0.8% share; 0.69% and 0.66% in run pipe-30, not kept); top 0.75% and 0.94% (within its 1.6%); `make ir-sum`: 1.95% VDD and 2.21% VSS at 1.25 times peak against 3%, failing only for the partition's share; estimates, since the macros have typical views only and no power model | sign-off ir, pipe-28 (3219b84) and quad-34 (ee05dd4) |
+| port register spread | 5% of the period (44.4 ps) | partition passes; top 42.1 ps at SS, clocks check passes at every corner (quad-34: 39.0 ps) | pipe-28 (3219b84); quad-35 (c359a0f) |
+| clock-pin slew | 60 ps at TT | partition 94.0 ps on 1 of 8,968 pins; top passes (28.1 ps) | pipe-28 (3219b84); quad-35 (c359a0f) |
+| routing, DRC, LVS | no violation beyond a stock block's | partition: routing, DRC and LVS pass; top: routing (0 router markers), DRC and LVS pass | pipe-28 (3219b84); quad-35 (c359a0f) |
+| static IR drop | 3% per rail at 1.25 times peak | partition VDD 0.81%, VSS 0.83% (over its 0.8% share; 0.69% and 0.66% in run pipe-30, not kept); top 0.72% and 0.91% (within its 1.6%); `make ir-sum`: 1.92% VDD and 2.18% VSS at 1.25 times peak against 3%, failing only for the partition's share; estimates, since the macros have typical views only and no power model | sign-off ir, pipe-28 (3219b84) and quad-35 (c359a0f) |
 | SLVT share | at most 28% of cells | top 18.7%, partition 3.2%, whole block 4.5% | `make check-targets`, quad-31 (109fb91) with pipe-24 (61c6351) |
-| partition route time | detailed route within 1 hour on 8 threads | 111.4 minutes, 0 violations after 30 passes (pipe-24: 99.5, pipe-23: 61) | pipe-28 (3219b84) |
+| partition route time | detailed route within 1 hour on 8 threads | 111.4 minutes, 0 violations after 30 passes (pipe-24: 99.5, pipe-23: 61); pipe-31 (3378fc7) did not end: 6 markers from pass 36, stopped in pass 52 after 4.4 hours, its last 80 minutes at the lowest priority beside the top | pipe-28 (3219b84), pipe-31 (3378fc7) |
 | `make signoff` from nothing | within about five hours | 2 h 45.6 min; not measured again | release 1.0 |
 | coverage | 90% of lines and branches | partition 99.5% and 99.6%; top 100.0% and 99.5% | `signoff run --only ...coverage` in CI, commit ec766d1 |
 | mutants | 85% of 30, 70% of 20 in control | 100% of the draw and of the control mutants at both levels | `signoff run --only ...mutants` in CI, commit ec766d1 |
-| gate-level simulation, BIST | bench on the final netlists; march test over all 32 macros | partition's and top's gatesim pass; `make bist-gls`, `bist-fault-rtl` and `bist-fault-gls` pass (on quad-33, whose netlist quad-34 shares but for flavours) | pipe-28 (3219b84) with quad-34 (ee05dd4) |
-| scan | every register in a chain, flushed on the final netlists | all chains flush (`make scan-flush-pipe scan-flush-quad`) | pipe-28 (3219b84), quad-33 (493e1d2) |
-| four-state after reset | no control output unknown | `make four-state-pipe four-state-quad` pass | pipe-28 (3219b84), quad-33 (493e1d2) |
+| gate-level simulation, BIST | bench on the final netlists; march test over all 32 macros | partition's and top's gatesim pass; `make bist-gls-quad` passes on quad-35; `bist-fault-rtl` and `bist-fault-gls` pass on quad-33 | pipe-28 (3219b84) with quad-35 (c359a0f) |
+| scan | every register in a chain, flushed on the final netlists | all chains flush (`make scan-flush-pipe scan-flush-quad`) | pipe-28 (3219b84), quad-35 (c359a0f) |
+| four-state after reset | no control output unknown | `make four-state-pipe four-state-quad` pass | pipe-28 (3219b84), quad-35 (c359a0f) |
 
 ## Signed off and open
 
@@ -91,28 +93,33 @@ sign-off runs has a row in `signoff/pending`:
   `repair_design` off it later; the macros' clock buffers stand at the open
   end of a rail segment beside their memories, 2.3 um from its first strap
   pair; the slow clock leaf has registers on both sides of a memory; the
-  hold path lost 6 ps between the flow's extraction and the sign-off's.
-  Two ECOs with these mends ran on pipe-28's route, neither kept: with an
-  incremental route (stopped by DRT-1231 on untouched packet stubs, or 120
-  markers) and with the whole block routed again (run pipe-30: IR passes at
-  0.69% and 0.66%, but setup -86.6 ps, hold -24.0 ps, two clock pins at
-  110.7 ps, 86 pins over the slew limit and 7 M6 spacing markers at the
-  stubs). The same mends in the flow's tree and global route stages (run
-  pipe-29: global route at +4.9 ps setup, -2.0 ps hold and no clock pin over
-  60 ps) were stopped in its detailed route to give their cores to the
-  others; a full run of them, about 2.5 hours, is the next step.
-- Top on pipe-28 (quad-34): levels fails because the partition fails;
-  every other check of its sign-off run passes (`runs/closing_repairs.rst`).
-- Flat timing (quad-34 with pipe-28): -1.4 ps setup at SS and -6.5 ps hold
-  at FF on partition paths in the top's context, and in mode shift -766.9
-  ps setup at SS on `scan_en` into the partitions' clock gates: its 4 ns
-  port budget, 4.65 ns of the top's scan-enable tree to the farthest
-  partition and 1.8 ns inside it exceed the 10 ns shift period. The
-  partitions' views, written in mode func where `scan_en` is held, carry no
-  arc for it, so the top's own sign-off cannot see it; how the shift
-  budget of `scan_en` is split between the levels is open.
+  global route stage's last round repaired setup and not hold. Two ECOs
+  with these mends on pipe-28's route were not kept (the whole block routed
+  again, run pipe-30: IR passes at 0.69% and 0.66%, but setup -86.6 ps,
+  hold -24.0 ps and 86 slew misses). The flow of 3378fc7 makes the mends in
+  its tree and global route stages: run pipe-31's global route had no
+  overflow, -23.3 ps of setup, +10.7 ps of hold and no clock pin over 60 ps,
+  but its detailed route held six markers (M2 end-of-line, M3 spacing) from
+  pass 36 to pass 52 and was stopped there, unfinished and without a routed
+  database (`runs/final_closure.rst`). A full run of that flow to its end,
+  the places of those markers, then the views and the top again, are next.
+- Top on pipe-28 (quad-35): levels fails because the partition fails;
+  every other check of its whole sign-off run passes
+  (`runs/final_closure.rst`).
+- Flat timing (quad-35 with pipe-28) misses in mode func: -3.0 ps of setup
+  at SS on `u_pipe0`'s `rpt_valid` through the top's report logic into
+  `u_pipe4`'s `rpt_ready` and its spare clock gate, a path from one
+  partition's register through the top's gates into another partition,
+  which the top's own sign-off times through the views and passes, and
+  -1.8 ps on the partitions' packet inputs; -6.8 ps of hold at FF into the partitions'
+  `out_sop` and `out_eop` from `mac*_ready`, whose partition budget has a
+  minimum of 0 where the packet inputs have -15 ps for the top's port
+  buffer and clock offset. Mode shift passes (+628.8 ps at SS): the split
+  of `scan_en`'s budget (6,000 ps at the partition, 2,000 ps for the top's
+  tree) and its own net to the partitions took the miss of -766.9 ps on
+  quad-34 away.
 - The partition's detailed route took 111.4 minutes in pipe-28, past the
-  hour of the routability review.
+  hour of the routability review, and pipe-31's had not ended after 4.4 hours.
 
 ## Building and testing
 
