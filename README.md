@@ -92,8 +92,9 @@ sign-off runs has a row in `signoff/pending`:
   only on the placement's wires, since case analysis keeps
   `repair_design` off it later; the macros' clock buffers stand at the open
   end of a rail segment beside their memories, 2.3 um from its first strap
-  pair; the slow clock leaf has registers on both sides of a memory; the
-  global route stage's last round repaired setup and not hold. Two ECOs
+  pair; the slow clock leaf has registers on both sides of a memory; and
+  the global route stage's last round repaired setup and not hold
+  (`runs/final_closure.rst`). Two ECOs
   with these mends on pipe-28's route were not kept (the whole block routed
   again, run pipe-30: IR passes at 0.69% and 0.66%, but setup -86.6 ps,
   hold -24.0 ps and 86 slew misses). The flow of 3378fc7 makes the mends in
@@ -114,7 +115,8 @@ sign-off runs has a row in `signoff/pending`:
   -1.8 ps on the partitions' packet inputs; -6.8 ps of hold at FF into the partitions'
   `out_sop` and `out_eop` from `mac*_ready`, whose partition budget has a
   minimum of 0 where the packet inputs have -15 ps for the top's port
-  buffer and clock offset. Mode shift passes (+628.8 ps at SS): the split
+  buffer and clock offset. Mode shift misses the same hold at FF and
+  passes setup (+628.8 ps at SS): the split
   of `scan_en`'s budget (6,000 ps at the partition, 2,000 ps for the top's
   tree) and its own net to the partitions took the miss of -766.9 ps on
   quad-34 away.
