@@ -173,5 +173,11 @@ Project checks on quad-35 with pipe-28 (``PIPE`` naming pipe-28's folder):
 The sign-off's other figures: port registers' spread 42.1 ps at SS
 (against 44.4), clock-pin slew 28.1 ps at most, DRC in 3,302 s.
 
-Not run on quad-35: ``views`` (the hand-off views and their read-back),
-``scan-static``, ``bist-fault-gls``, and a clean-clone ``make signoff``.
+The top's hand-off view script (``flow/views/quad_abstract.tcl``, changed
+in f42673b) was run once on quad-35 at SS outside ``make views``: it ended
+without error and its ``scan_en`` pin has a setup arc of 3,604 ps (rise)
+and 3,668 ps (fall) and a hold arc of -177 and -180 ps.
+
+Not run on quad-35: ``views`` (the hand-off views at every corner and
+their read-back), ``scan-static``, ``bist-fault-gls``, and a clean-clone
+``make signoff``.

@@ -55,7 +55,7 @@ pipe-28) are of the repaired RTL.
 |---|---|---|---|
 | clock, partition | 888.8 ps at SS; hold at SS, TT, FF | setup +3.4 ps at SS; hold +8.3 ps at FF: every timing item passes | pipe-24 (61c6351) |
 | clock, top | 888.8 ps at SS; hold at SS, TT, FF | every timing item passes in modes func and shift at SS, TT and FF: setup +5.5 ps at SS, hold +1.6 ps at FF; mode shift +628.8 ps at SS, `scan_en` into the partitions +3,266.7 ps | quad-35 (c359a0f) on pipe-28 |
-| flat timing, both levels | no violation | func: setup -3.0 ps at SS (`u_pipe0`'s `rpt_valid` through the top's report logic into `u_pipe4`'s `rpt_ready` and its spare gate; the partitions' packet inputs -1.8 ps), hold -6.8 ps at FF (the partitions' `out_sop`, `out_eop` from `mac*_ready`); shift: setup +628.8 ps at SS (quad-34: -766.9 ps on `scan_en`), hold -6.8 ps at FF as in mode func | `make flat-timing`, quad-35 with pipe-28 |
+| flat timing, both levels | no violation | func: setup -3.0 ps at SS (`u_pipe0`'s `rpt_valid` through the top's report logic into `u_pipe4`'s `rpt_ready` and its spare gate; the partitions' packet inputs -1.8 ps), hold -6.8 ps at FF (the partitions' `out_sop`, `out_eop` from `mac*_ready`); shift: setup +628.8 ps at SS (quad-34: -766.9 ps on `scan_en`), hold -6.8 ps at FF as in mode func | `make flat-timing`, quad-35 (c359a0f) with pipe-28 (3219b84) |
 | throughput | 576 Gb/s per pipeline, one beat a cycle | 576.00 Gb/s | sign-off bench, pipe-24 (61c6351) and quad-31 (109fb91) |
 | first-beat latency | at most 11 cycles | 9 idle, 10 with every packet overflowing | bench runs `workload`, `insert`, commit a5ecb3e |
 | partition outline | at most 13,700 um2 | 13,672 um2 (148.608 x 92 um) | pipe-24 (61c6351) |
