@@ -114,7 +114,7 @@ $(PIPE)/6_1_global_route.odb: $(STAMPS)/pipe-global-route
 global-route-pipe: $(PIPE)/6_1_global_route.odb
 
 # detailed routing, extracted timing at both corners
-$(STAMPS)/pipe-route: $(PIPE)/6_1_global_route.odb flow/pipe/route.tcl flow/pipe/route_markers.tcl flow/pipe/route_again.tcl $(PIPE_CORNERS) FORCE
+$(STAMPS)/pipe-route: $(PIPE)/6_1_global_route.odb flow/pipe/route.tcl $(PIPE_CORNERS) FORCE
 	$(content_stamp)
 
 $(PIPE)/6_route.odb: $(STAMPS)/pipe-route

@@ -389,10 +389,22 @@ A harder derating of M2 to M4 (0.5, 0.4 and 0.3), meant to move wire off
 M2, where most of the detailed router's first-pass markers were, left the
 global route unfinished after 40 minutes (run pipe-7), so every layer stays
 at 0.25. Detailed routing starts only from a global route with no overflow
-and setup within 40 ps of closing (run pipe-28 was routed from -39.4 ps). It makes four router passes. On 12
-threads the first three took 25, 35 and 30 minutes and left 25,621, 9,352
-and 8,317 markers (run pipe-11), so a clean route needs more passes than
-one working session holds beside the top's runs. At global
+and setup within 40 ps of closing (run pipe-28 was routed from -39.4 ps).
+The router ends at its 36th pass and writes its markers every 4 passes:
+run pipe-31 held 6 markers (M2 end-of-line, M3 spacing) from its 35th pass
+to its 52nd, while each of its stubborn-tile passes grew from 3 to 26
+minutes, and was stopped after 4.4 hours. The router gives the same
+markers at every pass on 8 and on 12 threads (runs pipe-31 and pipe-32).
+The six lie in the south-west corner beside the core's strap pair at x
+19.4 to 19.7 um, two of them against its VSS shapes on M3, among the
+packet inputs' hold buffers and the report's data registers (173 hold
+buffers among the 397 cells that reach into x 15 to 24 um, y 0 to 6 um, on
+pipe-31's global route; 170 of 395 on pipe-28's). Markers that the router leaves fail the sign-off's routing
+check. A step that moved the cells at each marker and routed their nets
+again made them more (run pipe-32, ``runs/final_closure.rst``) and is not
+part of the flow. The ECO route stage's incremental route is in
+``flow/pipe/route_again.tcl``, which takes up the packet nets beside a stub
+on which the router stops with DRT-1231 (below). At global
 route, slew and capacitance are repaired with 15% and 10% margins, setup
 with 10 ps and hold with 15 ps, since the routed wires are longer than
 the global route's (runs/closure_pass.rst). The stage
@@ -419,7 +431,7 @@ The next stage (``flow/pipe/eco_route.tcl``, ``6_eco_route``) adds buffers
 and resizes drivers only for a hold miss or a slew violation that the
 swaps leave, routes again only the nets that they touch (the packet nets
 keep their wires; on DRT-1231 the packet nets whose stubs end within 3 um
-of the stopped one are taken up too), and keeps the new cells only when
+of the stopped one are taken up too, up to 6 times), and keeps the new cells only when
 its router ends with no violation; otherwise it passes the swapped
 database on. It no longer splits clock leaves: in run pipe-22 the splits
 and their hold buffers left the router with 137 markers.

@@ -1,7 +1,8 @@
 source flow/pipe/corners.tcl
-# The router takes 12 of the 15 cores; the top's stages wait for the
-# partition's views.
-set_thread_count 12
+# The router takes 8 of the 15 cores, beside the top's stages. On 12 it
+# ran its first 9 passes in 59 minutes against 61 on 8 (runs pipe-32 and
+# pipe-31).
+set_thread_count 8
 
 set reports $build/reports
 file mkdir $reports
@@ -24,47 +25,27 @@ if {$overflow > 0 || $setup_slack < -40.0} {
 # With packet stubs of one length (50 um) the router needed twenty passes
 # and three hours on 12 threads and still left 1,153 markers (run pipe-16).
 # With the stubs graded to their landings it ends within its default passes
-# when nothing else holds it (run pipe-28: 111 minutes, no marker). Run
-# pipe-31 held 6 markers (M2 end-of-line, M3 spacing) from its 35th pass to
-# its 52nd, while its stubborn-tile passes grew from 3 to 26 minutes each,
-# and was stopped after 4.4 hours. The router therefore ends at its 36th
-# pass, writes its markers every 4 passes, and what it leaves is mended in
-# route_markers.tcl: the cells at each marker move and their nets are routed
-# again.
-# A database routed already (ROUTED, for example 6_route_dr.odb of a run
-# whose marker step stopped) skips the router and goes to the marker step.
+# when nothing else holds it (run pipe-28: 111 minutes, no marker). Runs
+# pipe-31 and pipe-32 (on 8 and 12 threads, the same markers at every pass)
+# came down to 6 markers at pass 35, in the south-west corner beside the
+# core's strap pair at x 19.4 to 19.7 um, and pipe-31 kept them to pass 52
+# while its stubborn-tile passes grew from 3 to 26 minutes each. The router
+# therefore ends at its 36th pass and writes its markers every 4 passes;
+# markers that it leaves fail the sign-off's routing check.
 set end_pass 36
-if {[info exists ::env(ROUTED)]} {
-    read_db $::env(ROUTED)
-    load_settings
-    reload_constraints
-    set_propagated_clock [all_clocks]
-    puts "detailed route taken from $::env(ROUTED)"
-} else {
-    read_db $build/6_1_global_route.odb
-    load_settings
-    reload_constraints
-    set_propagated_clock [all_clocks]
-    detailed_route -verbose 1 -output_drc $reports/6_route_drc.rpt -droute_end_iter $end_pass \
-        -drc_report_iter_step 4
-    write_db $build/6_route_dr.odb
-}
-proc router_violations {file} {
-    if {![file exists $file]} {
-        return 0
-    }
-    set handle [open $file]
-    set count [regexp -all -line {^\s*violation type} [read $handle]]
+read_db $build/6_1_global_route.odb
+load_settings
+reload_constraints
+set_propagated_clock [all_clocks]
+detailed_route -verbose 1 -output_drc $reports/6_route_drc.rpt -droute_end_iter $end_pass \
+    -drc_report_iter_step 4
+set violations 0
+if {[file exists $reports/6_route_drc.rpt]} {
+    set handle [open $reports/6_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
-    return $count
 }
-set violations [router_violations $reports/6_route_drc.rpt]
 puts "router violations $violations"
-if {$violations > 0} {
-    source flow/pipe/route_markers.tcl
-    set violations [router_violations $reports/6_route_drc.rpt]
-    puts "router violations after the marker step $violations"
-}
 
 check_antennas -report_file $reports/6_route_antenna.rpt
 write_db $build/6_route.odb

@@ -1,12 +1,12 @@
 # Incremental detailed route of the nets whose wires were taken up, for the
-# ECO stage (eco_route.tcl) and the route stage's marker step
-# (route_markers.tcl).
+# ECO route stage (eco_route.tcl).
 #
 # A worker of the router that holds part of a packet stub but none of its
 # access points stops the router with DRT-1231, also on a packet net that
-# the ECO left alone (out_data[265] in run pipe-22, out_data[473] in a trial
-# of the marker step on run pipe-28). That net's wire is taken up and the
-# router starts again, as often as it stops so, up to 6 times.
+# the ECO left alone (out_data[265] in run pipe-22; out_data[473], [501]
+# and [411] in turn in a trial on run pipe-28's route in a session of its
+# own). That net's wire is taken up and the router starts again, as often as
+# it stops so, up to 6 times.
 proc route_again {drc_file args} {
     set block [ord::get_db_block]
     set taken_up {}
