@@ -178,6 +178,81 @@ in f42673b) was run once on quad-35 at SS outside ``make views``: it ended
 without error and its ``scan_en`` pin has a setup arc of 3,604 ps (rise)
 and 3,668 ps (fall) and a hold arc of -177 and -180 ps.
 
+In a later session, on the same databases (``PIPE`` or ``PIPE_NETLIST``
+naming pipe-28's folder):
+
+- ``make scan-static``: ``pass scan static: telemetry_pipe, 8968 scan
+  flops with SE at 0, 4 scan_in and 4 scan_out ports`` and ``pass scan
+  static: telemetry_quad, 4787 scan flops with SE at 0, 35 scan_in and 35
+  scan_out ports``.
+- ``make bist-fault-gls``: the march test on the final netlists finds both
+  faults in their own macros (``MEMORY TEST PASS (quad, fault
+  u_pipe3.u_stat_bytes)`` and ``(quad, fault u_pipe6.u_profile)``, 10
+  tests on 8 partitions each).
+
+- A probe of the flat hold misses on ``mac*_ready``, outside the
+  project's checks: the flat timing script's setup in OpenSTA, then
+  ``report_checks`` from the eight ports at SS and FF, before and after
+  ``replace_cell`` of their port buffers (``BUFx4_ASAP7_75t_SL``) and the
+  parasitics read again. Worst hold at FF: -6.76 ps as built, -2.39 ps
+  with ``BUFx4_ASAP7_75t_R``, -5.68 ps with ``BUFx2_ASAP7_75t_R``; worst
+  setup at SS on these paths +95.5 ps as built and +81.6 ps with the R
+  flavour. The top's packet nets are held from its repairs, so no hold
+  buffer can stand between the port buffer and the partition's pin; the
+  mend left is the partition's budget on ``out_ready`` (-15 ps, as on the
+  packet inputs), which needs the partition's tree, global route and
+  route again, and is not made.
+
 Not run on quad-35: ``views`` (the hand-off views at every corner and
-their read-back), ``scan-static``, ``bist-fault-gls``, and a clean-clone
-``make signoff``.
+their read-back) and a clean-clone ``make signoff``.
+
+Run pipe-32 (flow of 365f506 from pipe-31's global route)
+---------------------------------------------------------
+
+The route stage of 365f506 ends the router at its 36th pass, writes its
+markers every 4 passes and hands what it leaves to a marker step, which
+moved the cells within 0.5 um of each marker (and the cells that it names)
+four sites away, legalised them with every other cell held, took up their
+nets and the marker's (the packet nets kept their wires) and routed them
+again in the same session, for up to three rounds of 20 passes. It ran
+from pipe-31's global route, whose stamp was the build folder's, on 12
+threads.
+
+The router's markers by pass were those of pipe-31 (on 8 threads) at every
+one of its 37 passes, and its first 9 passes took 59 minutes against 61.
+The reports at passes 28 to 36 place the six that stay: two M3 spacing
+markers between VSS and nets ``net6018`` and ``net7015`` at x 19.677 to
+19.692 um, y 1.60 and 3.26 um, and four M2 end-of-line markers on
+``net3574`` at ``u_stats.u_reports.rpt_data[64]`` (x 18.35, y 1.76 um).
+Both places are in the south-west corner beside the core's VDD strap at x
+19.38 to 19.50 um and its VSS pair, among the packet inputs' hold buffers,
+``u_input.skid_fields`` and ``u_stats.u_reports.rpt_data`` registers: 397
+cells, 173 of them hold buffers, reach into x 15 to 24 um, y 0 to 6 um on
+pipe-31's global route, against 395 and 170 on pipe-28's, which routed
+clean (15,220 and 15,052 hold buffers in the whole partition).
+
+The marker step's first round moved 35 cells (9, 13 and 13 at the three
+places) and took up 80 nets; the router's passes then read::
+
+  1604. 540. 457. 312. 284. 240. 162. 161. 157. 155. 145. 139. 136. 89.
+  89. 89. 48. 48. 33. 22. 20.
+
+so the round ended with 20 markers where it began with 6. The second
+round was stopped after 1 hour 50 minutes of the step, with no routed
+database written. The same step run alone on the router's database
+(``6_route_dr.odb``) in a session of its own, with 1.5 um of reach and
+moves of 8 sites (115 cells, 213 nets), stopped on DRT-1231 on
+``out_data[378]``, ``[180]`` and ``[294]`` in turn, taking up 70, 87 and
+85 packet nets, and its fourth start ended its first pass with 4,195
+markers and stopped on DRT-0206 (``checkConnectivity error``). A trial of
+the step on pipe-28's routed database with one made-up marker, in a
+session of its own on 3 threads, stopped on DRT-1231 three times and was
+ended after 50 minutes.
+
+The marker step was taken out of the flow again (bffadd7); the router
+still ends at pass 36. pipe-28 stays the partition of record and quad-35
+the top of record. What holds the six markers is a corner filled to the
+rows with hold buffers beside the strap pair's stacks; ways to lighten it
+(the kit's delay cells, which the ``*xp*`` rule of ``set_dont_use`` keeps
+from the hold repair, or a lower placement density at the packet inputs)
+are not tried.

@@ -725,3 +725,14 @@ and DRC are given where the run reached the stage that measures them.
      - 0 router markers (2,066 s); routing, drc and lvs pass
      - 14,913 at synthesis
      - ``final_closure.rst``
+   * - pipe-32
+     - 365f506 (global route of pipe-31; 12 threads)
+     - partition
+     - detailed route to pass 36, then the marker step, stopped in its second round
+     - -23.3 (global route)
+     - -28.6 (global route)
+     - +10.7 (global route)
+     - 0
+     - 6 router markers at pass 36, as pipe-31 at every pass; 20 after the marker step's first round; no routed database
+     - 30,713 at synthesis
+     - ``final_closure.rst``

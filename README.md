@@ -29,7 +29,12 @@ against 0.8% (`runs/repairs_layout.rst`). The partition flow of 3378fc7
 makes the mends of those four in its tree and global route stages; its run
 pipe-31 reached a global route at -23.3 ps of setup and +10.7 ps of hold
 with no clock pin over 60 ps, but its detailed route kept six markers from
-pass 36 to pass 52 and was stopped unfinished (`runs/final_closure.rst`).
+pass 36 to pass 52 and was stopped unfinished. Run pipe-32 routed from the
+same global route to the same six markers at pass 35, all in the
+south-west corner beside a strap pair of the core among the packet
+inputs' hold buffers; a step that moved the cells at the markers and
+routed their nets again left 20 and is not part of the flow
+(`runs/final_closure.rst`).
 The top on pipe-28, run quad-35 (flow of c359a0f, with the shift budget of
 `scan_en` split between the levels), passes every check of a whole
 sign-off run but levels, which is open because the partition fails
@@ -69,12 +74,12 @@ pipe-28) are of the repaired RTL.
 | routing, DRC, LVS | no violation beyond a stock block's | partition: routing, DRC and LVS pass; top: routing (0 router markers), DRC and LVS pass | pipe-28 (3219b84); quad-35 (c359a0f) |
 | static IR drop | 3% per rail at 1.25 times peak | partition VDD 0.81%, VSS 0.83% (over its 0.8% share; 0.69% and 0.66% in run pipe-30, not kept); top 0.72% and 0.91% (within its 1.6%); `make ir-sum`: 1.92% VDD and 2.18% VSS at 1.25 times peak against 3%, failing only for the partition's share; estimates, since the macros have typical views only and no power model | sign-off ir, pipe-28 (3219b84) and quad-35 (c359a0f) |
 | SLVT share | at most 28% of cells | top 18.7%, partition 3.2%, whole block 4.5% | `make check-targets`, quad-31 (109fb91) with pipe-24 (61c6351) |
-| partition route time | detailed route within 1 hour on 8 threads | 111.4 minutes, 0 violations after 30 passes (pipe-24: 99.5, pipe-23: 61); pipe-31 (3378fc7) did not end: 6 markers from pass 36, stopped in pass 52 after 4.4 hours, its last 80 minutes at the lowest priority beside the top | pipe-28 (3219b84), pipe-31 (3378fc7) |
+| partition route time | detailed route within 1 hour on 8 threads | 111.4 minutes, 0 violations after 30 passes (pipe-24: 99.5, pipe-23: 61); pipe-31 (3378fc7) did not end: 6 markers from pass 36, stopped in pass 52 after 4.4 hours, its last 80 minutes at the lowest priority beside the top; pipe-32 (365f506): 37 passes in 125 minutes on 12 threads, 6 markers | pipe-28 (3219b84), pipe-31 (3378fc7), pipe-32 (365f506) |
 | `make signoff` from nothing | within about five hours | 2 h 45.6 min; not measured again | release 1.0 |
 | coverage | 90% of lines and branches | partition 99.5% and 99.6%; top 100.0% and 99.5% | `signoff run --only ...coverage` in CI, commit ec766d1 |
 | mutants | 85% of 30, 70% of 20 in control | 100% of the draw and of the control mutants at both levels | `signoff run --only ...mutants` in CI, commit ec766d1 |
-| gate-level simulation, BIST | bench on the final netlists; march test over all 32 macros | partition's and top's gatesim pass; `make bist-gls-quad` passes on quad-35; `bist-fault-rtl` and `bist-fault-gls` pass on quad-33 | pipe-28 (3219b84) with quad-35 (c359a0f) |
-| scan | every register in a chain, flushed on the final netlists | all chains flush (`make scan-flush-pipe scan-flush-quad`) | pipe-28 (3219b84), quad-35 (c359a0f) |
+| gate-level simulation, BIST | bench on the final netlists; march test over all 32 macros | partition's and top's gatesim pass; `make bist-gls-quad` and `make bist-fault-gls` pass on quad-35; `bist-fault-rtl` passes on quad-33 | pipe-28 (3219b84) with quad-35 (c359a0f) |
+| scan | every register in a chain, flushed on the final netlists | all chains flush (`make scan-flush-pipe scan-flush-quad`); `make scan-static` passes (8,968 and 4,787 scan flops) | pipe-28 (3219b84), quad-35 (c359a0f) |
 | four-state after reset | no control output unknown | `make four-state-pipe four-state-quad` pass | pipe-28 (3219b84), quad-35 (c359a0f) |
 
 ## Signed off and open
@@ -102,8 +107,20 @@ sign-off runs has a row in `signoff/pending`:
   overflow, -23.3 ps of setup, +10.7 ps of hold and no clock pin over 60 ps,
   but its detailed route held six markers (M2 end-of-line, M3 spacing) from
   pass 36 to pass 52 and was stopped there, unfinished and without a routed
-  database (`runs/final_closure.rst`). A full run of that flow to its end,
-  the places of those markers, then the views and the top again, are next.
+  database. Run pipe-32 (365f506, from the same global route) routed pass
+  by pass as pipe-31 and placed the six at pass 35: two M3 spacing markers
+  against VSS and four M2 end-of-line markers at
+  `u_stats.u_reports.rpt_data[64]`, all in the south-west corner beside
+  the core's strap pair at x 19.4 to 19.7 um, where 173 of the 397 cells
+  reaching into a 9 by 6 um window are hold buffers of the packet inputs (pipe-28, which
+  routed clean: 170 of 395). A step that moved the cells at the markers
+  and routed their nets again ended its first round with 20 markers, and
+  in a session of its own stopped on DRT-1231 and DRT-0206; it is not part
+  of the flow, and the router ends at pass 36 (`runs/final_closure.rst`).
+  Next: fewer cells in that corner (the kit's delay cells for the hold
+  repair, which the `*xp*` rule of `set_dont_use` keeps out, or a lower
+  placement density at the packet inputs), then the partition, its views
+  and the top again.
 - Top on pipe-28 (quad-35): levels fails because the partition fails;
   every other check of its whole sign-off run passes
   (`runs/final_closure.rst`).
@@ -115,13 +132,20 @@ sign-off runs has a row in `signoff/pending`:
   -1.8 ps on the partitions' packet inputs; -6.8 ps of hold at FF into the partitions'
   `out_sop` and `out_eop` from `mac*_ready`, whose partition budget has a
   minimum of 0 where the packet inputs have -15 ps for the top's port
-  buffer and clock offset. Mode shift misses the same hold at FF and
+  buffer and clock offset. Timed flat (quad-35 with pipe-28, a probe
+  outside the project's checks) with the eight `mac*_ready` port
+  buffers as `BUFx4_ASAP7_75t_R` in place of the SL flavour, the worst of
+  these reads -2.4 ps (with `BUFx2_ASAP7_75t_R`, -5.7 ps), so the mend is
+  the partition's budget of -15 ps on `out_ready`, which needs the
+  partition's tree, global route and route again; it is not made. Mode shift misses the same hold at FF and
   passes setup (+628.8 ps at SS): the split
   of `scan_en`'s budget (6,000 ps at the partition, 2,000 ps for the top's
   tree) and its own net to the partitions took the miss of -766.9 ps on
   quad-34 away.
 - The partition's detailed route took 111.4 minutes in pipe-28, past the
-  hour of the routability review, and pipe-31's had not ended after 4.4 hours.
+  hour of the routability review; pipe-31's had not ended after 4.4 hours,
+  and pipe-32's ended at its pass limit of 36 after 125 minutes with six
+  markers.
 
 ## Building and testing
 
