@@ -256,3 +256,38 @@ rows with hold buffers beside the strap pair's stacks; ways to lighten it
 (the kit's delay cells, which the ``*xp*`` rule of ``set_dont_use`` keeps
 from the hold repair, or a lower placement density at the packet inputs)
 are not tried.
+
+Trial pipe-33: the kit's delay cells for the hold repair
+--------------------------------------------------------
+
+The six markers of pipe-31 and pipe-32 stand among hold buffers: the
+partition's global route holds 15,220 of them (``BUFx2_ASAP7_75t_R``) in
+50,725 instances. The kit's delay cells ``HB1xp67`` to ``HB4xp67`` give
+more delay per cell, but the ``*xp*_ASAP7*`` rule of ``set_dont_use``
+keeps them from every repair. The trial lifts that rule for the
+``HB*xp67`` cells around each ``repair_timing -hold`` of the tree and
+global route stages and nowhere else (``runs/patches/pipe-33.patch`` on
+c1dfd14), from the placement of pipe-28 and pipe-31, in a build folder of
+its own on 8 threads, and stops after global route.
+
+- Tree stage (231 s): the same clock leaves split as in pipe-31's tree
+  stage; the hold repair took ``HB4xp67_ASAP7_75t_R`` and ended at
+  -30.8 ps of hold with 8.8% more area (pipe-31's tree stage: -13.4 ps,
+  10.8%); the stage's report: setup -12.6 ps, hold -31.4 ps (pipe-31's:
+  +1.6 ps, -13.2 ps).
+- Global route (836 s against pipe-31's 2,060 s): no overflow; after the
+  second round setup -0.6 ps and hold -0.1 ps; the last round ended at
+  0.0 ps of setup and -0.1 ps of hold (``u_stats.stage1_ingress[25]``,
+  RSZ-0064, no buffer added), against pipe-31's -23.3 ps and +10.7 ps.
+- Cells: 44,317 instances, 8,717 ``HB4xp67_ASAP7_75t_R`` and 10
+  ``BUFx2_ASAP7_75t_R`` (8,786 cells named as hold buffers); in the
+  south-west window of the markers (cells reaching into x 15 to 24 um, y 0
+  to 6 um) 326 cells, 108 of them hold buffers, against 397 and 173.
+- Clock-pin slew at SS on the global route: 115.1 ps at
+  ``u_stats.stage1_random[15]``, 3 pins over 60 ps (pipe-31: 57.5 ps at
+  most), the register on which pipe-28 missed at TT.
+
+Not run: its detailed route, ECO stages and sign-off. The patch is not in
+the flow: the trial trades the crowding for a hold miss of 0.1 ps and a
+slow clock leaf at the global route, and its detailed route (about two
+hours) was not started.

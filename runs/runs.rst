@@ -736,3 +736,14 @@ and DRC are given where the run reached the stage that measures them.
      - 6 router markers at pass 36, as pipe-31 at every pass; 20 after the marker step's first round; no routed database
      - 30,713 at synthesis
      - ``final_closure.rst``
+   * - pipe-33
+     - c1dfd14 with ``runs/patches/pipe-33.patch`` (placement of pipe-28)
+     - partition
+     - global route (trial)
+     - 0.0 (global route)
+     - 0.0 (global route)
+     - -0.1 (global route)
+     - 0
+     - not routed
+     - 30,713 at synthesis; 44,317 instances at global route
+     - ``final_closure.rst``

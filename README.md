@@ -117,10 +117,13 @@ sign-off runs has a row in `signoff/pending`:
   and routed their nets again ended its first round with 20 markers, and
   in a session of its own stopped on DRT-1231 and DRT-0206; it is not part
   of the flow, and the router ends at pass 36 (`runs/final_closure.rst`).
-  Next: fewer cells in that corner (the kit's delay cells for the hold
-  repair, which the `*xp*` rule of `set_dont_use` keeps out, or a lower
-  placement density at the packet inputs), then the partition, its views
-  and the top again.
+  Next: fewer cells in that corner. Trial pipe-33
+  (`runs/patches/pipe-33.patch`, stopped after global route) lets the hold
+  repair take the kit's delay cells, which the `*xp*` rule of
+  `set_dont_use` keeps out: 8,786 hold cells in place of 15,220, 108 of
+  326 cells in the markers' window, setup 0.0 ps at global route (pipe-31:
+  -23.3 ps), but hold -0.1 ps and one clock leaf at 115.1 ps at SS, so it
+  is not in the flow yet. Then the partition, its views and the top again.
 - Top on pipe-28 (quad-35): levels fails because the partition fails;
   every other check of its whole sign-off run passes
   (`runs/final_closure.rst`).
