@@ -285,7 +285,12 @@ its own on 8 threads, and stops after global route.
   to 6 um) 326 cells, 108 of them hold buffers, against 397 and 173.
 - Clock-pin slew at SS on the global route: 115.1 ps at
   ``u_stats.stage1_random[15]``, 3 pins over 60 ps (pipe-31: 57.5 ps at
-  most), the register on which pipe-28 missed at TT.
+  most), the register on which pipe-28 missed at TT. Its leaf
+  (``clknet_4_15_0_u_stats.stage1_clk_split0``) is the same in both
+  global routes: a ``BUFx12`` at (91.5, 83.7) um driving ``stage1_random``
+  11, 12 and 14 beside it and 15 at (65.0, 64.3) um, 26 um west and 19 um
+  south; why the same leaf reads 115.1 ps here and under 57.5 ps on
+  pipe-31's global route was not read.
 
 Not run: its detailed route, ECO stages and sign-off. The patch is not in
 the flow: the trial trades the crowding for a hold miss of 0.1 ps and a
