@@ -289,8 +289,11 @@ its own on 8 threads, and stops after global route.
   (``clknet_4_15_0_u_stats.stage1_clk_split0``) is the same in both
   global routes: a ``BUFx12`` at (91.5, 83.7) um driving ``stage1_random``
   11, 12 and 14 beside it and 15 at (65.0, 64.3) um, 26 um west and 19 um
-  south; why the same leaf reads 115.1 ps here and under 57.5 ps on
-  pipe-31's global route was not read.
+  south. Its global route differs: here 73 guides on M1 to M3 (74 um of
+  M2, 93 um of M3), on pipe-31's 25 guides, mostly M5 and M6 (19 and
+  17 um), though the flow routes clock nets on M4 to M6. Why the global
+  router took the lower layers for this clock net in the trial was not
+  found.
 
 Not run: its detailed route, ECO stages and sign-off. The patch is not in
 the flow: the trial trades the crowding for a hold miss of 0.1 ps and a

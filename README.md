@@ -122,8 +122,9 @@ sign-off runs has a row in `signoff/pending`:
   repair take the kit's delay cells, which the `*xp*` rule of
   `set_dont_use` keeps out: 8,786 hold cells in place of 15,220, 108 of
   326 cells in the markers' window, setup 0.0 ps at global route (pipe-31:
-  -23.3 ps), but hold -0.1 ps and one clock leaf at 115.1 ps at SS, so it
-  is not in the flow yet. Then the partition, its views and the top again.
+  -23.3 ps), but hold -0.1 ps and one clock leaf at 115.1 ps at SS (its
+  global route on M2 and M3, where pipe-31's took M5 and M6), so it is not
+  in the flow yet. Then the partition, its views and the top again.
 - Top on pipe-28 (quad-35): levels fails because the partition fails;
   every other check of its whole sign-off run passes
   (`runs/final_closure.rst`).
